@@ -1,0 +1,42 @@
+include = "signoff/aer_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/aer_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/aer_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aer_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aer_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan and global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.*"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.*"]
+reason = "address, write data and read data are held stable by the handshake while the synchronized request or acknowledge is high"
