@@ -12,7 +12,7 @@ package aer_pkg;
   localparam int PERIOD_W = 6;
 
   // ORDERING
-  localparam int SPAN_MAX = 16;
+  localparam int SPAN_MAX = 20;
   localparam int SPAN_W = 5;
   localparam int WIDE_PERIOD_W = 32;
   localparam int FRAME_LENGTH_W = 24;
@@ -67,7 +67,9 @@ package aer_pkg;
   endfunction
 
   function automatic logic [BIN_W-1:0] bin_of(input event_t e);
-    return e.code[CODE_W-1 -: BIN_W];
+    logic [CODE_W-1:0] code;
+    code = e.code;
+    return code[CODE_W-1:CODE_W-BIN_W];
   endfunction
 
   // Bank group, index, word and lane of one event

@@ -2,7 +2,7 @@
 module aer_top
   import aer_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 2
+  parameter int MERGE_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -40,8 +40,8 @@ module aer_top
 );
 
   localparam int COLUMN_DEPTH = 4;
-  localparam int TREE_OUT_DEPTH = 6;
-  localparam int QUEUE_DEPTH = 12;
+  localparam int TREE_OUT_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 14;
   localparam int TREES = 4;
   localparam int TREE_COLUMNS = 8;
 
@@ -321,7 +321,7 @@ module aer_top
   end
 
   assign histogram_idle = router_empty & (&channel_idle);
-  assign count_saturated = channel_saturated[0] + channel_saturated[1] + channel_saturated[2] + channel_saturated[3];
+  assign count_saturated = 6'(channel_saturated[0]) + 6'(channel_saturated[1]) + 6'(channel_saturated[2]) + 6'(channel_saturated[3]);
 
   // READOUT
   logic record_valid;

@@ -29,14 +29,14 @@ reason = "scan flops and chains are inserted after floorplan and global placemen
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_if.*"]
+from = ["u_reg_if.request_held", "u_reg_if.core_ack"]
 reason = "request and acknowledge levels of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_if.*"]
-reason = "address, write data and read data are held stable by the handshake while the synchronized request or acknowledge is high"
+from = ["u_reg_if.held_*", "u_reg_if.read_hold*"]
+reason = "write flag, address, write data and read data are held by the handshake while the synchronized request or acknowledge is high"

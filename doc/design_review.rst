@@ -1,0 +1,204 @@
+========================
+Design review findings
+========================
+
+The architecture plan was reviewed against the requirements before any design work, and again by a second reading of the plan.
+Each finding below gives the failing case, its severity, the fix that the design carries, and the bench case or run that covers it.
+High means the block fails or misses a requirement, medium a likely miss or rework, low a minor fault.
+Bench cases are printed by the top-level bench as ``CASE <id>`` lines in the run named.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 6 30 19
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - R1
+     - ``col_ready`` from a flop with one snapshot register takes two cycles per snapshot, which holds the root to about 1.47 events per cycle.
+     - high
+     - ``col_ready`` looks ahead from the incoming hits and the credit.
+     - bench R1 (``test=ordering``)
+   * - R2
+     - A link register that reloads only every other cycle halves the link rate and doubles the readout.
+     - high
+     - The link register loads when empty or when a beat moves.
+     - figures ``link_events_per_cycle``, ``readout_cycles``
+   * - R3
+     - Two-entry nodes and a root that takes one event per tree reach 1.69 to 1.87 events per cycle.
+     - high
+     - Nodes and root pass two events per cycle, nodes hold four entries, the tree output buffer twelve, bank queues fourteen, all sized by the cycle model.
+     - figure ``events_per_cycle``; cycle model
+   * - R4
+     - A window of seven periods is shorter than the admission loop.
+     - high
+     - 6-bit period numbers and a span of 20 (the cycle model showed 16 to be short).
+     - figure ``events_per_cycle``
+   * - R5
+     - Records in flight are lost when ``link_ready`` falls.
+     - high
+     - Credits cover every beat in flight; a pixel is read only with a credit.
+     - bench R5 (``test=backpressure``)
+   * - R6
+     - A watermark that moves on at the last grant lets a later period pass an earlier one.
+     - high
+     - The column watermark covers grants in flight.
+     - bench R6 (``test=ordering``); merge model
+   * - R7
+     - Coalesced updates with a +1 adder lose counts.
+     - medium
+     - Each lane adds the number of merged updates, saturating.
+     - bench R7 (``test=histogram``); bank model
+   * - R8
+     - Forwarding state that outlives a clear carries an old count into the next frame.
+     - medium
+     - The forward register lives one cycle and captures clear writes.
+     - bench R8 (``test=histogram``); bank model
+   * - R9
+     - A counter read across clocks can be torn.
+     - medium
+     - The read value is latched in ``clk`` at the access and held.
+     - bench R9 (``test=registers``)
+   * - R10
+     - A bench limit of 1.95 passes a design that misses two events per cycle.
+     - high
+     - The limit is 2.0 over a steady window.
+     - figure ``events_per_cycle``
+   * - R11
+     - A 4-bit period compare cannot order a window of eight periods.
+     - high
+     - 6-bit period numbers, span of 20, every compared value within 32 periods.
+     - bench R11 (``test=ordering``); merge model
+   * - R12
+     - After ``rst_n`` alone the front-end's tags run on and the block hangs.
+     - high
+     - Own period numbers seeded after reset; a mismatch is counted.
+     - bench R12 (``test=resets``)
+   * - R13
+     - ``reg_ack`` rises with reset data after a core reset.
+     - high
+     - ``rst_n`` also clears the register side of the handshake.
+     - bench R13 (``test=resets``)
+   * - R14
+     - The last increment of a frame is lost if readout starts before the banks drain.
+     - high
+     - Readout waits for queues, accumulate registers and writes to finish.
+     - bench R14 (``test=histogram``); bank model
+   * - R15
+     - A bin boundary written during readout splits one frame two ways.
+     - medium
+     - Frame settings take effect at the next frame start.
+     - bench R15 (``test=registers``)
+   * - R16
+     - Columns in step with a fixed tie-break feed one bank group.
+     - medium
+     - Round-robin ties and a bank rotation with row bits.
+     - bench R16 (``test=workload`` variants)
+   * - R17
+     - Reset lengths and the return from scan are undefined.
+     - medium
+     - Minimum length three ``reg_clk`` periods; both resets after scan.
+     - bench R17 (``test=resets``)
+   * - R18
+     - ``reg_rst_n`` alone can make the SPI slave repeat a transfer.
+     - medium
+     - No read side effects; unmapped addresses read zero.
+     - bench R18 (``test=resets``)
+   * - R19
+     - "Uncontended" latency is undefined for several hits.
+     - medium
+     - One hit in one snapshot with nothing else in flight.
+     - figure ``latency_cycles``
+   * - R20
+     - Nothing marks a frame in event mode.
+     - medium
+     - An empty ``link_last`` beat ends every event-mode frame.
+     - bench R20 (``test=events``)
+   * - R21
+     - An H-tree puts taps on the macros, where Metal4 is blocked.
+     - high
+     - A Metal4 spine up the centre with Metal5 ribs.
+     - first clock tree run (not run yet)
+   * - R22
+     - Clock gates were left out of the insertion budget.
+     - medium
+     - Each gate is the last stage and drives about four flops.
+     - first clock tree run (not run yet)
+   * - R23
+     - Shift mode gave the register port 10 ns instead of 20 ns.
+     - medium
+     - Functional port budgets hold in both modes.
+     - ``signoff`` timing, shift mode (not run yet)
+   * - R24
+     - Macro input hold of about 1.0 ns fails against flops on the same leaf.
+     - high
+     - Macro clocks arrive about 0.7 ns early; delay cells for the rest.
+     - hold at every corner after the first clock tree (not run yet)
+   * - R25
+     - ``reg_`` inputs straight into ``clk`` flops put the 20 ns budget inside the crossing bound.
+     - medium
+     - Every ``reg_`` input is captured on ``reg_clk`` first.
+     - ``signoff`` crossings and constrained checks
+   * - R26
+     - 70 um channels leave no height for halos and would be 56 to 85% full.
+     - medium
+     - Channels of 110 to 120 um; the height sum is checked after synthesis.
+     - floorplan check in CI
+   * - R27
+     - The platform's macro Liberty states the ``A_DOUT`` capacitance limit in the wrong unit.
+     - medium
+     - The flow and the sign-off use the kit library's own views.
+     - ``signoff`` electrical check
+   * - R28
+     - A Metal5 strap pitch above about 36 um misses macro supply pins.
+     - medium
+     - Metal5 straps over the pin band at a finer pitch.
+     - ``signoff`` grid and macros checks
+   * - R29
+     - The typical corner's OCV, its clock slew limit and the macros' input transition limits were missing; ``clk`` on Metal2 cannot start a Metal4 trunk.
+     - low
+     - Added to the timing grade; ``clk`` pin on Metal4.
+     - ``signoff`` sdc and electrical checks; trunk check
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 6 30 19
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - S1
+     - After a core reset, 4-bit first tags cannot show which column is oldest, so columns held 15 periods apart stay misaligned by 16 periods.
+     - high
+     - All columns are seeded with one common period from column 0's first tag; an unequal first tag is counted; the front-end must restart all columns together on ``rst_n``.
+     - bench S1 (``test=resets``)
+   * - S2
+     - ``col_ready`` ignores the credit, so a new snapshot can overwrite a hit that cannot be granted.
+     - high
+     - ``col_ready`` with one hit left requires a credit for it in the next cycle.
+     - bench S2 (``test=backpressure``)
+   * - S3
+     - ``reg_rst_n`` during a write clears the captured address and data while the core still sees the request, and writes zero to another register.
+     - high
+     - Only the request flop is reset; address, data and write flag carry no reset and load only on a new request.
+     - bench S3 (``test=resets``)
+   * - S4
+     - ``link_last`` cannot sit on an event-mode frame's last event within the latency limit.
+     - medium
+     - Every event-mode frame ends with an empty ``link_last`` beat.
+     - bench R20 (``test=events``)
+   * - S5
+     - Clearing enable ends the frame at a period that columns have already passed.
+     - high
+     - The frame end moves to the first period that no column can have taken, ``min(frame_end, W + 20)``.
+     - bench S5 (``test=registers``); merge model

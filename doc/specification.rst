@@ -1,0 +1,181 @@
+==============================
+Asternal-AER: specification
+==============================
+
+Asternal-AER is the digital readout of a 32x32 SPAD fluorescence-lifetime sensor.
+It takes one hit snapshot per column per laser period from the column front-end above it, reads the time code of every hit, and either streams the events or histograms them into sixteen 16-bit bins per pixel.
+At the end of a frame it reads and clears the histograms and sends one lifetime record per pixel.
+The block is one flat level, ``aer_top``, in IHP SG13G2 at 115 MHz (8.695 ns), built with OpenROAD-flow-scripts and signed off at the long-life grade.
+What is seen at the ports and registers is given in the interface note.
+This note gives the units, the pipeline, the floorplan and the clocking, with the main sizes and margins derived.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   col_* (north, 32 columns)
+     -> 32 column arbiters (snapshot, grant, code capture, column buffer)
+     -> 4 merge trees of 7 two-input nodes (period order)
+     -> root (two events per cycle) -> spine register
+          histogram mode: bank router -> 8 bank queues -> 8 bank engines + SRAMs
+                          -> readout (read and clear, one pixel per cycle)
+          event mode:     formatter
+     -> formatter -> link register -> link_* (south)
+
+Units
+=====
+
+Column arbiter (x32)
+--------------------
+
+Each arbiter holds one snapshot, a 32-bit pending mask and its period number.
+Each cycle it grants the lowest pending row and clears that bit at the same edge.
+The grant flops drive ``col_grant_valid`` and ``col_grant_row``.
+The code returns two edges after the grant edge and is written straight into the column buffer beside the pins, with its row and period.
+Two grants can be in flight, so an arbiter grants only with a credit, which is the buffer depth less its occupancy and the grants in flight.
+The buffer holds four entries, so a column grants once per cycle while the tree drains it (three entries hold a column with two thirds of the hits to 1.17 events per cycle in the cycle model).
+
+``col_ready`` is a flop whose next value looks ahead.
+It is set when the mask will hold at most one hit after this cycle, judged from the incoming hits when a snapshot is being taken, and that hit has a credit for the next cycle.
+Only the arbiter itself takes credits, so the last hit is then granted in the next cycle, and a snapshot taken in that cycle never meets an ungranted hit.
+An empty snapshot retires in the cycle it is taken and only advances the period number.
+
+Period numbers
+--------------
+
+Ordering uses a 6-bit period number that the block keeps for each column.
+After each core reset and clear pass, all columns are seeded with one common number, whose low four bits are column 0's first tag, once every column presents a snapshot.
+Every taken snapshot advances its column's number by one.
+A tag that differs from the expected low bits is counted and the snapshot is taken as the expected period.
+Events carry the low four bits as their tag.
+
+Two period numbers a and b are compared as ``(b - a) mod 64 < 32``, which is exact while both lie within 32 consecutive periods.
+The root watermark W is the oldest period that the block can still emit.
+Columns admit a period only if it lies less than ``span = min(20, frame_end - W)`` periods after the broadcast W.
+So every live period lies in ``[W, W + 20]``, and every compared value in 32 consecutive periods.
+The span must be longer than the loop from the root through admission, grant and code return back to the root (about ten cycles), so that columns with few hits per period do not starve the root.
+The plan's span of 16 is a little short: in the cycle model, a run of periods with three events each let W advance seven periods in three cycles, and the root stood idle for two cycles (seed 2 of the 3-events decay workload, 1.9996 events per cycle).
+A span of 20 removes every such gap in that model.
+
+Streams and watermarks
+----------------------
+
+Every stream between a column, a node and the root carries up to two head events and a watermark.
+The watermark is never newer than any event that the stream can still send.
+For a column it is the head's period, else the oldest grant in flight, else the held snapshot's period, else the next period it will take.
+For a node it is the third buffered event's period, else the older of its two inputs' bounds after this cycle's pops.
+A head may pass a node only if it is not newer than the other input's next head or, where there is none, its watermark.
+So the merged stream is in period order at every level.
+
+Merge trees and root
+--------------------
+
+Four trees of seven nodes merge eight columns each.
+Each node has a buffer of ``MERGE_DEPTH`` entries (1 to 4) with two write ports, and passes up to two events per cycle.
+A node counts only its registered free space, so it passes at most ``MERGE_DEPTH/2`` events per cycle in a steady stream.
+``MERGE_DEPTH`` is therefore 4: in the cycle model, 2 entries give 1.3196 events per cycle when each period's hits lie in one tree (48 events per period), and 3 entries give 1.9031.
+Ties between equal periods are broken round-robin, so that columns running in step do not all feed the same banks.
+The top node of each tree has a deeper buffer (twelve entries) that keeps two events ready for the root across the admission loop.
+The root takes up to two events per cycle from the four trees, both from one tree if need be, and the last events of one period together with the first of the next.
+It loads them into the two-slot spine register, but only with a credit from the consumer.
+
+Bank router and queues
+----------------------
+
+Each event increments one bin of one pixel.
+Group ``g = p[0]``, bank index ``k = (bin[1:0] + p[2:1] + p[6:5]) mod 4``, word ``p[9:1]``, lane ``bin[3:2]``.
+The rotation by column and row bits spreads the early, busy bins of neighbouring pixels over the four banks of a group.
+The group stays ``p[0]`` so that the readout can alternate groups on consecutive pixels.
+The router writes each event into the queue of its bank, and each queue takes two writes per cycle.
+The root is held back while any queue lacks room for the events in flight to it and two new ones.
+Each queue holds fourteen entries. The room signal is registered, so a queue must keep space for four more entries plus this cycle's events to it. In the cycle model with that registered room, twelve entries lost four cycles over eight seeds (1.9999 events per cycle) and fourteen lost none.
+
+Histogram banks
+---------------
+
+Each bank is one 512x64 single-port SRAM with its engine.
+A read of word X at edge s returns data into the read register at the macro pins at edge s+1.
+The four 16-bit lane adders, each beside its own pins, work in the next cycle, and the write of X is at edge s+2.
+A read may issue at edge s only if no read issued at s-2, whose write owns that edge.
+So a bank completes at most one increment every two cycles, unless updates coalesce.
+Consecutive updates of one word coalesce in an accumulate register, each lane adding the number of updates merged into it.
+A read at s of the word that the update read at s-1 writes at s+1 takes the forwarded value.
+The forward register holds the address and data of every write, clear writes included, for one cycle only, so no forwarding state outlives an update.
+Counts saturate at 65,535, and each clamped increment is counted.
+
+Readout
+-------
+
+A frame's acquisition ends when W passes the frame end.
+The banks then drain: queues empty, accumulate registers empty and no read or write in flight.
+Then the readout reads pixel p from group ``p[0]`` at word ``p[9:1]`` in all four banks of the group in one cycle, and writes zero to the same word in the next.
+The groups alternate, so one pixel is read every cycle and a frame takes 1,024 cycles.
+The four 64-bit words are de-rotated into bins 0 to 15, and a pipeline computes the early sum, the late sum and the first moment.
+The read and clear is destructive, so a pixel is read only when the formatter has a credit for its record.
+After reset a clear pass writes zero to all eight banks in 512 cycles.
+
+Formatter and link
+------------------
+
+In event mode each spine entry becomes one beat of up to two events.
+In histogram mode each record becomes one beat.
+A buffer feeds the link register, which loads whenever it is empty or a beat moves, so the link carries one beat per cycle.
+Credits cover every beat in flight, so ``link_ready`` reaches only the link register and no stage can lose data.
+
+Register interface
+------------------
+
+Every ``reg_`` input is captured by ``reg_clk`` flops beside the pins.
+The request level crosses into ``clk`` through a two-flop synchronizer.
+The captured address, write flag and data are loaded only by a new request and carry no reset, so they stay stable until the core has seen the request fall, even when ``reg_rst_n`` falls in mid-write.
+The acknowledge level returns through a two-flop synchronizer, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops.
+Settings and counters live in the ``clk`` domain.
+
+Frames and settings
+===================
+
+Frame control keeps a 32-bit period count of W, the frame end and the admission span.
+At each frame start it copies the written settings to the active set, so one frame never mixes two settings.
+A write that clears enable during a frame moves the frame end to ``min(frame_end, W + 20)`` at once.
+No column can have admitted a period at or beyond ``W + 20``, because admission is judged against a broadcast W that is never newer than the root's.
+In event mode the root places an end-of-frame marker behind the frame's last events, and the formatter sends it as an empty beat with ``link_last``.
+
+Resets and test
+===============
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+The register side also clears on ``rst_n``, so no acknowledge rises during a core reset.
+The minimum length of each reset is three ``reg_clk`` periods (120 ns), derived in the interface note.
+``scan_mode`` bypasses both synchronizers and holds the SRAM enables low.
+Scan replaces every flop, with eight chains on ``clk`` of about equal length and one on ``reg_clk``, stitched by location.
+No chain ends on a synchronizer's first stage.
+
+Latency
+=======
+
+For one hit in one snapshot with nothing else in flight, the event moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - snapshot taken
+   * - 1
+     - grant flops
+   * - 3
+     - code captured into the column buffer
+   * - 4, 5
+     - first and second node levels
+   * - 6
+     - top node (tree output buffer)
+   * - 7
+     - root into the spine register
+   * - 8
+     - formatter buffer
+   * - 9
+     - link register, ``link_valid`` high
+
+That is 9 cycles against the limit of 12, which leaves room for a register stage on the long tree-to-root wires.

@@ -1,0 +1,323 @@
+// Snapshot arbiter, grant loop and output buffer of one pixel column.
+module aer_column_arbiter
+  import aer_pkg::*;
+#(
+  parameter int COLUMN = 0,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+
+  // COLUMN PORT
+  input  logic col_valid,
+  output logic col_ready,
+  input  logic [ROWS-1:0] col_hits,
+  input  logic [TAG_W-1:0] col_tag,
+  output logic col_grant_valid,
+  output logic [ROW_W-1:0] col_grant_row,
+  input  logic [CODE_W-1:0] col_code,
+
+  // PERIOD CONTROL
+  input  logic seed_valid,
+  input  logic [PERIOD_W-1:0] seed_period,
+  input  logic [PERIOD_W-1:0] admit_base,
+  input  logic [SPAN_W-1:0] admit_span,
+
+  // STREAM TO THE TREE
+  output logic out_valid,
+  output event_t out_event,
+  output logic [PERIOD_W-1:0] out_watermark,
+  input  logic out_pop,
+  output logic tag_error
+);
+
+  localparam int SLICES = ROWS / 4;
+  localparam int COMMITTED_W = $clog2(DEPTH + 3);
+
+  typedef struct packed {
+    logic [PERIOD_W-1:0] period;
+    logic [ROW_W-1:0] row;
+    logic [CODE_W-1:0] code;
+  } entry_t;
+
+  // Any hit, and more than one hit, as a balanced tree to keep the col_hits path shallow
+  function automatic logic [1:0] count_hits(input logic [ROWS-1:0] hits);
+    logic node_any [1:2*ROWS-1];
+    logic node_many [1:2*ROWS-1];
+    for (int r = 0; r < ROWS; r++) begin
+      node_any[ROWS + r] = hits[r];
+      node_many[ROWS + r] = 1'b0;
+    end
+    for (int n = ROWS - 1; n >= 1; n--) begin
+      node_any[n] = node_any[2*n] | node_any[2*n + 1];
+      node_many[n] = node_many[2*n] | node_many[2*n + 1] | (node_any[2*n] & node_any[2*n + 1]);
+    end
+    return {node_many[1], node_any[1]};
+  endfunction
+
+  // ADMISSION WINDOW
+  logic [PERIOD_W-1:0] window_base;
+  logic [SPAN_W-1:0] window_span;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      window_span <= '0;
+    end else begin
+      window_base <= admit_base;
+      window_span <= admit_span;
+    end
+  end
+
+  // GRANT SELECTION
+  logic take;
+  logic grant;
+  logic grant_credit;
+  logic [ROWS-1:0] pending;
+  logic [ROWS-1:0] grantable;
+  logic [ROWS-1:0] grantable_or;  // bit r set if any of rows 0..r is grantable
+  logic [ROWS-1:0] lowest;
+  logic [ROW_W-1:0] lowest_row;
+
+  assign take = col_valid & col_ready;
+  assign grantable = pending & {ROWS{grant_credit}};
+
+  always_comb begin
+    grantable_or = grantable;
+    for (int level = 0; level < ROW_W; level++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (r[level]) begin
+          grantable_or[r] = grantable_or[r] | grantable_or[((r >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+        end
+      end
+    end
+    lowest = grantable & ~(grantable_or << 1);
+    lowest_row = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      lowest_row = lowest_row | (lowest[r] ? ROW_W'(r) : '0);
+    end
+  end
+
+  assign grant = grantable_or[ROWS-1];
+
+  // PENDING MASK
+  // A snapshot is only taken once this cycle's grant empties the old mask, so col_hits replaces it whole.
+  logic [ROWS-1:0] pending_next;
+  logic [1:0] left_count;
+  logic pending_enable;
+
+  assign pending_next = take ? col_hits : (pending & ~lowest);
+  assign left_count = count_hits(pending_next);
+  assign pending_enable = take | grant;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pending
+    logic gated_clk;
+    logic [3:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(pending_enable),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= pending_next[4*s +: 4];
+      end
+    end
+
+    assign pending[4*s +: 4] = slice;
+  end
+
+  // PERIOD NUMBERS
+  logic seeded;
+  logic [PERIOD_W-1:0] next_period;
+  logic [PERIOD_W-1:0] next_period_next;
+  logic [PERIOD_W-1:0] snapshot_period;
+  logic [PERIOD_W-1:0] snapshot_period_next;
+
+  always_comb begin
+    if (seed_valid) begin
+      next_period_next = seed_period;
+    end else if (take) begin
+      next_period_next = next_period + 1'b1;
+    end else begin
+      next_period_next = next_period;
+    end
+    snapshot_period_next = take ? next_period : snapshot_period;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seeded <= 1'b0;
+      next_period <= '0;
+      snapshot_period <= '0;
+      tag_error <= 1'b0;
+    end else begin
+      seeded <= seeded | seed_valid;
+      next_period <= next_period_next;
+      snapshot_period <= snapshot_period_next;
+      tag_error <= take & (col_tag != next_period[TAG_W-1:0]);
+    end
+  end
+
+  // GRANTS IN FLIGHT
+  logic [PERIOD_W-1:0] grant_period;
+  logic flight_valid;
+  logic [ROW_W-1:0] flight_row;
+  logic [PERIOD_W-1:0] flight_period;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_grant_valid <= 1'b0;
+      col_grant_row <= '0;
+      grant_period <= '0;
+      flight_valid <= 1'b0;
+      flight_row <= '0;
+      flight_period <= '0;
+    end else begin
+      col_grant_valid <= grant;
+      if (grant) begin
+        col_grant_row <= lowest_row;
+        grant_period <= snapshot_period;
+      end
+      flight_valid <= col_grant_valid;
+      flight_row <= col_grant_row;
+      flight_period <= grant_period;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // Entry 0 is the head, so the tree sees flop outputs. The code is written straight from the pins.
+  entry_t entry [DEPTH];
+  entry_t entry_next [DEPTH];
+  entry_t kept [DEPTH];
+  entry_t arriving;
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_valid_next;
+  logic [DEPTH-1:0] kept_valid;
+  logic [DEPTH-1:0] kept_below;
+  logic [DEPTH-1:0] write_slot;
+  logic pop;
+
+  assign pop = out_pop & entry_valid[0];
+  assign arriving = {flight_period, flight_row, col_code};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      kept[i] = pop ? entry[i + 1] : entry[i];
+    end
+    kept[DEPTH - 1] = entry[DEPTH - 1];
+    kept_valid = pop ? (entry_valid >> 1) : entry_valid;
+    kept_below = DEPTH'({kept_valid, 1'b1});
+    write_slot = {DEPTH{flight_valid}} & ~kept_valid & kept_below;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_next[i] = write_slot[i] ? arriving : kept[i];
+    end
+    entry_valid_next = kept_valid | write_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        entry[i] <= '0;
+      end
+    end else begin
+      entry_valid <= entry_valid_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        entry[i] <= entry_next[i];
+      end
+    end
+  end
+
+  entry_t head;
+
+  assign head = entry[0];
+  assign out_valid = entry_valid[0];
+  assign out_event = {head.period, head.row, COLUMN_W'(COLUMN), head.code};
+
+  // CREDIT
+  logic [COMMITTED_W-1:0] committed;  // entries plus grants in flight after this edge
+  logic credit_next;
+
+  always_comb begin
+    committed = COMMITTED_W'(grant) + COMMITTED_W'(col_grant_valid);
+    for (int i = 0; i < DEPTH; i++) begin
+      committed = committed + COMMITTED_W'(entry_valid_next[i]);
+    end
+  end
+
+  assign credit_next = committed < COMMITTED_W'(DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_credit <= 1'b0;
+    end else begin
+      grant_credit <= credit_next;
+    end
+  end
+
+  // LOOK-AHEAD READY
+  // The mask left after this edge may hold one hit only if the next edge is sure to grant it.
+  logic left_any;
+  logic left_several;
+  logic [PERIOD_W-1:0] offset;
+  logic admit_next;
+  logic ready_next;
+
+  assign left_any = left_count[0];
+  assign left_several = left_count[1];
+  assign offset = next_period - window_base;
+
+  always_comb begin
+    if (take) begin
+      admit_next = ({1'b0, offset} + 1'b1) < (PERIOD_W + 1)'(window_span);
+    end else begin
+      admit_next = offset < PERIOD_W'(window_span);
+    end
+  end
+
+  assign ready_next = seeded & ~left_several & (~left_any | credit_next) & admit_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_ready <= 1'b0;
+    end else begin
+      col_ready <= ready_next;
+    end
+  end
+
+  // WATERMARK
+  logic [PERIOD_W-1:0] watermark_next;
+  logic [PERIOD_W-1:0] head_next_period;
+
+  assign head_next_period = entry_next[0][ROW_W + CODE_W +: PERIOD_W];
+
+  always_comb begin
+    if (entry_valid_next[0]) begin
+      watermark_next = head_next_period;
+    end else if (col_grant_valid) begin
+      watermark_next = grant_period;
+    end else if (grant) begin
+      watermark_next = snapshot_period;
+    end else if (left_any) begin
+      watermark_next = snapshot_period_next;
+    end else begin
+      watermark_next = next_period_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_watermark <= '0;
+    end else begin
+      out_watermark <= watermark_next;
+    end
+  end
+
+endmodule

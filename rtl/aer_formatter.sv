@@ -1,0 +1,151 @@
+// Beat formatter, credit-checked beat buffer and output link register.
+module aer_formatter
+  import aer_pkg::*;
+#(
+  parameter int DEPTH = 10    // eight records in flight, one buffered, one for the next credit
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic event_mode,
+
+  input  logic [1:0] spine_valid,
+  input  event_t spine_event [2],
+  input  logic spine_last,
+
+  input  logic record_valid,
+  input  logic [LINK_W-1:0] record_data,
+  input  logic record_last,
+  input  logic readout_take,
+
+  output logic credit,
+
+  output logic [LINK_W-1:0] link_data,
+  output logic link_valid,
+  output logic link_last,
+  input  logic link_ready,
+  output logic link_stall
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int FILL_W = $clog2(DEPTH + 4);
+  localparam int FIELD_W = 1 + TAG_W + COLUMN_W + ROW_W + CODE_W;
+
+  // EVENT BEAT
+  function automatic logic [FIELD_W-1:0] event_field(input event_t e);
+    logic [TAG_W-1:0] tag;
+    tag = TAG_W'(e.period);
+    return {1'b1, tag, e.column, e.row, e.code};
+  endfunction
+
+  logic first_valid;
+  logic second_valid;
+  logic [FIELD_W-1:0] first_field;
+  logic [FIELD_W-1:0] second_field;
+  logic [LINK_W-1:0] event_data;
+
+  // The root fills the first slot first
+  assign first_valid = spine_valid[0];
+  assign second_valid = &spine_valid;
+
+  assign first_field = first_valid ? event_field(spine_event[0]) : '0;
+  assign second_field = second_valid ? event_field(spine_event[1]) : '0;
+  assign event_data = {(LINK_W - 2 * FIELD_W)'(0), second_field, first_field};
+
+  // SOURCE SELECT
+  logic push;
+  logic [LINK_W-1:0] push_data;
+  logic push_last;
+  logic spine_push;
+
+  assign spine_push = event_mode & (first_valid | spine_last);
+  assign push = event_mode ? spine_push : record_valid;
+  assign push_data = event_mode ? event_data : record_data;
+  assign push_last = event_mode ? spine_last : record_last;
+
+  // BEAT BUFFER
+  logic [LINK_W-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_last;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [FILL_W-1:0] fill;
+  logic buffer_ready;
+  logic load;
+  logic pop;
+
+  assign buffer_ready = (fill != '0);
+  assign load = ~link_valid | link_ready;
+  assign pop = buffer_ready & load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_data[i] <= '0;
+      end
+      entry_last <= '0;
+    end else if (push) begin
+      entry_data[write_pointer] <= push_data;
+      entry_last[write_pointer] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      fill <= fill + FILL_W'(push) - FILL_W'(pop);
+    end
+  end
+
+  // LINK REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_last <= 1'b0;
+      link_data <= '0;
+    end else if (load) begin
+      link_valid <= buffer_ready;
+      link_last <= buffer_ready & entry_last[read_pointer];
+      if (buffer_ready) begin
+        link_data <= entry_data[read_pointer];
+      end
+    end
+  end
+
+  // Counted one cycle later in the registers
+  assign link_stall = link_valid & ~link_ready;
+
+  // CREDIT
+  // Committed beats are those in the buffer plus records already read from the banks. A beat the
+  // root may emit on the current credit reaches the spine a cycle later, so in event mode one more
+  // slot is kept for it. Both outcomes of the pop are prepared so that link_ready only selects
+  // between them.
+  logic [FILL_W-1:0] committed;
+  logic [FILL_W-1:0] committed_before_pop;
+  logic [FILL_W-1:0] demand;
+  logic credit_with_pop;
+  logic credit_without_pop;
+
+  assign committed_before_pop = committed + FILL_W'(readout_take) + FILL_W'(spine_push);
+  assign demand = committed_before_pop + FILL_W'(event_mode & credit);
+  assign credit_with_pop = (demand <= FILL_W'(DEPTH));
+  assign credit_without_pop = (demand < FILL_W'(DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed <= '0;
+      credit <= 1'b0;
+    end else begin
+      committed <= committed_before_pop - FILL_W'(pop);
+      credit <= pop ? credit_with_pop : credit_without_pop;
+    end
+  end
+
+endmodule

@@ -1,0 +1,202 @@
+// Period seeding, admission window and frame sequencing.
+module aer_frame_control
+  import aer_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // SETTINGS
+  input  logic setting_enable,
+  input  logic setting_mode,
+  input  logic [FRAME_LENGTH_W-1:0] setting_frame_length,
+  input  logic [4:0] setting_bin_boundary,
+  input  logic enable_cleared,
+
+  // SEEDING
+  input  logic [COLUMNS-1:0] col_valid,
+  input  logic [TAG_W-1:0] first_tag,
+  input  logic clear_pass_done,
+
+  // FRAME PROGRESS
+  input  logic [PERIOD_W-1:0] root_watermark,
+  input  logic spine_empty,
+  input  logic histogram_idle,
+  input  logic readout_done,
+  input  logic marker_done,
+
+  // ACTIVE SETTINGS AND CONTROL
+  output logic active_mode,
+  output logic [4:0] active_bin_boundary,
+  output logic seed_valid,
+  output logic [PERIOD_W-1:0] seed_period,
+  output logic [PERIOD_W-1:0] admit_base,
+  output logic [SPAN_W-1:0] admit_span,
+  output logic marker_request,
+  output logic readout_start,
+  output logic frame_done,
+  output logic [7:0] status
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACQUIRE,
+    MARKER,
+    DRAIN,
+    READOUT
+  } frame_state_t;
+
+  frame_state_t state;
+  frame_state_t state_next;
+
+  // SEEDING
+  logic seeded;
+  logic seed_now;
+
+  assign seed_now = clear_pass_done & (&col_valid) & ~seeded & ~seed_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seeded <= 1'b0;
+      seed_valid <= 1'b0;
+      seed_period <= '0;
+    end else begin
+      seeded <= seeded | seed_valid;
+      seed_valid <= seed_now;
+      if (seed_now) begin
+        seed_period <= PERIOD_W'(first_tag);
+      end
+    end
+  end
+
+  // FRAME LIMIT
+  // The frame end is held as the number of periods left before it, counted from the root watermark.
+  // Every frame rule needs only that difference, so no wide period count is kept.
+  localparam int REMAINING_W = FRAME_LENGTH_W + 1;
+
+  logic [REMAINING_W-1:0] remaining;
+  logic [REMAINING_W-1:0] remaining_base;
+  logic [REMAINING_W-1:0] remaining_next;
+  logic [REMAINING_W-1:0] end_offset;
+  logic [PERIOD_W-1:0] advance;
+  logic [PERIOD_W:0] low_next;
+  logic [REMAINING_W-PERIOD_W-1:0] high_less;
+  logic [FRAME_LENGTH_W-1:0] length;
+  logic start_idle;
+  logic finish;
+  logic start;
+  logic cut;
+  logic load;
+
+  assign advance = root_watermark - admit_base;
+  assign length = (setting_frame_length == '0) ? FRAME_LENGTH_W'(1) : setting_frame_length;
+
+  assign start_idle = (state == IDLE) & seeded & setting_enable;
+  assign finish = ((state == MARKER) & marker_done) | ((state == READOUT) & readout_done);
+  assign start = start_idle | (finish & setting_enable);
+  assign cut = enable_cleared & (state == ACQUIRE) & (remaining > REMAINING_W'(SPAN_MAX));
+  assign load = start | cut;
+
+  // A clear of enable is seen one cycle after the setting falls, so it never meets a start
+  assign end_offset = start ? REMAINING_W'(length) : REMAINING_W'(SPAN_MAX);
+  assign remaining_base = load ? end_offset : remaining;
+
+  // The upper bits take at most a borrow from the six-bit step, so they are selected rather than subtracted
+  assign low_next = {1'b0, remaining_base[PERIOD_W-1:0]} - {1'b0, advance};
+  assign high_less = remaining_base[REMAINING_W-1:PERIOD_W] - 1'b1;
+  assign remaining_next = {low_next[PERIOD_W] ? high_less : remaining_base[REMAINING_W-1:PERIOD_W], low_next[PERIOD_W-1:0]};
+
+  // The span is taken from the low seven bits, because 128 or more periods less one step still exceed SPAN_MAX
+  logic [PERIOD_W:0] near_next;
+  logic far;
+
+  assign near_next = remaining_base[PERIOD_W:0] - {1'b0, advance};
+  assign far = |remaining_base[REMAINING_W-1:PERIOD_W+1];
+
+  // FRAME SEQUENCE
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start_idle) begin
+          state_next = ACQUIRE;
+        end
+      end
+      ACQUIRE: begin
+        if (remaining == '0 && active_mode) begin
+          state_next = MARKER;
+        end else if (remaining == '0) begin
+          state_next = DRAIN;
+        end
+      end
+      MARKER: begin
+        if (marker_done && setting_enable) begin
+          state_next = ACQUIRE;
+        end else if (marker_done) begin
+          state_next = IDLE;
+        end
+      end
+      DRAIN: begin
+        if (spine_empty & histogram_idle) begin
+          state_next = READOUT;
+        end
+      end
+      READOUT: begin
+        if (readout_done && setting_enable) begin
+          state_next = ACQUIRE;
+        end else if (readout_done) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // STATE, WINDOW AND ACTIVE SETTINGS
+  logic active_enable;
+  logic copy_settings;
+
+  assign copy_settings = start_idle | finish;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      remaining <= '0;
+      admit_base <= '0;
+      admit_span <= '0;
+      active_enable <= 1'b0;
+      active_mode <= 1'b0;
+      active_bin_boundary <= '0;
+      readout_start <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      state <= state_next;
+      remaining <= remaining_next;
+      admit_base <= seed_valid ? seed_period : root_watermark;
+      if (state_next != ACQUIRE) begin
+        admit_span <= '0;
+      end else if (far | (near_next > (PERIOD_W + 1)'(SPAN_MAX))) begin
+        admit_span <= SPAN_W'(SPAN_MAX);
+      end else begin
+        admit_span <= near_next[SPAN_W-1:0];
+      end
+      if (enable_cleared) begin
+        active_enable <= 1'b0;
+      end else if (copy_settings) begin
+        active_enable <= setting_enable;
+      end
+      if (copy_settings) begin
+        active_mode <= setting_mode;
+        active_bin_boundary <= (setting_bin_boundary > 5'd16) ? 5'd16 : setting_bin_boundary;
+      end
+      readout_start <= (state == DRAIN) & spine_empty & histogram_idle;
+      frame_done <= finish;
+    end
+  end
+
+  // STATUS
+  assign marker_request = state == MARKER;
+  assign status = {2'b00, seeded, ~clear_pass_done, (state == MARKER) | (state == DRAIN) | (state == READOUT), state == ACQUIRE, active_mode, active_enable};
+
+endmodule
