@@ -1,0 +1,38 @@
+SIGNOFF_CONFIG := signoff/aer_top.toml
+SIGNOFF_JOBS ?= 8
+PYTHON ?= python3
+
+.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff clean
+
+all: bench
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# Icarus cannot elaborate some unpacked struct arrays of the RTL, so the check runs on the synthesized netlist
+four-state: flow-synth
+	$(PYTHON) scripts/four_state/four_state.py $(FLOW_RESULTS)/1_2_yosys.v
+
+scan-flush: flow-place
+	mkdir -p build/checks
+	openroad -no_init -no_splash -threads 4 -exit scripts/scan_flush/write_netlist.tcl
+	$(PYTHON) scripts/scan_flush/scan_flush.py build/checks/scan_flush.v
+
+# LANDING CHECKS
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-flow: flow-place flow-check flow-early four-state scan-flush
+
+clean:
+	rm -rf build/*
+
+include flow/flow.mk
+-include model/murphi/murphi.mk

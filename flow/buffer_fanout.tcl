@@ -1,0 +1,95 @@
+# HIGH-FANOUT NETS
+# The reset and scan enable nets reach every flop. repair_design spends most of its time on them, so
+# they get a buffer tree built here by splitting their loads by location into groups of at most eight.
+set fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set fanout_group_size 8
+set fanout_threshold 1000
+
+proc fanout_pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of {iterm x y} into groups of at most the group size, cutting the longer side at the median
+proc fanout_split {loads} {
+    global fanout_group_size
+    if {[llength $loads] <= $fanout_group_size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [fanout_split [lrange $sorted 0 [expr {$half - 1}]]] [fanout_split [lrange $sorted $half end]]]
+}
+
+proc fanout_buffer_net {net} {
+    global fanout_buffer_master fanout_group_size
+    set block [ord::get_db_block]
+    set base [string map {/ _ . _ [ _ ] _ \\ _} [$net getName]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [list $iterm] [fanout_pin_location $iterm]]
+        }
+    }
+    set level 0
+    while {[llength $loads] > $fanout_group_size} {
+        set next {}
+        set index 0
+        foreach group [fanout_split $loads] {
+            set name "fanout_${base}_${level}_${index}"
+            set group_net [odb::dbNet_create $block "${name}_net"]
+            set buffer [odb::dbInst_create $block $fanout_buffer_master $name]
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            [$buffer findITerm X] connect $group_net
+            set input [$buffer findITerm A]
+            $input connect $net
+            lappend next [list $input $x $y]
+            incr index
+        }
+        set loads $next
+        incr level
+    }
+    return $level
+}
+
+set fanout_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set count 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    # Clock nets get their tree from the clock tree step
+    if {$clock} {
+        continue
+    }
+    if {$count > $fanout_threshold} {
+        lappend fanout_nets [list $net $count]
+    }
+}
+foreach entry $fanout_nets {
+    lassign $entry net count
+    set levels [fanout_buffer_net $net]
+    puts "buffer_fanout: [$net getName] $count loads, $levels levels"
+}

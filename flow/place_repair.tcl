@@ -1,0 +1,6 @@
+# SETUP REPAIR AT PLACEMENT
+# Setup is repaired once here, ahead of legalization, so that long paths show up at placement rather than after the tree.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 5 -verbose
+report_worst_slack -max -digits 3
+report_tns -max -digits 3

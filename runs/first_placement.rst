@@ -1,0 +1,56 @@
+First placement of the full design
+==================================
+
+Runs 1 to 4 took the full-size RTL (MERGE_DEPTH 4) through synthesis, floorplan, scan swap, power grid and global placement at four threads, and then looked at timing after buffering.
+
+Size
+----
+
+Synthesis with ``ABC_AREA = 1`` gave 100,027 cells without the ABC buffers (214,239 with them) and 14,272 flops, against about 32,000 cells and 7,000 flops in the requirements and the plan.
+The default ABC script (run 2) gave 88,575 cells from the same RTL.
+The flops split roughly as 5,660 in the 32 column arbiters, 4,200 in the merge network (four-entry nodes and twelve-entry tree outputs, which the cycle model needs for two events per cycle), 3,400 in the router, banks and readout, and 1,200 in the formatter and register port.
+The outline was sized by script for 52.1% (1.444 mm2 of cells and 1.201 mm2 of macros): a die of 3600.45 x 1440.18 um.
+Global placement reported 1.00% overflowed tiles.
+
+Buffering stall
+---------------
+
+The stock ``repair_design`` of the resize step ran for more than ten minutes on the core reset (14,743 loads) and ``scan_en`` (14,199 loads) without finishing, in runs 1 and 2::
+
+    67000 |     +2.6% |     447 |    8225 |          2392 |     27194
+
+We now build a buffer tree for every signal net with more than 1,000 loads before ``repair_design`` (``flow/buffer_fanout.tcl``), splitting the loads by location into groups of at most eight.
+``repair_design`` then finished in 103 s (run 3).
+
+Timing after buffering
+----------------------
+
+Run 3 first showed recovery failures of -8.7 ns into the ``reg_clk`` flops, on a path from ``scan_mode`` through the reset bypass.
+The flow had left ``scan_mode`` free along with ``scan_en``; it is now held at 0 in functional mode in the flow too, and only ``scan_en`` stays free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - step
+     - WNS (ns)
+     - TNS (ns)
+   * - 3
+     - after ``repair_design``
+     - -10.30
+     - -10,772
+   * - 4
+     - after ``repair_timing -setup`` (3 passes, 343 s)
+     - -2.93
+     - -478
+
+Worst endpoints by unit after run 4 (slow corner, late derate 1.113, placement parasitics)::
+
+    -2.93   39 u_root
+    -2.44  115 g_tree.u_tree.u_top.u_buffer
+    -2.20   48 g_tree.u_tree.g_second.u_node
+    -1.72   43 g_column.u_arbiter
+    -0.81   11 g_tree.u_tree.g_first.u_node.u_buffer
+
+The worst path runs from the read pointer of a tree's twelve-entry output buffer through the head multiplexer and the root's pick and watermark logic to the spine register, about 60 cells deep.
+The fix is in the RTL: heads from dedicated flops, comparisons in parallel, and the root split into two pair stages and a final merge, which costs one cycle of the latency budget.

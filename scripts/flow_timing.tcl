@@ -1,0 +1,20 @@
+# Slow-corner setup after placement in the functional mode: make flow-timing (TIMING_DB names the database)
+if {![info exists ::env(TIMING_DB)] || ![file exists $::env(TIMING_DB)]} {
+    puts "ERROR: TIMING_DB is not set or does not exist"
+    exit 2
+}
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TIMING_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Functional mode as signoff reads it, with the test inputs held by case analysis
+unset -nocomplain ::env(SCAN_ENABLES_FREE)
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_fanout -max_capacitance -violators
