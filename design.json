@@ -11,6 +11,7 @@
     "rtl/aer_frame_control.sv",
     "rtl/aer_column_arbiter.sv",
     "rtl/aer_merge_fifo.sv",
+    "rtl/aer_merge_select.sv",
     "rtl/aer_merge_node.sv",
     "rtl/aer_merge_tree.sv",
     "rtl/aer_merge_root.sv",
@@ -24,25 +25,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aer_tb",
-    "files": ["tb/aer_tb.sv"],
+    "files": [
+      "tb/aer_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=events", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=events",
+      "+test=latency"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/aer_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/aer_top_func.sdc"]},
-  "goal": {"figure": "events_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aer_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "events_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -179,3 +179,13 @@ For one hit in one snapshot with nothing else in flight, the event moves as foll
      - link register, ``link_valid`` high
 
 That is 9 cycles against the limit of 12, which leaves room for a register stage on the long tree-to-root wires.
+
+Models
+======
+
+The period-order merge and one bank's pipeline were model-checked before the RTL was closed, and a cycle model sized the buffers.
+What the models found and what had to be decided are part of this specification.
+
+.. include:: ../model/murphi/README.rst
+
+.. include:: ../model/README.rst

@@ -41,19 +41,18 @@ module aer_column_arbiter
     logic [CODE_W-1:0] code;
   } entry_t;
 
-  // Any hit, and more than one hit, as a balanced tree to keep the col_hits path shallow
+  // Number of hits saturated at three, as a balanced tree to keep the col_hits path shallow
   function automatic logic [1:0] count_hits(input logic [ROWS-1:0] hits);
-    logic node_any [1:2*ROWS-1];
-    logic node_many [1:2*ROWS-1];
+    logic [1:0] node [1:2*ROWS-1];
+    logic [2:0] both;
     for (int r = 0; r < ROWS; r++) begin
-      node_any[ROWS + r] = hits[r];
-      node_many[ROWS + r] = 1'b0;
+      node[ROWS + r] = {1'b0, hits[r]};
     end
     for (int n = ROWS - 1; n >= 1; n--) begin
-      node_any[n] = node_any[2*n] | node_any[2*n + 1];
-      node_many[n] = node_many[2*n] | node_many[2*n + 1] | (node_any[2*n] & node_any[2*n + 1]);
+      both = 3'(node[2*n]) + 3'(node[2*n + 1]);
+      node[n] = both[2] ? 2'd3 : both[1:0];
     end
-    return {node_many[1], node_any[1]};
+    return node[1];
   endfunction
 
   // ADMISSION WINDOW
@@ -104,12 +103,24 @@ module aer_column_arbiter
   // PENDING MASK
   // A snapshot is only taken once this cycle's grant empties the old mask, so col_hits replaces it whole.
   logic [ROWS-1:0] pending_next;
-  logic [1:0] left_count;
+  logic [1:0] hits_count;
+  logic [1:0] pending_count;
+  logic kept_any;
+  logic kept_several;
+  logic left_any;
+  logic left_several;
   logic pending_enable;
 
   assign pending_next = take ? col_hits : (pending & ~lowest);
-  assign left_count = count_hits(pending_next);
   assign pending_enable = take | grant;
+
+  // Hits left after this edge, counted beside the priority encoder: a grant removes exactly one
+  assign hits_count = count_hits(col_hits);
+  assign pending_count = count_hits(pending);
+  assign kept_any = grant ? pending_count[1] : (pending_count != 2'd0);
+  assign kept_several = grant ? (pending_count == 2'd3) : pending_count[1];
+  assign left_any = take ? (hits_count != 2'd0) : kept_any;
+  assign left_several = take ? hits_count[1] : kept_several;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pending
     logic gated_clk;
@@ -193,32 +204,46 @@ module aer_column_arbiter
 
   // OUTPUT BUFFER
   // Entry 0 is the head, so the tree sees flop outputs. The code is written straight from the pins.
+  // The parent decides the pop late in the cycle, so every next state is prepared for both
+  // outcomes (index 1 with the pop) and the pop only selects.
   entry_t entry [DEPTH];
   entry_t entry_next [DEPTH];
-  entry_t kept [DEPTH];
+  entry_t entry_option [2][DEPTH];
+  entry_t kept [2][DEPTH];
   entry_t arriving;
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_valid_next;
-  logic [DEPTH-1:0] kept_valid;
-  logic [DEPTH-1:0] kept_below;
-  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] valid_option [2];
+  logic [DEPTH-1:0] kept_valid [2];
+  logic [DEPTH-1:0] kept_below [2];
+  logic [DEPTH-1:0] write_slot [2];
   logic pop;
 
   assign pop = out_pop & entry_valid[0];
   assign arriving = {flight_period, flight_row, col_code};
 
   always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      kept[i] = pop ? entry[i + 1] : entry[i];
-    end
-    kept[DEPTH - 1] = entry[DEPTH - 1];
-    kept_valid = pop ? (entry_valid >> 1) : entry_valid;
-    kept_below = DEPTH'({kept_valid, 1'b1});
-    write_slot = {DEPTH{flight_valid}} & ~kept_valid & kept_below;
     for (int i = 0; i < DEPTH; i++) begin
-      entry_next[i] = write_slot[i] ? arriving : kept[i];
+      kept[0][i] = entry[i];
     end
-    entry_valid_next = kept_valid | write_slot;
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      kept[1][i] = entry[i + 1];
+    end
+    kept[1][DEPTH - 1] = entry[DEPTH - 1];
+    kept_valid[0] = entry_valid;
+    kept_valid[1] = entry_valid >> 1;
+    for (int o = 0; o < 2; o++) begin
+      kept_below[o] = DEPTH'({kept_valid[o], 1'b1});
+      write_slot[o] = {DEPTH{flight_valid}} & ~kept_valid[o] & kept_below[o];
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_option[o][i] = write_slot[o][i] ? arriving : kept[o][i];
+      end
+      valid_option[o] = kept_valid[o] | write_slot[o];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_next[i] = pop ? entry_option[1][i] : entry_option[0][i];
+    end
+    entry_valid_next = pop ? valid_option[1] : valid_option[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,17 +267,21 @@ module aer_column_arbiter
   assign out_event = {head.period, head.row, COLUMN_W'(COLUMN), head.code};
 
   // CREDIT
-  logic [COMMITTED_W-1:0] committed;  // entries plus grants in flight after this edge
+  logic [COMMITTED_W-1:0] committed [2];  // entries plus grants in flight after this edge
+  logic [1:0] credit_option;
   logic credit_next;
 
   always_comb begin
-    committed = COMMITTED_W'(grant) + COMMITTED_W'(col_grant_valid);
-    for (int i = 0; i < DEPTH; i++) begin
-      committed = committed + COMMITTED_W'(entry_valid_next[i]);
+    for (int o = 0; o < 2; o++) begin
+      committed[o] = COMMITTED_W'(grant) + COMMITTED_W'(col_grant_valid);
+      for (int i = 0; i < DEPTH; i++) begin
+        committed[o] = committed[o] + COMMITTED_W'(valid_option[o][i]);
+      end
+      credit_option[o] = committed[o] < COMMITTED_W'(DEPTH);
     end
   end
 
-  assign credit_next = committed < COMMITTED_W'(DEPTH);
+  assign credit_next = pop ? credit_option[1] : credit_option[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,14 +293,11 @@ module aer_column_arbiter
 
   // LOOK-AHEAD READY
   // The mask left after this edge may hold one hit only if the next edge is sure to grant it.
-  logic left_any;
-  logic left_several;
   logic [PERIOD_W-1:0] offset;
   logic admit_next;
+  logic [1:0] ready_option;
   logic ready_next;
 
-  assign left_any = left_count[0];
-  assign left_several = left_count[1];
   assign offset = next_period - window_base;
 
   always_comb begin
@@ -282,7 +308,9 @@ module aer_column_arbiter
     end
   end
 
-  assign ready_next = seeded & ~left_several & (~left_any | credit_next) & admit_next;
+  assign ready_option[0] = seeded & ~left_several & (~left_any | credit_option[0]) & admit_next;
+  assign ready_option[1] = seeded & ~left_several & (~left_any | credit_option[1]) & admit_next;
+  assign ready_next = pop ? ready_option[1] : ready_option[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,24 +321,26 @@ module aer_column_arbiter
   end
 
   // WATERMARK
+  logic [PERIOD_W-1:0] watermark_idle;
+  logic [PERIOD_W-1:0] watermark_option [2];
   logic [PERIOD_W-1:0] watermark_next;
-  logic [PERIOD_W-1:0] head_next_period;
-
-  assign head_next_period = entry_next[0][ROW_W + CODE_W +: PERIOD_W];
 
   always_comb begin
-    if (entry_valid_next[0]) begin
-      watermark_next = head_next_period;
-    end else if (col_grant_valid) begin
-      watermark_next = grant_period;
+    if (col_grant_valid) begin
+      watermark_idle = grant_period;
     end else if (grant) begin
-      watermark_next = snapshot_period;
+      watermark_idle = snapshot_period;
     end else if (left_any) begin
-      watermark_next = snapshot_period_next;
+      watermark_idle = snapshot_period_next;
     end else begin
-      watermark_next = next_period_next;
+      watermark_idle = next_period_next;
+    end
+    for (int o = 0; o < 2; o++) begin
+      watermark_option[o] = valid_option[o][0] ? entry_option[o][0].period : watermark_idle;
     end
   end
+
+  assign watermark_next = pop ? watermark_option[1] : watermark_option[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

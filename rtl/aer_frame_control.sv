@@ -74,18 +74,13 @@ module aer_frame_control
   localparam int REMAINING_W = FRAME_LENGTH_W + 1;
 
   logic [REMAINING_W-1:0] remaining;
-  logic [REMAINING_W-1:0] remaining_base;
   logic [REMAINING_W-1:0] remaining_next;
-  logic [REMAINING_W-1:0] end_offset;
   logic [PERIOD_W-1:0] advance;
-  logic [PERIOD_W:0] low_next;
-  logic [REMAINING_W-PERIOD_W-1:0] high_less;
   logic [FRAME_LENGTH_W-1:0] length;
   logic start_idle;
   logic finish;
   logic start;
   logic cut;
-  logic load;
 
   assign advance = root_watermark - admit_base;
   assign length = (setting_frame_length == '0) ? FRAME_LENGTH_W'(1) : setting_frame_length;
@@ -94,23 +89,54 @@ module aer_frame_control
   assign finish = ((state == MARKER) & marker_done) | ((state == READOUT) & readout_done);
   assign start = start_idle | (finish & setting_enable);
   assign cut = enable_cleared & (state == ACQUIRE) & (remaining > REMAINING_W'(SPAN_MAX));
-  assign load = start | cut;
-
-  // A clear of enable is seen one cycle after the setting falls, so it never meets a start
-  assign end_offset = start ? REMAINING_W'(length) : REMAINING_W'(SPAN_MAX);
-  assign remaining_base = load ? end_offset : remaining;
 
   // The upper bits take at most a borrow from the six-bit step, so they are selected rather than subtracted
-  assign low_next = {1'b0, remaining_base[PERIOD_W-1:0]} - {1'b0, advance};
-  assign high_less = remaining_base[REMAINING_W-1:PERIOD_W] - 1'b1;
-  assign remaining_next = {low_next[PERIOD_W] ? high_less : remaining_base[REMAINING_W-1:PERIOD_W], low_next[PERIOD_W-1:0]};
+  function automatic logic [REMAINING_W-1:0] less_advance(input logic [REMAINING_W-1:0] base, input logic [PERIOD_W-1:0] step);
+    logic [PERIOD_W:0] low;
+    logic [REMAINING_W-PERIOD_W-1:0] high;
+    low = {1'b0, base[PERIOD_W-1:0]} - {1'b0, step};
+    high = base[REMAINING_W-1:PERIOD_W];
+    return {low[PERIOD_W] ? high - 1'b1 : high, low[PERIOD_W-1:0]};
+  endfunction
 
   // The span is taken from the low seven bits, because 128 or more periods less one step still exceed SPAN_MAX
-  logic [PERIOD_W:0] near_next;
-  logic far;
+  function automatic logic [SPAN_W-1:0] span_of(input logic [REMAINING_W-1:0] base, input logic [PERIOD_W-1:0] step);
+    logic [PERIOD_W:0] near;
+    logic far;
+    near = base[PERIOD_W:0] - {1'b0, step};
+    far = |base[REMAINING_W-1:PERIOD_W+1];
+    return (far | (near > (PERIOD_W + 1)'(SPAN_MAX))) ? SPAN_W'(SPAN_MAX) : near[SPAN_W-1:0];
+  endfunction
 
-  assign near_next = remaining_base[PERIOD_W:0] - {1'b0, advance};
-  assign far = |remaining_base[REMAINING_W-1:PERIOD_W+1];
+  // Every candidate is stepped in parallel, so the frame sequence only selects among them.
+  // A clear of enable is seen one cycle after the setting falls, so it never meets a start.
+  logic [REMAINING_W-1:0] started;
+  logic [REMAINING_W-1:0] shortened;
+  logic [REMAINING_W-1:0] continued;
+  logic [SPAN_W-1:0] span_started;
+  logic [SPAN_W-1:0] span_shortened;
+  logic [SPAN_W-1:0] span_continued;
+  logic [SPAN_W-1:0] span_next;
+
+  assign started = less_advance(REMAINING_W'(length), advance);
+  assign shortened = less_advance(REMAINING_W'(SPAN_MAX), advance);
+  assign continued = less_advance(remaining, advance);
+  assign span_started = span_of(REMAINING_W'(length), advance);
+  assign span_shortened = span_of(REMAINING_W'(SPAN_MAX), advance);
+  assign span_continued = span_of(remaining, advance);
+
+  always_comb begin
+    if (start) begin
+      remaining_next = started;
+      span_next = span_started;
+    end else if (cut) begin
+      remaining_next = shortened;
+      span_next = span_shortened;
+    end else begin
+      remaining_next = continued;
+      span_next = span_continued;
+    end
+  end
 
   // FRAME SEQUENCE
   always_comb begin
@@ -174,13 +200,7 @@ module aer_frame_control
       state <= state_next;
       remaining <= remaining_next;
       admit_base <= seed_valid ? seed_period : root_watermark;
-      if (state_next != ACQUIRE) begin
-        admit_span <= '0;
-      end else if (far | (near_next > (PERIOD_W + 1)'(SPAN_MAX))) begin
-        admit_span <= SPAN_W'(SPAN_MAX);
-      end else begin
-        admit_span <= near_next[SPAN_W-1:0];
-      end
+      admit_span <= (state_next == ACQUIRE) ? span_next : '0;
       if (enable_cleared) begin
         active_enable <= 1'b0;
       end else if (copy_settings) begin

@@ -164,13 +164,19 @@ module aer_hist_bank
   // LANE ADDERS
   assign base = forward_hit ? forward_data : read_data;
 
+  // The overflow is found from the two low bits and the all-ones test of the rest, so the
+  // saturation count does not wait for the carry chain of the adder.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [COUNT_W:0] total;
-      total = {1'b0, base[COUNT_W*l +: COUNT_W]} + (COUNT_W + 1)'(add_count[l]);
-      sum[COUNT_W*l +: COUNT_W] = total[COUNT_W] ? '1 : total[COUNT_W-1:0];
+      logic [COUNT_W-1:0] lane_base;
+      logic [2:0] low;
+      logic overflow;
+      lane_base = base[COUNT_W*l +: COUNT_W];
+      low = 3'(lane_base[1:0]) + 3'(add_count[l]);
+      overflow = (&lane_base[COUNT_W-1:2]) & low[2];
+      sum[COUNT_W*l +: COUNT_W] = overflow ? '1 : lane_base + COUNT_W'(add_count[l]);
       // Past 65,535 the low bits hold the excess minus one
-      lost[l] = total[COUNT_W] ? total[1:0] + 2'd1 : 2'd0;
+      lost[l] = overflow ? low[1:0] + 2'd1 : 2'd0;
     end
     lost_total = lost[0] + lost[1] + lost[2] + lost[3];
   end

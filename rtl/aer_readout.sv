@@ -29,7 +29,9 @@ module aer_readout
   localparam int LANE_SUM_W = COUNT_W + 2;
   localparam int LANE_MOMENT_W = COUNT_W + 3;
   localparam int READ_STAGES = 4;
-  localparam int SUM_STAGES = 2;
+  localparam int SUM_STAGES = 3;
+  localparam int MOMENT_LOW_W = 20;
+  localparam int PHOTONS_LOW_W = 16;
 
   typedef struct packed {
     logic valid;
@@ -38,17 +40,13 @@ module aer_readout
   } record_tag_t;
 
   typedef struct packed {
-    record_tag_t record;
-    logic [1:0] rotation;
-  } pixel_tag_t;
-
-  typedef struct packed {
     logic [LANE_SUM_W-1:0] total;
     logic [LANE_SUM_W-1:0] early;
     logic [LANE_MOMENT_W-1:0] moment;   // sum of (bin mod 4) x count
   } lane_sum_t;
 
   typedef struct packed {
+    logic [BINS-1:0][COUNT_W-1:0] count;
     lane_sum_t [LANES-1:0] lane;
     logic [EARLY_W-1:0] early;
     logic [EARLY_W-1:0] total;
@@ -65,13 +63,34 @@ module aer_readout
   logic [9:0] pixel;
   logic read_now;
   logic active;
-  pixel_tag_t issue_tag;
-  pixel_tag_t read_tag [READ_STAGES];    // from the read to its data on channel_data
-  pixel_tag_t data_tag;
-  record_tag_t sum_tag [SUM_STAGES];     // through the two sum stages
+  logic totals_final;
+  record_tag_t issue_tag;
+  record_tag_t read_tag [READ_STAGES];   // from the read to its data on channel_data
+  logic [1:0] issue_rotation;
+  logic [1:0] read_rotation [READ_STAGES-1];
+  record_tag_t data_tag;
+  logic [BINS*BANK_INDEXES-1:0] data_select;  // one-hot bank of each bin
+  logic [BINS-1:0] data_early;
+  record_tag_t sum_tag [SUM_STAGES];     // through the count and the two sum stages
   record_tag_t output_tag;
   pipeline_t pipeline_next;
   pipeline_t pipeline_q;
+
+  // ROTATION DECODE
+  logic [1:0] select_rotation;
+  logic [BINS*BANK_INDEXES-1:0] select_next;
+  logic [BINS-1:0] early_next;
+
+  assign select_rotation = read_rotation[READ_STAGES-2];
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      for (int k = 0; k < BANK_INDEXES; k++) begin
+        select_next[BANK_INDEXES*b + k] = (select_rotation == 2'(k - b));
+      end
+      early_next[b] = 5'(b) < bin_boundary;
+    end
+  end
 
   // CLEAR PASS AND PIXEL SEQUENCE
   assign read_now = reading & format_credit;
@@ -124,10 +143,10 @@ module aer_readout
   end
 
   // PIXEL TAGS
-  assign issue_tag.record.valid = read_now;
-  assign issue_tag.record.first = (pixel == '0);
-  assign issue_tag.record.last = (pixel == '1);
-  assign issue_tag.rotation = pixel[2:1] + pixel[6:5];
+  assign issue_tag.valid = read_now;
+  assign issue_tag.first = (pixel == '0);
+  assign issue_tag.last = (pixel == '1);
+  assign issue_rotation = pixel[2:1] + pixel[6:5];
   assign data_tag = read_tag[READ_STAGES-1];
   assign output_tag = sum_tag[SUM_STAGES-1];
 
@@ -136,6 +155,11 @@ module aer_readout
       for (int i = 0; i < READ_STAGES; i++) begin
         read_tag[i] <= '0;
       end
+      for (int i = 0; i < READ_STAGES - 1; i++) begin
+        read_rotation[i] <= '0;
+      end
+      data_select <= '0;
+      data_early <= '0;
       for (int i = 0; i < SUM_STAGES; i++) begin
         sum_tag[i] <= '0;
       end
@@ -143,13 +167,20 @@ module aer_readout
       record_valid <= 1'b0;
       record_last <= 1'b0;
       done <= 1'b0;
+      totals_final <= 1'b0;
       totals_valid <= 1'b0;
     end else begin
       read_tag[0] <= issue_tag;
+      read_rotation[0] <= issue_rotation;
+      for (int i = 1; i < READ_STAGES - 1; i++) begin
+        read_rotation[i] <= read_rotation[i-1];
+      end
       for (int i = 1; i < READ_STAGES; i++) begin
         read_tag[i] <= read_tag[i-1];
       end
-      sum_tag[0] <= data_tag.record;
+      data_select <= select_next;
+      data_early <= early_next;
+      sum_tag[0] <= data_tag;
       for (int i = 1; i < SUM_STAGES; i++) begin
         sum_tag[i] <= sum_tag[i-1];
       end
@@ -161,26 +192,37 @@ module aer_readout
       record_valid <= output_tag.valid;
       record_last <= output_tag.valid & output_tag.last;
       done <= output_tag.valid & output_tag.last;
-      totals_valid <= output_tag.valid & output_tag.last;
+      totals_final <= output_tag.valid & output_tag.last;
+      totals_valid <= totals_final;
     end
   end
 
   // DE-ROTATION AND LANE SUMS
   // Bin 4l+j of the pixel sits in lane l of bank index (j + rotation) mod 4.
+  // The rotation is decoded one cycle early into one-hot selects, one set per bin, so that
+  // no flop fans out to the whole 256-bit word. The de-rotated counts are registered before
+  // the adders, because the bus comes from the far channels. The early mask is registered
+  // too, which is safe because the bin boundary changes only between frames.
   // Balanced adder trees keep the carry chains short.
-  logic [COUNT_W-1:0] count [BINS];
-  logic [COUNT_W-1:0] early_count [BINS];
+  logic [BINS-1:0][COUNT_W-1:0] derotated;
+  logic [BINS-1:0][COUNT_W-1:0] count;
+  logic [BINS-1:0][COUNT_W-1:0] early_count;
   lane_sum_t [LANES-1:0] lane_next;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    for (genvar j = 0; j < BANK_INDEXES; j++) begin : g_bin
-      logic [1:0] index;
-
-      assign index = 2'(j) + data_tag.rotation;
-      assign count[4*l + j] = channel_data[index][COUNT_W*l +: COUNT_W];
-      assign early_count[4*l + j] = (5'(4*l + j) < bin_boundary) ? count[4*l + j] : '0;
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      derotated[b] = '0;
+      for (int k = 0; k < BANK_INDEXES; k++) begin
+        derotated[b] = derotated[b] | ({COUNT_W{data_select[BANK_INDEXES*b + k]}} & channel_data[k][COUNT_W*(b/4) +: COUNT_W]);
+      end
+      early_count[b] = {COUNT_W{data_early[b]}} & count[b];
     end
+  end
 
+  assign pipeline_next.count = derotated;
+  assign count = pipeline_q.count;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign lane_next[l].total = (LANE_SUM_W'(count[4*l]) + LANE_SUM_W'(count[4*l + 1]))
                               + (LANE_SUM_W'(count[4*l + 2]) + LANE_SUM_W'(count[4*l + 3]));
     assign lane_next[l].early = (LANE_SUM_W'(early_count[4*l]) + LANE_SUM_W'(early_count[4*l + 1]))
@@ -237,14 +279,56 @@ module aer_readout
   // FRAME TOTALS
   // A frame holds at most 1,024 x 16 x 65,535 photons, below 2^30, so the
   // photon total never reaches the 32-bit limit and carries no clamp.
+  // Each total is split in two, and the carry of the low part reaches the high part one
+  // cycle later, so totals_valid rises one cycle after the last record.
+  logic [MOMENT_LOW_W-1:0] moment_low;
+  logic [TOTAL_MOMENT_W-MOMENT_LOW_W-1:0] moment_high;
+  logic [MOMENT_W-MOMENT_LOW_W-1:0] moment_upper;    // upper bits of the last pixel's moment
+  logic moment_carry;
+  logic [PHOTONS_LOW_W-1:0] photons_low;
+  logic [TOTAL_PHOTONS_W-PHOTONS_LOW_W-1:0] photons_high;
+  logic [EARLY_W-PHOTONS_LOW_W-1:0] photons_upper;
+  logic photons_carry;
+  logic restart;
+
+  assign restart = output_tag.valid & output_tag.first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_photons <= '0;
-      total_moment <= '0;
+      moment_low <= '0;
+      moment_upper <= '0;
+      moment_carry <= 1'b0;
+      photons_low <= '0;
+      photons_upper <= '0;
+      photons_carry <= 1'b0;
     end else if (output_tag.valid) begin
-      total_photons <= (output_tag.first ? '0 : total_photons) + TOTAL_PHOTONS_W'(pipeline_q.total);
-      total_moment <= (output_tag.first ? '0 : total_moment) + TOTAL_MOMENT_W'(pipeline_q.moment);
+      {moment_carry, moment_low} <= (MOMENT_LOW_W + 1)'(output_tag.first ? '0 : moment_low) + (MOMENT_LOW_W + 1)'(pipeline_q.moment[MOMENT_LOW_W-1:0]);
+      moment_upper <= pipeline_q.moment[MOMENT_W-1:MOMENT_LOW_W];
+      {photons_carry, photons_low} <= (PHOTONS_LOW_W + 1)'(output_tag.first ? '0 : photons_low) + (PHOTONS_LOW_W + 1)'(pipeline_q.total[PHOTONS_LOW_W-1:0]);
+      photons_upper <= pipeline_q.total[EARLY_W-1:PHOTONS_LOW_W];
+    end else begin
+      moment_upper <= '0;
+      moment_carry <= 1'b0;
+      photons_upper <= '0;
+      photons_carry <= 1'b0;
     end
   end
+
+  // The first pixel of a frame never follows the last of the one before, so no carry is pending at a restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moment_high <= '0;
+      photons_high <= '0;
+    end else if (restart) begin
+      moment_high <= '0;
+      photons_high <= '0;
+    end else begin
+      moment_high <= moment_high + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_upper) + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_carry);
+      photons_high <= photons_high + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_upper) + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_carry);
+    end
+  end
+
+  assign total_moment = {moment_high, moment_low};
+  assign total_photons = {photons_high, photons_low};
 
 endmodule
