@@ -60,7 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=events",
-      "+test=latency"
+      "+test=latency",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=histogram",
+      "+test=registers",
+      "+test=resets",
+      "+test=codes",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

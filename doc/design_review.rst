@@ -98,7 +98,7 @@ First review
      - Columns in step with a fixed tie-break feed one bank group.
      - medium
      - Round-robin ties and a bank rotation with row bits.
-     - bench R16 (``test=workload`` variants)
+     - bench R16 (``test=codes``)
    * - R17
      - Reset lengths and the return from scan are undefined.
      - medium
