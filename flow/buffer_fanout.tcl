@@ -1,9 +1,10 @@
 # HIGH-FANOUT NETS
 # The reset and scan enable nets reach every flop. repair_design spends most of its time on them, so
 # they get a buffer tree built here by splitting their loads by location into groups of at most eight.
-set fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set fanout_group_size 8
-set fanout_threshold 1000
+# Hooks are sourced inside a procedure, so the settings that the procedures read are global.
+set ::fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::fanout_group_size 8
+set ::fanout_threshold 1000
 
 proc fanout_pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -84,7 +85,7 @@ foreach net [[ord::get_db_block] getNets] {
     if {$clock} {
         continue
     }
-    if {$count > $fanout_threshold} {
+    if {$count > $::fanout_threshold} {
         lappend fanout_nets [list $net $count]
     }
 }

@@ -42,18 +42,19 @@ def main():
                 sys.exit(f"stage_stamps: input {path} of stage {stage} is missing")
     results.mkdir(parents=True, exist_ok=True)
     changed = False
+    # Kept results get increasing dates in stage order, so each stage stays newer than the one before
+    stamp_time = time.time()
     for stage, outputs in STAGES:
         stamp = results / f"{stage}.inputs.sha1"
         # A stage's digest covers its own inputs and every earlier stage's
         current = digest([p for s, _ in STAGES[:[s for s, _ in STAGES].index(stage) + 1] for p in inputs[s]])
         kept = not changed and stamp.is_file() and stamp.read_text().strip() == current
         if kept:
-            now = time.time()
             for name in outputs:
                 target = results / name
                 if target.exists():
-                    now += 1
-                    os.utime(target, (now, now))
+                    stamp_time += 1
+                    os.utime(target, (stamp_time, stamp_time))
             print(f"flow: {stage} inputs unchanged")
         else:
             changed = True

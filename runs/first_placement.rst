@@ -54,3 +54,20 @@ Worst endpoints by unit after run 4 (slow corner, late derate 1.113, placement p
 
 The worst path runs from the read pointer of a tree's twelve-entry output buffer through the head multiplexer and the root's pick and watermark logic to the spine register, about 60 cells deep.
 The fix is in the RTL: heads from dedicated flops, comparisons in parallel, and the root split into two pair stages and a final merge, which costs one cycle of the latency budget.
+
+Run 5: restructured RTL
+-----------------------
+
+The merge FIFOs now keep their two heads and their watermark in flops of their own, the node choice compares every pair in parallel and selects late, and the root is two pair stages and a final merge.
+The readout decodes its rotation a cycle early, and the arbiter and frame control compute both outcomes of their late inputs.
+Module estimates (yosys and abc on the slow library, late derate 1.113, no wires) fell from 5.2 to 8.7 ns to 4.7 to 5.6 ns.
+
+The design grew to 113,780 cells and 14,680 flops, and the outline to 3694.95 x 1477.98 um at 52.0%.
+Global placement reported 1.11% overflowed tiles.
+
+After ``repair_design`` the worst slack was -7.76 ns, on the watermark registers of the level-2 merge nodes (``g_tree[3].u_tree.g_second[1].u_node.u_buffer.watermark``), against -10.30 ns on the root in run 3.
+So the restructure moved the worst path from the root into the nodes, where the module estimate had said 5.6 ns and the placed design, with its wires across the north band and the spine, still gives far more.
+``repair_timing`` was at -6.03 ns after 765 iterations when this record was written, and had not finished.
+
+What is still unchecked: hold, the shift mode, and timing after legalization.
+The next step is in the RTL again: the node's watermark for the next cycle depends on the pop decision of the same cycle, so it should be registered from the pop-independent candidates one cycle later, which the stream rules allow because a watermark may lag.

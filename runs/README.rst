@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Every run is at four threads with ``OR_SEED = 11``.
+Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics.
+Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, run 5 is the flow with the restructured RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+   * - 1
+     - first full-size RTL, ``ABC_AREA = 1``
+     - global placement; resize stopped after 10 min
+     - not meaningful (unbuffered)
+     - -
+     - not run
+     - 1.00% of tiles
+     - not run
+     - 100,027
+   * - 2
+     - default ABC script
+     - global placement; resize stopped
+     - -
+     - -
+     - not run
+     - -
+     - not run
+     - 88,575
+   * - 3
+     - buffer trees for nets over 1,000 loads, ``scan_mode`` held in the flow
+     - resize (``repair_design``, 103 s)
+     - -10.30
+     - -10,772
+     - not run
+     - -
+     - not run
+     - 100,027
+   * - 4
+     - ``repair_timing -setup``, 3 passes
+     - resize
+     - -2.93
+     - -478
+     - not run
+     - -
+     - not run
+     - 100,027
+   * - 5
+     - merge heads from flops, parallel compares, pair stages at the root; readout, arbiter and frame control restructured
+     - global placement, resize with setup repair (in progress at the time of writing)
+     - -7.76 after ``repair_design``
+     - -13,059 (endpoint TNS)
+     - not run
+     - 1.11% of tiles
+     - not run
+     - 113,780
+
+Records: ``first_placement.rst`` (runs 1 to 5).
