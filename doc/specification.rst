@@ -78,7 +78,8 @@ A node counts only its registered free space, so it passes at most ``MERGE_DEPTH
 Ties between equal periods are broken round-robin, so that columns running in step do not all feed the same banks.
 The top node of each tree has a deeper buffer (twelve entries) that keeps two events ready for the root across the admission loop.
 The root takes up to two events per cycle from the four trees, both from one tree if need be, and the last events of one period together with the first of the next.
-It loads them into the two-slot spine register, but only with a credit from the consumer.
+It is built as two pair stages (trees 0 and 1, trees 2 and 3) with four-entry buffers and a final two-input merge, because a four-input choice in one cycle was 10 ns long at the first placement.
+The final merge loads the two-slot spine register, but only with a credit from the consumer.
 
 Bank router and queues
 ----------------------
@@ -172,13 +173,15 @@ For one hit in one snapshot with nothing else in flight, the event moves as foll
    * - 6
      - top node (tree output buffer)
    * - 7
-     - root into the spine register
+     - root pair stage
    * - 8
-     - formatter buffer
+     - final merge into the spine register
    * - 9
+     - formatter buffer
+   * - 10
      - link register, ``link_valid`` high
 
-That is 9 cycles against the limit of 12, which leaves room for a register stage on the long tree-to-root wires.
+That is 10 cycles against the limit of 12, and the bench measures 10 (``test=latency``).
 
 Models
 ======

@@ -19,6 +19,7 @@ Global placement of the full design (run 5): two stacks of four SRAMs at the wes
 | events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit 8e568ad |
 | readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit 8e568ad |
 | latency, snapshot to link, uncontended | 12 cycles | 10 | bench `test=latency`, commit 8e568ad |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 22 of 30 / 14 of 20 | `signoff --only mutants`, commit 8e568ad (open) |
 | synthesized size | 96,000 logic cells (1.5 x planned) | 113,780 | run 5 (open) |
 | size in the requirements | about 32,000 cells | 113,780 | run 5 (open) |
 | placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | see runs/ | run 5 (open) |
@@ -35,7 +36,9 @@ Closed: the specification and the interface note (`doc/`), the review table, the
 Open:
 - Size: 113,780 logic cells and 14,680 flops, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements. The buffer depths that two events per cycle need (cycle model) set most of it.
 - Placed setup slack: the merge network's node watermark and pop paths are still several nanoseconds long after placement repair (runs/first_placement.rst).
-- Clock tree, routing, GDS and the full sign-off have not been run.
+- Mutants: 22 of 30 caught over all modules, against 26; the survivors (mostly the merge choice's tie and second-pick terms, which change only the rate and the tie order) need sharper bench checks.
+- The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
+- Clock tree, routing, GDS and the full sign-off have not been run, nor gate-level simulation, coverage, equivalence and crossings.
 
 ## Layout of the repository
 
