@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics.
-Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, run 5 is the flow with the restructured RTL.
+Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - global placement, resize with setup repair (in progress at the time of writing)
      - -7.76 after ``repair_design``
      - -13,059 (endpoint TNS)
+     - not run
+     - 1.11% of tiles
+     - not run
+     - 113,780
+   * - 6
+     - setup repair bounded to two passes of 1,000 iterations
+     - resize with setup repair, then legalization
+     - -2.23 after ``repair_timing``
+     - -1,025
      - not run
      - 1.11% of tiles
      - not run

@@ -71,3 +71,10 @@ So the restructure moved the worst path from the root into the nodes, where the 
 
 What is still unchecked: hold, the shift mode, and timing after legalization.
 The next step is in the RTL again: the node's watermark for the next cycle depends on the pop decision of the same cycle, so it should be registered from the pop-independent candidates one cycle later, which the stream rules allow because a watermark may lag.
+
+Run 6, the same RTL with the repair bounded to two passes of 1,000 iterations (so that CI can run it), ended the resize step at::
+
+    worst slack max -2.231
+    tns max -1024.679
+
+The second pass gained most of it. Legalization follows; its slack was not read before this record was written.

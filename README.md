@@ -22,7 +22,7 @@ Global placement of the full design (run 5): two stacks of four SRAMs at the wes
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 22 of 30 / 14 of 20 | `signoff --only mutants`, commit 8e568ad (open) |
 | synthesized size | 96,000 logic cells (1.5 x planned) | 113,780 | run 5 (open) |
 | size in the requirements | about 32,000 cells | 113,780 | run 5 (open) |
-| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | see runs/ | run 5 (open) |
+| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -2.23 ns before legalization | run 6 (open) |
 | setup and hold, both corners, routed | 0 ns | not run | - |
 | clock insertion delay / skew | 2.7 ns / 0.6 ns | not run (no clock tree yet) | - |
 | maximum transition, data / clock | 0.8 ns / 0.4 ns | not run | - |
