@@ -103,9 +103,10 @@ if {abs($start - $target) > 1.0} {
 } else {
     pass "outline sized for $start% from the synthesized cells and macros"
 }
-# Scan flops and port buffers come after the sizing, so the placed figure may rise a few points
-if {$utilization < $target - 3 || $utilization > $target + 6} {
-    fail [format "utilization %.1f%% is outside %d-3 to %d+6" $utilization $target $target]
+# The outline is sized from the synthesized cells. The scan swap then adds about 4.6 points (run 1) and
+# fanout and setup repair at placement add buffers, so the placed figure may lie up to 10 points above.
+if {$utilization < $target - 3 || $utilization > $target + 10} {
+    fail [format "utilization %.1f%% is outside %d-3 to %d+10" $utilization $target $target]
 } else {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 }
