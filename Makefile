@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/aer_top.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff clean
+.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff checks clean
 
 all: bench
 
@@ -31,8 +31,20 @@ ci-function:
 
 ci-flow: flow-place flow-check flow-early four-state scan-flush
 
+# SIGN-OFF
+# The command judges the routed design; the project's own checks cover what it does not measure
+checks: flow-check four-state scan-flush clock-check trunk-check
+
+# Both halves run even when one fails, and the target fails if either did
+signoff: flow-finish
+	status=0; \
+	$(MAKE) -k checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
+-include scripts/clock/clock.mk
 -include model/murphi/murphi.mk

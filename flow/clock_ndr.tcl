@@ -1,7 +1,6 @@
 # Trunk nets, from the clock root to the last buffer level, are routed on Metal4 and Metal5 at twice the
 # minimum width and spacing. Nets that drive only register, gate or macro clock pins are leaves and stay free.
 create_ndr -name clock_trunk -width {Metal4:0.4 Metal5:0.4} -spacing {Metal4:0.42 Metal5:0.42}
-set_routing_layers -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]

@@ -42,3 +42,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 include $(FLOW_DIR)/physical.mk
+include $(FLOW_DIR)/route.mk

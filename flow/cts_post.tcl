@@ -1,9 +1,20 @@
-# Port budgets count from the built tree, so the constraints are read again once it exists
+# Port budgets count from the built tree, so the constraints are read again once it exists, and once more
+# after the taps are balanced, since that moves the mean arrival
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/clock_balance.tcl
+detailed_placement
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/clock_ndr.tcl
 
+# TIMING REPAIR
+# Setup repair is bounded as at placement, because thousands of failing endpoints take hours a pass.
+# Hold is repaired in full, at both corners.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup -max_passes 2 -max_iterations 1000 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3

@@ -10,8 +10,16 @@ FLOW_FLOORPLAN_INPUTS = flow/physical.mk $(wildcard constraints/*) flow/floorpla
 	flow/place_pins.tcl flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl
 FLOW_MACRO_INPUTS = flow/place_macros.tcl flow/cut_rows.tcl flow/pdn.tcl flow/check_grid.tcl
 FLOW_PLACE_INPUTS = flow/scan_stitch.tcl flow/buffer_fanout.tcl flow/place_repair.tcl
+FLOW_CTS_INPUTS = flow/route.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_ndr.tcl flow/cts_post.tcl
+FLOW_ROUTE_INPUTS = flow/global_route.tcl
+FLOW_FINISH_INPUTS = flow/flow.mk
 
-.PHONY: flow-stale flow-synth flow-floorplan flow-place flow-check flow-legal flow-early flow-timing flow-image flow-clean
+# Detailed routing is most of the run and gets more threads; the count is pinned so that runs repeat
+ROUTE_CORES ?= 8
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
+
+.PHONY: flow-stale flow-synth flow-floorplan flow-place flow-check flow-legal flow-cts flow-grt flow-route flow-finish \
+	flow-early flow-timing flow-image flow-clean
 
 # A stage is redone when its inputs' content changes, not their dates
 comma := ,
@@ -19,7 +27,10 @@ flow-stale:
 	python3 flow/stage_stamps.py $(FLOW_RESULTS) \
 		synth=$(subst $(eval) ,$(comma),$(strip $(FLOW_SYNTH_INPUTS))) \
 		floorplan=$(subst $(eval) ,$(comma),$(strip $(FLOW_FLOORPLAN_INPUTS) $(FLOW_MACRO_INPUTS))) \
-		place=$(subst $(eval) ,$(comma),$(strip $(FLOW_PLACE_INPUTS)))
+		place=$(subst $(eval) ,$(comma),$(strip $(FLOW_PLACE_INPUTS))) \
+		cts=$(subst $(eval) ,$(comma),$(strip $(FLOW_CTS_INPUTS))) \
+		route=$(subst $(eval) ,$(comma),$(strip $(FLOW_ROUTE_INPUTS))) \
+		finish=$(subst $(eval) ,$(comma),$(strip $(FLOW_FINISH_INPUTS)))
 
 flow-synth: flow-stale
 	$(ORFS) synth
@@ -37,6 +48,18 @@ flow-check: flow-legal
 
 flow-legal: flow-place
 	$(ORFS) place
+
+flow-cts: flow-legal
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: flow-grt
+	$(ORFS_ROUTE) route
+
+flow-finish: flow-route
+	$(ORFS_ROUTE) finish
 
 FLOW_TIMING_STAGE ?= 3_5_place_dp
 flow-timing:

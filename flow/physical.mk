@@ -23,13 +23,3 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_fanout.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-
-# CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 0.03
-
-# FILL
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

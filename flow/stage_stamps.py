@@ -15,6 +15,11 @@ STAGES = [
                    "2_3_floorplan_tapcell.odb", "2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"]),
     ("place", ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_2_place_iop.tcl", "3_3_place_gp.odb",
                "3_4_place_resized.odb", "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
+    ("cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
+    ("route", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb",
+               "5_route.sdc"]),
+    ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_1_merged.gds", "6_final.odb", "6_final.sdc", "6_final.gds",
+                "6_final.v", "6_final.spef"]),
 ]
 
 

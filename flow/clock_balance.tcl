@@ -1,0 +1,124 @@
+# CLOCK BALANCE
+# Taps near the spine are early, because the rib wire to them is short. Each early tap gets delay cells
+# at its input until its mean sink arrival is within a step of the latest tap's.
+global balance_block
+set balance_block [ord::get_db_block]
+set db [ord::get_db]
+set delay_cells [lmap name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {$db findMaster $name}]
+set balance_step 0.08
+
+proc subtree_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                set output X
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output Y
+            } elseif {[string match sg13g2_slgcp_* $master]} {
+                set output GCLK
+            }
+            if {$output eq ""} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[[$inst findITerm $output] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm $output] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# TAPS AND THEIR SINKS
+set taps {}
+foreach inst [$balance_block getInsts] {
+    if {[string match clk_tap_* [$inst getName]]} {
+        set sinks [subtree_sinks [[$inst findITerm X] getNet]]
+        if {[llength $sinks]} {
+            dict set taps $inst $sinks
+        }
+    }
+}
+if {![dict size $taps]} {
+    utl::error FLW 30 "no clock taps found"
+}
+
+# DELAY INSERTION
+# A delay cell goes between the rib and the tap buffer, beside the tap. Each tap takes the longest cell
+# whose delay fits its deficit; the delays start as estimates and are updated from what each round measured.
+set cell_delay [dict create sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.15]
+set added 0
+estimate_parasitics -placement
+set means {}
+dict for {inst sinks} $taps {
+    dict set means $inst [mean_arrival $sinks]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 0} {$round < 8} {incr round} {
+    set inserted {}
+    dict for {inst mean} $means {
+        set deficit [expr {$target - $mean}]
+        set cell ""
+        foreach candidate $delay_cells {
+            if {[dict get $cell_delay [$candidate getName]] <= $deficit + $balance_step / 2} {
+                set cell $candidate
+                break
+            }
+        }
+        if {$cell eq "" || $deficit < $balance_step} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set rib_net [$input getNet]
+        set name [$inst getName]_delay$round
+        set delay [odb::dbInst_create $balance_block $cell $name]
+        set location [$inst getLocation]
+        $delay setLocation [lindex $location 0] [lindex $location 1]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $balance_block $name]
+        $net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $rib_net
+        [$delay findITerm X] connect $net
+        $input connect $net
+        dict set inserted $inst [$cell getName]
+        incr added
+    }
+    if {![dict size $inserted]} {
+        break
+    }
+
+    # Measure what each cell gave; the target stays the latest tap's mean before balancing
+    estimate_parasitics -placement
+    set gains {}
+    dict for {inst cell} $inserted {
+        set mean [mean_arrival [dict get $taps $inst]]
+        dict lappend gains $cell [expr {$mean - [dict get $means $inst]}]
+        dict set means $inst $mean
+    }
+    dict for {cell values} $gains {
+        dict set cell_delay $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    puts [format "clock balance: round %d, %d delay cells, target %.3f ns, cell delays %s" \
+        $round [dict size $inserted] $target $cell_delay]
+}
+
+set values [dict values $means]
+puts [format "clock balance: tap means %.3f to %.3f ns with %d delay cells" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
