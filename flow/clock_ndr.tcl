@@ -1,10 +1,11 @@
 # Trunk nets, from the clock root to the last buffer level, are routed on Metal4 and Metal5 at twice the
 # minimum width and spacing. Nets that drive only register, gate or macro clock pins are leaves and stay free.
-create_ndr -name clock_trunk -width {Metal4:0.4 Metal5:0.4} -spacing {Metal4:0.42 Metal5:0.42}
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
+global repeaters
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]
-set repeaters {sg13g2_buf_* sg13g2_inv_*}
+set repeaters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 
 proc is_repeater {inst} {
     global repeaters
