@@ -57,6 +57,9 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
     stop "cannot read $sdc: $message"
 }
+if {![llength $derates]} {
+    fail "$sdc sets no derates"
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     if {![file exists $::env(CLOCK_SPEF)]} {
         stop "$::env(CLOCK_SPEF) does not exist"

@@ -1,0 +1,52 @@
+# Writes a damaged copy of a database for the failing runs of the clock checks:
+# openroad -no_init -exit scripts/clock/break_db.tcl with BREAK_DB, BREAK_OUT and BREAK (sink, rule or wires)
+read_db $::env(BREAK_DB)
+set block [ord::get_db_block]
+
+proc clock_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend found $net
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+switch $::env(BREAK) {
+    sink {
+        set done 0
+        foreach net [clock_nets] {
+            foreach iterm [$net getITerms] {
+                if {!$done && [[$iterm getMTerm] getName] eq "CLK"} {
+                    puts "disconnected [$iterm getName] from [$net getName]"
+                    $iterm disconnect
+                    set done 1
+                }
+            }
+        }
+    }
+    rule {
+        foreach net [clock_nets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                puts "removed [[$net getNonDefaultRule] getName] from [$net getName]"
+                $net setNonDefaultRule NULL
+                break
+            }
+        }
+    }
+    wires {
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "removed the wires of $count nets"
+    }
+    default {
+        error "BREAK must be sink, rule or wires"
+    }
+}
+write_db $::env(BREAK_OUT)
