@@ -37,13 +37,13 @@ switch $::env(BREAK) {
     }
     wires {
         set count 0
-        foreach net [$block getNets] {
+        foreach net [clock_nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr count
             }
         }
-        puts "removed the wires of $count nets"
+        puts "removed the wires of $count clock nets"
     }
     default {
         error "BREAK must be sink, rule or wires"

@@ -299,10 +299,10 @@ foreach clock $clocks {
     if {$clock eq $limited_clock} {
         lassign $total count registers latest earliest mean skew
         if {$latest > $max_insertion} {
-            fail [format "%s insertion %.3f ns exceeds %.2f ns" $clock $latest $max_insertion]
+            fail [format "%s insertion %.3f ns exceeds %.3f ns" $clock $latest $max_insertion]
         }
         if {$skew ne "" && $skew > $max_skew} {
-            fail [format "%s register skew %.3f ns exceeds %.2f ns" $clock $skew $max_skew]
+            fail [format "%s register skew %.3f ns exceeds %.3f ns" $clock $skew $max_skew]
         }
     }
 }
@@ -368,7 +368,7 @@ if {[llength $macros]} {
             set lead [expr {$channel - $arrival}]
             puts [format "  %-40s %-5s %-5s %8.3f %6d %8.3f %7.3f" $name $side $faces $arrival [llength $flops] $channel $lead]
             if {$lead < $min_lead} {
-                fail [format "%s clock is %.3f ns ahead of its channel flops, less than %.2f ns" $name $lead $min_lead]
+                fail [format "%s clock is %.3f ns ahead of its channel flops, less than %.3f ns" $name $lead $min_lead]
             }
         }
     }

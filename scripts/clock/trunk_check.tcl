@@ -139,7 +139,7 @@ foreach entry $trunks {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         fail "$name ($port) is not routed"
-        lappend rows [list $name $pins $rule_label 0 0 "-" 0]
+        lappend rows [list $name $pins $rule_label 0 0 "" 1e9]
         continue
     }
     set on_trunk 0.0

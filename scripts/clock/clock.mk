@@ -1,0 +1,14 @@
+# CLOCK TREE CHECKS
+CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
+
+.PHONY: clock-check trunk-check
+
+clock-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_check.tcl RUN_LOG_NAME_STEM=clock_check \
+		CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
+
+trunk-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check \
+		TRUNK_DB=$(abspath $(TRUNK_DB))
