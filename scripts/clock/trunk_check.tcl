@@ -46,7 +46,7 @@ foreach net [$block getNets] {
     }
 }
 if {!$routed} {
-    stop "$database carries no routed wires"
+    fail "$database carries no routed wires"
 }
 
 # Minimum widths, and the rule's own widths and spacings on the trunk layers
@@ -138,7 +138,9 @@ foreach entry $trunks {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        fail "$name ($port) is not routed"
+        if {$routed} {
+            fail "$name ($port) is not routed"
+        }
         lappend rows [list $name $pins $rule_label 0 0 "" 1e9]
         continue
     }
