@@ -1,5 +1,5 @@
 # Writes a damaged copy of a database for the failing runs of the clock checks:
-# openroad -no_init -exit scripts/clock/break_db.tcl with BREAK_DB, BREAK_OUT and BREAK (sink, rule or wires)
+# openroad -no_init -exit scripts/clock/break_db.tcl with BREAK_DB, BREAK_OUT and BREAK (sink, rule, narrow or wires)
 read_db $::env(BREAK_DB)
 set block [ord::get_db_block]
 
@@ -35,6 +35,17 @@ switch $::env(BREAK) {
             }
         }
     }
+    narrow {
+        # What create_ndr leaves when the widths are written as {Metal4:0.4 Metal5:0.4}
+        set rule [$block findNonDefaultRule clock_trunk]
+        foreach name {Metal4 Metal5} {
+            set layer [[[ord::get_db] getTech] findLayer $name]
+            set layer_rule [$rule getLayerRule $layer]
+            $layer_rule setWidth [$layer getWidth]
+            $layer_rule setSpacing 0
+        }
+        puts "set clock_trunk to the minimum width and no spacing on Metal4 and Metal5"
+    }
     wires {
         set count 0
         foreach net [clock_nets] {
@@ -46,7 +57,7 @@ switch $::env(BREAK) {
         puts "removed the wires of $count clock nets"
     }
     default {
-        error "BREAK must be sink, rule or wires"
+        error "BREAK must be sink, rule, narrow or wires"
     }
 }
 write_db $::env(BREAK_OUT)

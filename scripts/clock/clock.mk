@@ -3,7 +3,7 @@ CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 
-.PHONY: clock-check trunk-check
+.PHONY: clock-check trunk-check clock-selftest
 
 clock-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_check.tcl RUN_LOG_NAME_STEM=clock_check \
@@ -12,3 +12,7 @@ clock-check:
 trunk-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check \
 		TRUNK_DB=$(abspath $(TRUNK_DB))
+
+# Both checks on the small gcd design, passing where they should and failing on each damage
+clock-selftest:
+	scripts/clock/selftest.sh
