@@ -266,8 +266,8 @@ proc summary {entries} {
 }
 proc row {label fields} {
     lassign $fields count registers latest earliest mean skew
-    puts [format "  %-8s %6d %6d %8.3f %8.3f %8.3f %8s" $label $count $registers $latest $earliest $mean \
-        [expr {$skew eq "" ? "-" : [format %.3f $skew]}]]
+    set shown [expr {$skew eq "" ? "-" : "[format %.3f $skew]"}]
+    puts [format "  %-8s %6d %6d %8.3f %8.3f %8.3f %8s" $label $count $registers $latest $earliest $mean $shown]
 }
 
 puts ""
@@ -317,7 +317,7 @@ if {[llength $macros]} {
         }
     }
     puts ""
-    puts [format "  %-40s %-5s %-5s %8s %6s %8s %7s" macro side faces clock flops channel lead]
+    puts [format "  %-50s %-5s %-5s %8s %6s %8s %7s" macro side faces clock flops channel lead]
     dict for {side stack} $stacks {
         foreach macro $stack {
             lassign $macro inst lx ly ux uy
@@ -366,7 +366,7 @@ if {[llength $macros]} {
             set arrival [tcl::mathfunc::max {*}[dict get $macro_sinks $inst]]
             set channel [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
             set lead [expr {$channel - $arrival}]
-            puts [format "  %-40s %-5s %-5s %8.3f %6d %8.3f %7.3f" $name $side $faces $arrival [llength $flops] $channel $lead]
+            puts [format "  %-50s %-5s %-5s %8.3f %6d %8.3f %7.3f" $name $side $faces $arrival [llength $flops] $channel $lead]
             if {$lead < $min_lead} {
                 fail [format "%s clock is %.3f ns ahead of its channel flops, less than %.3f ns" $name $lead $min_lead]
             }
