@@ -85,7 +85,8 @@ set repeater_cache {}
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
     if {![dict exists $::repeater_cache $master]} {
-        set cell [[sta::find_instance [$inst getName]] liberty_cell]
+        set timing_inst [sta::find_instance [$inst getName]]
+        set cell [expr {$timing_inst eq "NULL" ? "NULL" : [$timing_inst liberty_cell]}]
         dict set ::repeater_cache $master [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
     }
     return [dict get $::repeater_cache $master]
