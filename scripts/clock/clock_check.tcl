@@ -155,11 +155,8 @@ proc late_arrival {pin clock} {
     set paths [$vertex path_iterator [active_edge $pin] max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> scene name mark kind]} continue
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene name mark]} continue
         if {$scene ne $::scene_name || $name ne $clock} continue
-        if {$kind ne "prop"} {
-            fail "$clock reaches [get_full_name $pin] as an ideal clock"
-        }
         set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
         set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e9}]
         if {$latest eq "" || $time > $latest} {
@@ -188,6 +185,9 @@ set unclocked 0
 foreach clock $clocks {
     if {[catch {get_clocks $clock} found] || ![llength $found]} {
         stop "clock $clock is not defined by $sdc"
+    }
+    if {![[sta::find_clock $clock] is_propagated]} {
+        stop "$clock is not propagated"
     }
     set port [lindex [get_property [get_clocks $clock] sources] 0]
     set bterm [$block findBTerm [get_full_name $port]]
