@@ -5,11 +5,12 @@ TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 
 .PHONY: clock-check trunk-check clock-selftest
 
-clock-check:
+# The stage is built first only when the check reads the flow's own database
+clock-check: $(if $(filter $(FLOW_RESULTS)/4_cts.odb,$(CLOCK_DB)),flow-cts)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_check.tcl RUN_LOG_NAME_STEM=clock_check \
 		CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
 
-trunk-check:
+trunk-check: $(if $(filter $(FLOW_RESULTS)/5_route.odb,$(TRUNK_DB)),flow-route)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check \
 		TRUNK_DB=$(abspath $(TRUNK_DB))
 

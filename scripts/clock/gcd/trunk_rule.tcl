@@ -1,6 +1,5 @@
-# The flow's trunk rule on every net from the clock port that drives a buffer or inverter. The width and
-# spacing are given as layer and value pairs, because create_ndr reads {Metal4:0.4} as a layer range.
-create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+# The flow's trunk rule on every net from the clock port that drives a buffer or inverter
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set_routing_layers -clock Metal4-Metal5
 
 set block [ord::get_db_block]
