@@ -183,6 +183,59 @@ For one hit in one snapshot with nothing else in flight, the event moves as foll
 
 That is 10 cycles against the limit of 12, and the bench measures 10 (``test=latency``).
 
+Floorplan
+=========
+
+The outline is sized from synthesis: 1,580,312 um2 of cells and 1,200,819 um2 of macros at 52% give a core of 3674.40 x 1455.30 um and, with a 10 um margin, a 5:2 die of 3694.95 x 1477.98 um.
+The core sits on the 0.48 x 3.78 um site and row grid.
+
+The eight macros (784.48 x 191.34 um) stand in two stacks of four against the west and east core edges, so that the spine between them is 2105 um wide.
+From south to north the rows are MX, R0, MX, R0 at y = 11.34, 317.68, 517.02 and 823.36 um.
+Each MX and R0 pair faces one 115 um channel with its pin edge, and the middle pair sits back to back with a halo of 4 um on each macro.
+The west stack holds bank indices 0 and 1 and the east stack 2 and 3, each channel both groups of one index.
+The stacks end at 1014.7 um, which leaves a north band of 448 um over the full width for the arbiters and the first merge levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``col_`` ports, 54 per column in column order from the west, each column within its own 1/32 of the edge
+   * - south
+     - ``clk`` at the centre on Metal4, ``link_`` and ``rst_n`` to either side
+   * - west
+     - ``reg_`` ports and ``reg_clk``
+   * - east
+     - ``scan_`` ports
+
+The grid has Metal1 rails (0.44 um), TopMetal1 straps of 4.0 um at a pitch of 50.4 um, which are the block's supply pins, and Metal5 straps of 2.0 um at a pitch of 30 um over each macro.
+The macro's supply pins run on Metal4 within 38.8 um of its pin edge, so that pitch puts a strap of each net over every pin in either orientation.
+Signals route on Metal2 to TopMetal1, and TopMetal2 is left to the chip.
+
+Clocking
+========
+
+``clk`` enters at the centre of the south edge.
+The macros block Metal1 to Metal4 over both stacks, so the tree is a spine with ribs rather than an H-tree, and the flow places its buffers by script before the tree builder grows the leaves.
+
+- A root buffer at the pin drives a spine buffer midway between the lowest and the highest rib, so that the spine reaches both ends at about the same time.
+- Five ribs run east and west: one along each channel row (y = 260 and 766 um), one through the spine between them (513 um), and two in the north band (1140 and 1337 um).
+  Each rib has a row buffer on the centre line and a half-rib buffer at the middle of each half, which halves the longest rib wire.
+- Taps on each half rib take its sinks in order along the rib, in groups of at most 320 sinks and 400 um.
+  No trunk net drives more than eight loads, the kit's fanout limit.
+- The tree builder grows a leaf tree from each tap with clusters of eight.
+  Clock gates are sinks of these trees and drive their registers directly, so a gate is the last clock stage.
+- Each macro's clock pin hangs on its channel's half rib, ahead of the tap and leaf levels, so it is clocked about 1 ns before its channel flops (review R24).
+- After the tree is built, delay cells go in ahead of every tap whose mean sink arrival is more than 0.08 ns before the latest tap's mean.
+
+Every net from the root to the last buffer level (a net that drives a buffer, an inverter or a delay cell) carries a non-default rule of twice the minimum width and spacing and routes on Metal4 and Metal5.
+Leaf nets are free.
+``reg_clk`` gets its own small tree from its west pin.
+
+The budget at the slow corner with aging is 2.7 ns of insertion and 0.6 ns of skew.
+After the first tree (run 7, placement parasitics, slow corner, aged derates) the registers' arrivals ran from 2.23 to 2.65 ns, a skew of 0.42 ns,, and the macros led their channel flops by 0.94 to 1.08 ns.
+
 Models
 ======
 
