@@ -222,6 +222,8 @@ module aer_tb;
   int fixed_bin = 0;
   int filter_modulus = 0;                 // hits only in periods with (period mod modulus) < filter_on
   int filter_on = 0;
+  int bank_target = -1;                   // hits only on pixels and bins of this bank
+  real hold_probability = 0.0;            // a generated snapshot is withheld 1 to 12 cycles
   bit pattern_on = 1'b0;
   int hot_count = 0;
   int hot_column [8];
@@ -376,6 +378,18 @@ module aer_tb;
           snapshot.hits[row] = 1'b1;
           snapshot.codes[row*10 +: 10] = draw_code();
         end
+
+    // One bank: group column[0], index (bin[1:0] + column[2:1] + row[1:0]) mod 4, at most one hit
+    if (bank_target >= 0) begin
+      snapshot.hits = '0;
+      if (column % 2 == bank_target / 4 && threshold > 0 && longint'({32'b0, random_word(STREAM_FRONT)}) < threshold * ROWS) begin
+        row = 4 * random_below(STREAM_FRONT, ROWS / 4) + ((bank_target % 4) - fixed_bin - (column / 2) + 64) % 4;
+        snapshot.hits[row] = 1'b1;
+        snapshot.codes[row*10 +: 10] = 10'(fixed_bin * 64 + random_below(STREAM_FRONT, 64));
+      end
+    end
+    if (hold_probability > 0.0 && random_chance(STREAM_FRONT, hold_probability))
+      snapshot.hold = 16'(1 + random_below(STREAM_FRONT, 12));
 
     // Directed patterns
     if (period >= 0 && pattern_on && ((period + 5 * column) % 64) < 2) begin
@@ -837,6 +851,9 @@ module aer_tb;
     end
     if (reset_in_cycle) return;
     if (cycle <= clear_pass_end && col_ready != 0) fail("col_ready rose during the clear pass after reset");
+
+    // Any cycle may hold events back, so BANK_STALLS is bounded by the cycle count
+    total_high[COUNT_BANK]++;
     if (&col_valid) all_valid_seen = 1'b1;
 
     // Link
@@ -1000,15 +1017,12 @@ module aer_tb;
         if (value[31:6] != 0) fail($sformatf("STATUS reads 0x%08h", value));
       ADDR_EVENTS, ADDR_FRAMES, ADDR_BANK_STALLS, ADDR_LINK_STALLS, ADDR_SATURATED, ADDR_TAG_ERRORS: begin
         index = int'(address) - int'(ADDR_EVENTS);
-        if (index == COUNT_BANK) begin
-          if (expect_no_bank_stalls && value != 0) fail($sformatf("BANK_STALLS reads %0d without contention", value));
-        end else begin
-          low = (reset_between ? base_max[index] : low_at_request[index]) - base_max[index];
-          if (low < 0) low = 0;
-          high = total_high[index] - base_min[index];
-          if (longint'(value) < low || longint'(value) > high)
-            fail($sformatf("counter 0x%02h reads %0d, expected %0d to %0d", address, value, low, high));
-        end
+        if (index == COUNT_BANK && expect_no_bank_stalls && value != 0) fail($sformatf("BANK_STALLS reads %0d without contention", value));
+        low = (reset_between ? base_max[index] : low_at_request[index]) - base_max[index];
+        if (low < 0) low = 0;
+        high = total_high[index] - base_min[index];
+        if (longint'(value) < low || longint'(value) > high)
+          fail($sformatf("counter 0x%02h reads %0d, expected %0d to %0d", address, value, low, high));
         if (longint'(value) < last_read[index]) fail($sformatf("counter 0x%02h fell from %0d to %0d", address, last_read[index], value));
         last_read[index] = longint'(value);
       end
@@ -1039,6 +1053,7 @@ module aer_tb;
   logic [31:0] server_data;
   logic [31:0] server_result;
   bit server_aborted;
+  int ack_hold = 0;                       // reg_clk cycles that reg_req stays high after reg_ack
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output bit aborted);
@@ -1108,6 +1123,15 @@ module aer_tb;
     if (write) apply_write(address, data, 1'b1);
     else check_read(address, read_data, low_at_request, totals_at_request, epoch != reset_epoch);
     if (write && int'(address) == ambiguous_addr) ambiguous_addr = -1;
+
+    // The slave may keep the request up after the acknowledge, and the access must not repeat meanwhile
+    repeat (ack_hold) begin
+      @(posedge reg_clk);
+      #(1.0);
+      if (!reg_rst_n || !rst_n) break;
+      if (!reg_ack) fail($sformatf("reg_ack fell while reg_req was held after the access to 0x%02h", address));
+      if (!write && reg_rdata != read_data) fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", read_data, reg_rdata));
+    end
     reg_req = 1'b0;
 
     // Wait for the acknowledge to fall
@@ -1360,6 +1384,8 @@ module aer_tb;
     pattern_on = 1'b0;
     hot_count = 0;
     filter_modulus = 0;
+    bank_target = -1;
+    hold_probability = 0.0;
     set_uniform_weights();
   endfunction
 
@@ -1502,6 +1528,19 @@ module aer_tb;
     check_counters_exact();
     expect_counter(ADDR_EVENTS, 10, "EVENTS");
     expect_counter(ADDR_BANK_STALLS, 0, "BANK_STALLS");
+
+    // Single hits in histogram mode, one on each bank, never wait for queue room
+    configure(MODE_HISTOGRAM, 400, 8);
+    enable_for(400);
+    while (frames[acq_frame].first_cycle < 0) step(1);
+    for (int bank = 0; bank < 8; bank++) begin
+      place_pixel(32 * (bank % 4) + bank / 4 + 6 * bank, next_period[0] + fe_queue[0].size() + 30, bank % 4 + 4);
+      step(30);
+    end
+    stop_frames();
+    check_counters_exact();
+    expect_counter(ADDR_EVENTS, 18, "EVENTS");
+    expect_counter(ADDR_BANK_STALLS, 0, "BANK_STALLS");
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 12) fail($sformatf("latency %0d cycles exceeds 12", latency_max));
     case_pass("R19");
@@ -1509,6 +1548,11 @@ module aer_tb;
 
   task automatic test_ordering();
     int pairs [5][2] = '{'{0, 1}, '{8, 9}, '{17, 16}, '{31, 30}, '{7, 8}};
+    int late_pairs [30][2] = '{'{1, 2}, '{2, 1}, '{3, 4}, '{4, 3}, '{5, 6}, '{6, 5},
+                               '{9, 10}, '{10, 9}, '{11, 12}, '{12, 11}, '{13, 14}, '{14, 13},
+                               '{17, 18}, '{18, 17}, '{19, 20}, '{20, 19}, '{21, 22}, '{22, 21},
+                               '{25, 26}, '{26, 25}, '{27, 28}, '{28, 27}, '{29, 30}, '{30, 29},
+                               '{7, 8}, '{8, 7}, '{23, 24}, '{24, 23}, '{15, 16}, '{16, 15}};
     int first;
     int second;
     int target;
@@ -1555,6 +1599,43 @@ module aer_tb;
       step(30);
     end
     stop_frames();
+
+    // R6: one side of a merge held a period behind while the other side holds two periods
+    configure(MODE_EVENT, 3000, 8);
+    enable_for(3000);
+    while (frames[acq_frame].first_cycle < 0) step(1);
+    foreach (late_pairs[pair]) begin
+      first = late_pairs[pair][0];
+      second = late_pairs[pair][1];
+      target = highest_next() + 4;
+      if (next_period[first] + fe_queue[first].size() + 1 > target) target = next_period[first] + fe_queue[first].size() + 1;
+      if (next_period[second] + fe_queue[second].size() > target) target = next_period[second] + fe_queue[second].size();
+      delivered = link_events_total;
+      place_snapshot(first, target - 1, 32'd0, 320'd0, 16);
+      place_snapshot(first, target, 32'd1 << 3, 320'(10'd300) << 30, 0);
+      place_snapshot(second, target, 32'd1 << 9, 320'(10'd400) << 90, 0);
+      place_snapshot(second, target + 1, 32'd1 << 9, 320'(10'd500) << 90, 0);
+      guard = 0;
+      while (link_events_total < delivered + 3) begin
+        step(1);
+        guard++;
+        if (guard > 300) fail($sformatf("the events of the held pair %0d and %0d did not arrive", first, second));
+      end
+      step(30);
+    end
+    stop_frames();
+
+    // R6: multi-hit snapshots, some withheld by the front-end for up to 12 cycles
+    for (int round = 0; round < 2; round++) begin
+      traffic(0.02, CODE_UNIFORM);
+      hold_probability = 0.1;
+      if (round == 1)
+        for (int column = 0; column < COLUMNS; column++) column_weight[column] = real'(random_below(STREAM_SEQUENCE, 3));
+      configure(MODE_EVENT, 80, 8);
+      enable_for(80);
+      stop_frames();
+    end
+    traffic(0.0, CODE_UNIFORM);
     case_pass("R6");
 
     // R11: a dark quarter and one busy column, in each tree position
@@ -1800,7 +1881,10 @@ module aer_tb;
       previous = longint'(value);
       step(random_below(STREAM_SEQUENCE, 50));
     end
+    // The clear acts once, before the acknowledge, even with the request held high long after it
+    ack_hold = 24;
     register_write(ADDR_COUNTER_CLEAR, 1);
+    ack_hold = 0;
     for (int read = 0; read < 4; read++) register_read(ADDR_EVENTS, value);
     stop_frames();
     check_counters_exact();
@@ -1939,6 +2023,9 @@ module aer_tb;
   task automatic test_codes();
     real rate;
     int window;
+    logic [31:0] value;
+    longint stalls;
+    int start;
     cycle_limit = 40000;
     power_on();
 
@@ -1963,6 +2050,47 @@ module aer_tb;
     stop_frames();
     check_counters_exact();
     case_pass("R16");
+
+    // R7: every event on one bank, different words, so the queue fills and the root must wait
+    traffic(0.25 / 32.0, CODE_BIN);
+    fixed_bin = 6;
+    configure(MODE_HISTOGRAM, 8 * 40, 8);
+    register_read(ADDR_BANK_STALLS, value);
+    stalls = longint'(value);
+    enable_for(8 * 40);
+    while (frames[acq_frame].first_cycle < 0) step(1);
+    start = frames[acq_frame].start;
+    while (lowest_next() < start + 8 * 40 - 1) begin
+      bank_target = (lowest_next() - start) / 40;
+      if (bank_target > 7) bank_target = 7;
+      step(1);
+    end
+    stop_frames();
+    check_counters_exact();
+    register_read(ADDR_BANK_STALLS, value);
+    $display("one bank at a time: %0d stall cycles", longint'(value) - stalls);
+    if (longint'(value) <= stalls) fail("BANK_STALLS did not count while every event went to one bank");
+
+    // R7: one pixel hit in every period, on each bank in turn, is coalesced at one update per cycle
+    traffic(0.0, CODE_BIN);
+    configure(MODE_HISTOGRAM, 8 * 60, 8);
+    register_read(ADDR_BANK_STALLS, value);
+    stalls = longint'(value);
+    enable_for(8 * 60);
+    while (frames[acq_frame].first_cycle < 0) step(1);
+    start = frames[acq_frame].start;
+    hot_count = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      set_hot(0, bank / 4, 0, 1, bank % 4 + 4 * (bank % 3), 0, 0, 0);
+      while (lowest_next() < start + 60 * bank + 20) step(1);
+      require_full_accept = 1'b1;
+      while (lowest_next() < start + 60 * bank + 50) step(1);
+      require_full_accept = 1'b0;
+    end
+    stop_frames();
+    check_counters_exact();
+    expect_counter(ADDR_BANK_STALLS, stalls, "BANK_STALLS after one hot word per bank");
+    case_pass("R7");
   endtask
 
   // MIXED TRAFFIC
