@@ -222,6 +222,7 @@ module aer_tb;
   int fixed_bin = 0;
   int filter_modulus = 0;                 // hits only in periods with (period mod modulus) < filter_on
   int filter_on = 0;
+  bit rotating_trees = 1'b0;              // hits only in tree (period mod 4)
   int bank_target = -1;                   // hits only on pixels and bins of this bank
   real hold_probability = 0.0;            // a generated snapshot is withheld 1 to 12 cycles
   bit pattern_on = 1'b0;
@@ -372,6 +373,7 @@ module aer_tb;
     period = seeded ? next_period[column] + fe_queue[column].size() : -1;
     threshold = probability_threshold(hit_probability * column_weight[column]);
     if (period >= 0 && filter_modulus > 0 && (period % filter_modulus) >= filter_on) threshold = 0;
+    if (rotating_trees && (period < 0 || column / 8 != period % 4)) threshold = 0;
     if (threshold > 0)
       for (row = 0; row < ROWS; row++)
         if (longint'({32'b0, random_word(STREAM_FRONT)}) < threshold) begin
@@ -1385,6 +1387,7 @@ module aer_tb;
     hot_count = 0;
     filter_modulus = 0;
     bank_target = -1;
+    rotating_trees = 1'b0;
     hold_probability = 0.0;
     set_uniform_weights();
   endfunction
@@ -1548,6 +1551,7 @@ module aer_tb;
 
   task automatic test_ordering();
     int pairs [5][2] = '{'{0, 1}, '{8, 9}, '{17, 16}, '{31, 30}, '{7, 8}};
+    int hot_pairs [8][2] = '{'{28, 30}, '{24, 25}, '{18, 19}, '{26, 27}, '{0, 2}, '{9, 11}, '{12, 13}, '{20, 23}};
     int late_pairs [30][2] = '{'{1, 2}, '{2, 1}, '{3, 4}, '{4, 3}, '{5, 6}, '{6, 5},
                                '{9, 10}, '{10, 9}, '{11, 12}, '{12, 11}, '{13, 14}, '{14, 13},
                                '{17, 18}, '{18, 17}, '{19, 20}, '{20, 19}, '{21, 22}, '{22, 21},
@@ -1574,6 +1578,23 @@ module aer_tb;
     step(700);
     require_full_accept = 1'b0;
     stop_frames();
+
+    // R1: two columns with a hit in every period send two events per cycle through one side of a merge
+    foreach (hot_pairs[pair]) begin
+      traffic(0.0, CODE_UNIFORM);
+      set_hot(0, hot_pairs[pair][0], 5, 1, 3, 0, 0, 0);
+      set_hot(1, hot_pairs[pair][1], 9, 1, 7, 0, 0, 0);
+      hot_count = 2;
+      configure(MODE_EVENT, 200, 8);
+      enable_for(200);
+      while (frames[acq_frame].first_cycle < 0 || cycle < frames[acq_frame].first_cycle + 60) step(1);
+      require_full_accept = 1'b1;
+      step(100);
+      require_full_accept = 1'b0;
+      stop_frames();
+    end
+
+    traffic(0.0, CODE_UNIFORM);
     case_pass("R1");
 
     // R6: a late one-hit snapshot beside a neighbour that is one period ahead
@@ -2048,6 +2069,20 @@ module aer_tb;
     $display("short-lifetime rate %0.4f over %0d cycles", rate, window);
     if (rate < 2.0) fail($sformatf("short-lifetime codes sustain only %0.4f events per cycle", rate));
     stop_frames();
+
+    // R3: each period's hits in one tree, 12 and 48 per period on average
+    for (int load = 0; load < 2; load++) begin
+      traffic((load == 0 ? 12.0 : 48.0) / 256.0, CODE_DECAY);
+      rotating_trees = 1'b1;
+      decay_tau = 150.0;
+      code_offset = 40;
+      configure(MODE_HISTOGRAM, load == 0 ? 1000 : 280, 8);
+      enable_for(load == 0 ? 1000 : 280);
+      root_rate_window(load == 0 ? 48 : 12, rate, window);
+      $display("rotating trees, %0d per period: rate %0.4f over %0d cycles", load == 0 ? 12 : 48, rate, window);
+      if (rate < 2.0) fail($sformatf("hits in one tree per period sustain only %0.4f events per cycle", rate));
+      stop_frames();
+    end
     check_counters_exact();
     case_pass("R16");
 
