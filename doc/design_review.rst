@@ -33,7 +33,7 @@ First review
      - Two-entry nodes and a root that takes one event per tree reach 1.69 to 1.87 events per cycle.
      - high
      - Nodes and root pass two events per cycle, nodes hold four entries, the tree output buffer twelve, bank queues fourteen, all sized by the cycle model.
-     - figure ``events_per_cycle``; cycle model
+     - figure ``events_per_cycle``; bench R3 (``test=codes``, loads with each period in one tree); cycle model
    * - R4
      - A window of seven periods is shorter than the admission loop.
      - high
@@ -53,7 +53,7 @@ First review
      - Coalesced updates with a +1 adder lose counts.
      - medium
      - Each lane adds the number of merged updates, saturating.
-     - bench R7 (``test=histogram``); bank model
+     - bench R7 (``test=histogram``, ``test=codes``); bank model
    * - R8
      - Forwarding state that outlives a clear carries an old count into the next frame.
      - medium

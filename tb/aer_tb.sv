@@ -2084,6 +2084,7 @@ module aer_tb;
       stop_frames();
     end
     check_counters_exact();
+    case_pass("R3");
     case_pass("R16");
 
     // R7: every event on one bank, different words, so the queue fills and the root must wait
