@@ -1647,13 +1647,13 @@ module aer_tb;
     stop_frames();
 
     // R6: multi-hit snapshots, some withheld by the front-end for up to 12 cycles
-    for (int round = 0; round < 2; round++) begin
-      traffic(0.02, CODE_UNIFORM);
-      hold_probability = 0.1;
-      if (round == 1)
+    for (int round = 0; round < 6; round++) begin
+      traffic(0.01 * real'(1 + round % 3), CODE_UNIFORM);
+      hold_probability = 0.15;
+      if (round >= 3)
         for (int column = 0; column < COLUMNS; column++) column_weight[column] = real'(random_below(STREAM_SEQUENCE, 3));
-      configure(MODE_EVENT, 80, 8);
-      enable_for(80);
+      configure(MODE_EVENT, 100, 8);
+      enable_for(100);
       stop_frames();
     end
     traffic(0.0, CODE_UNIFORM);
