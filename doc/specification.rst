@@ -234,7 +234,7 @@ Leaf nets are free.
 ``reg_clk`` gets its own small tree from its west pin.
 
 The budget at the slow corner with aging is 2.7 ns of insertion and 0.6 ns of skew.
-After the first tree (run 7, placement parasitics, slow corner, aged derates) the registers' arrivals ran from 2.23 to 2.65 ns, a skew of 0.42 ns, and the macros led their channel flops by 0.94 to 1.08 ns.
+After the first tree (run R1, placement parasitics, slow corner, aged derates) the registers' arrivals ran from 2.23 to 2.65 ns, a skew of 0.42 ns, and the macros led their channel flops by 0.94 to 1.08 ns.
 
 Models
 ======
