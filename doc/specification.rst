@@ -68,6 +68,11 @@ For a node it is the third buffered event's period, else the older of its two in
 A head may pass a node only if it is not newer than the other input's next head or, where there is none, its watermark.
 So the merged stream is in period order at every level.
 
+A watermark may lag, because it is only a bound.
+The nodes of the first two tree levels take theirs from the buffer and the input bounds before this cycle's pops and pushes, so that no pop or push decision reaches the watermark register, and it trails the exact value by up to one cycle.
+The top node of each tree and the root's pair nodes keep the exact watermark.
+In the cycle model the lag costs nothing in the node levels, but in the tree output buffer it gave 59 short cycles over eight seeds in the rotating tree workload with 3 events per period (1.9993 events per cycle).
+
 Merge trees and root
 --------------------
 
@@ -80,6 +85,7 @@ The top node of each tree has a deeper buffer (twelve entries) that keeps two ev
 The root takes up to two events per cycle from the four trees, both from one tree if need be, and the last events of one period together with the first of the next.
 It is built as two pair stages (trees 0 and 1, trees 2 and 3) with four-entry buffers and a final two-input merge, because a four-input choice in one cycle was 10 ns long at the first placement.
 The final merge loads the two-slot spine register, but only with a credit from the consumer.
+The bank number of each event is mapped from the pair heads beside the choice and is loaded into the spine register with the event.
 
 Bank router and queues
 ----------------------
@@ -88,7 +94,7 @@ Each event increments one bin of one pixel.
 Group ``g = p[0]``, bank index ``k = (bin[1:0] + p[2:1] + p[6:5]) mod 4``, word ``p[9:1]``, lane ``bin[3:2]``.
 The rotation by column and row bits spreads the early, busy bins of neighbouring pixels over the four banks of a group.
 The group stays ``p[0]`` so that the readout can alternate groups on consecutive pixels.
-The router writes each event into the queue of its bank, and each queue takes two writes per cycle.
+The router decodes the registered bank number and writes each event into the queue of its bank, and each queue takes two writes per cycle.
 The root is held back while any queue lacks room for the events in flight to it and two new ones.
 Each queue holds fourteen entries. The room signal is registered, so a queue must keep space for four more entries plus this cycle's events to it. In the cycle model with that registered room, twelve entries lost four cycles over eight seeds (1.9999 events per cycle) and fourteen lost none.
 

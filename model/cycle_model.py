@@ -30,10 +30,10 @@ CODES = 1024
 
 Parameters = collections.namedtuple(
     "Parameters",
-    "column_depth merge_depth tree_out_depth queue_depth broadcast_delay wire_stage span")
+    "column_depth merge_depth tree_out_depth queue_depth broadcast_delay wire_stage span lagging_levels")
 
 RECOMMENDED = Parameters(column_depth=4, merge_depth=4, tree_out_depth=12, queue_depth=12,
-                         broadcast_delay=2, wire_stage=0, span=20)
+                         broadcast_delay=2, wire_stage=0, span=20, lagging_levels=2)
 
 
 def le(a, b):
@@ -220,12 +220,13 @@ class Column:
 # MERGE NODE
 
 class Node:
-    __slots__ = ("first", "second", "depth", "fifo", "pointer", "heads", "wm", "pops")
+    __slots__ = ("first", "second", "depth", "lagging", "fifo", "pointer", "heads", "wm", "pops")
 
-    def __init__(self, first, second, depth):
+    def __init__(self, first, second, depth, lagging=False):
         self.first = first
         self.second = second
         self.depth = depth
+        self.lagging = lagging
         self.fifo = []
         self.pointer = 0
         self.heads = []
@@ -237,6 +238,14 @@ class Node:
         second = self.second
         first_heads = first.heads
         second_heads = second.heads
+
+        # A lagging watermark is taken before this cycle's pops and pushes
+        if len(self.fifo) > 2:
+            lagging_wm = self.fifo[2][0]
+        else:
+            lagging_wm = older(first_heads[0][0] if first_heads else first.wm,
+                               second_heads[0][0] if second_heads else second.wm)
+
         taken_first = 0
         taken_second = 0
         passed = []
@@ -269,7 +278,9 @@ class Node:
         fifo = self.fifo[self.pops:] + passed
         self.pops = 0
         self.fifo = fifo
-        if len(fifo) > 2:
+        if self.lagging:
+            self.wm = lagging_wm
+        elif len(fifo) > 2:
             self.wm = fifo[2][0]
         else:
             first_bound = first_heads[taken_first][0] if taken_first < len(first_heads) else first.wm
@@ -373,7 +384,8 @@ class Path:
         sources = self.columns
         while len(sources) > TREES:
             depth = depths[len(self.levels)]
-            level = [Node(sources[2 * number], sources[2 * number + 1], depth)
+            lagging = len(self.levels) < parameters.lagging_levels
+            level = [Node(sources[2 * number], sources[2 * number + 1], depth, lagging)
                      for number in range(len(sources) // 2)]
             self.levels.append(level)
             sources = level
@@ -602,9 +614,9 @@ def describe(parameters):
     depth = parameters.merge_depth
     if not isinstance(depth, int):
         depth = "/".join(str(value) for value in depth)
-    text = ("COLUMN_DEPTH=%d MERGE_DEPTH=%s TREE_OUT_DEPTH=%d BANK_QUEUE_DEPTH=%d delay=%d span=%d"
+    text = ("COLUMN_DEPTH=%d MERGE_DEPTH=%s TREE_OUT_DEPTH=%d BANK_QUEUE_DEPTH=%d delay=%d span=%d lagging=%d"
             % (parameters.column_depth, depth, parameters.tree_out_depth, parameters.queue_depth,
-               parameters.broadcast_delay, parameters.span))
+               parameters.broadcast_delay, parameters.span, parameters.lagging_levels))
     if parameters.wire_stage:
         text += " wire=%d" % parameters.wire_stage
     return text
@@ -618,6 +630,7 @@ SWEEP = [
     ("queue_depth", (6, 8, 10)),
     ("broadcast_delay", (1, 3, 4)),
     ("wire_stage", (2, 4)),
+    ("lagging_levels", (0, 3)),
 ]
 
 
@@ -694,6 +707,8 @@ def main():
     parser.add_argument("--broadcast-delay", type=int)
     parser.add_argument("--wire-stage", type=int, help="entries of a FIFO stage between tree output and root")
     parser.add_argument("--span", type=int, help="admission span in periods, at most 31")
+    parser.add_argument("--lagging-levels", type=int, choices=range(4),
+                        help="node levels from the columns whose watermark is taken before the pops and pushes")
     parser.add_argument("--sweep", action="store_true", help="also vary each parameter alone")
     arguments = parser.parse_args()
 

@@ -9,6 +9,7 @@ module aer_bank_router
   input  logic take,
   input  logic [1:0] spine_valid,
   input  event_t spine_event [2],
+  input  logic [2:0] spine_bank [2],
   output logic room,
   output logic empty,
   output logic [BANKS-1:0] update_valid,
@@ -16,24 +17,22 @@ module aer_bank_router
   input  logic [BANKS-1:0] update_pop
 );
 
-  logic [2:0] bank [2];
   update_t spine_update [2];
   logic [1:0] write_valid [BANKS];
   logic [DEPTH-1:0] remaining [BANKS];
   logic [BANKS-1:0] fits;
 
   // BANK MAPPING
-  // The spine register is not repeated here. Mapping and queue write fit in
-  // one cycle, and a second stage would cost two more entries of credit.
+  // The spine register carries the bank number, so only the word and lane are taken here. A second
+  // stage would cost two more entries of credit.
   for (genvar e = 0; e < 2; e++) begin : g_map
-    assign bank[e] = {bank_group_of(spine_event[e]), bank_index_of(spine_event[e])};
     assign spine_update[e] = update_of(spine_event[e]);
   end
 
   // QUEUES
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     for (genvar e = 0; e < 2; e++) begin : g_write
-      assign write_valid[b][e] = take & spine_valid[e] & (bank[e] == 3'(b));
+      assign write_valid[b][e] = take & spine_valid[e] & (spine_bank[e] == 3'(b));
     end
 
     aer_bank_queue #(

@@ -2,7 +2,8 @@
 module aer_merge_fifo
   import aer_pkg::*;
 #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit LAGGING = 1'b0             // watermark taken before the pops and pushes
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,7 +11,7 @@ module aer_merge_fifo
   // WRITE SIDE
   input  logic [1:0] push,                 // thermometer
   input  event_t push_event [2],
-  input  logic [PERIOD_W-1:0] rest_bound,  // oldest period not yet pushed, after this cycle
+  input  logic [PERIOD_W-1:0] rest_bound,  // oldest period not yet pushed, after this cycle (before it if LAGGING)
   output logic [1:0] room,                 // at least one, at least two entries free
 
   // READ SIDE
@@ -50,23 +51,19 @@ module aer_merge_fifo
   assign push_one = push[0] & ~push[1];
   assign push_two = push[1];
 
-  // Old entries left at new positions 0, 1 and 2
+  // Old entries left at new positions 0 and 1
   logic left_0;
   logic left_1;
-  logic left_2;
 
   always_comb begin
     left_0 = occupied[0];
     left_1 = occupied[1];
-    left_2 = occupied[2];
     if (pop_one) begin
       left_0 = occupied[1];
       left_1 = occupied[2];
-      left_2 = occupied[3];
     end else if (pop_two) begin
       left_0 = occupied[2];
       left_1 = occupied[3];
-      left_2 = occupied[4];
     end
   end
 
@@ -168,22 +165,17 @@ module aer_merge_fifo
   event_t old_0;
   event_t old_1;
   event_t head_next [2];
-  logic [PERIOD_W-1:0] old_2_period;
-  logic [PERIOD_W-1:0] watermark_next;
 
   always_comb begin
     if (pop_one) begin
       old_0 = head_event[1];
       old_1 = stored[0];
-      old_2_period = stored[1].period;
     end else if (pop_two) begin
       old_0 = stored[0];
       old_1 = stored[1];
-      old_2_period = stored[2].period;
     end else begin
       old_0 = head_event[0];
       old_1 = head_event[1];
-      old_2_period = stored[0].period;
     end
   end
 
@@ -198,16 +190,41 @@ module aer_merge_fifo
     end
   end
 
+  // NEXT WATERMARK
   // The watermark is the third entry when there is one, else what is still behind the buffer
-  always_comb begin
-    if (left_2) begin
-      watermark_next = old_2_period;
-    end else if (left_1 && !push_none) begin
-      watermark_next = push_event[0].period;
-    end else if (left_0 && push_two) begin
-      watermark_next = push_event[1].period;
-    end else begin
-      watermark_next = rest_bound;
+  logic [PERIOD_W-1:0] watermark_next;
+
+  if (LAGGING) begin : g_lagging
+    // Taken before this cycle's pops and pushes, so it may lag the stream by one cycle but no late
+    // count reaches it. Every later entry and push is at least as new as the third entry.
+    assign watermark_next = occupied[2] ? stored[0].period : rest_bound;
+  end else begin : g_exact
+    logic left_2;                          // an old entry is left at new position 2
+    logic [PERIOD_W-1:0] old_2_period;
+
+    always_comb begin
+      if (pop_one) begin
+        left_2 = occupied[3];
+        old_2_period = stored[1].period;
+      end else if (pop_two) begin
+        left_2 = occupied[4];
+        old_2_period = stored[2].period;
+      end else begin
+        left_2 = occupied[2];
+        old_2_period = stored[0].period;
+      end
+    end
+
+    always_comb begin
+      if (left_2) begin
+        watermark_next = old_2_period;
+      end else if (left_1 && !push_none) begin
+        watermark_next = push_event[0].period;
+      end else if (left_0 && push_two) begin
+        watermark_next = push_event[1].period;
+      end else begin
+        watermark_next = rest_bound;
+      end
     end
   end
 

@@ -2,7 +2,8 @@
 module aer_merge_node
   import aer_pkg::*;
 #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit LAGGING = 1'b0             // output watermark taken before the pops and pushes
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,6 +33,7 @@ module aer_merge_node
   logic [1:0] room;
   logic [1:0] take;
   event_t take_event [2];
+  logic [PERIOD_W-1:0] present_bound;
   logic [PERIOD_W-1:0] rest_bound;
 
   aer_merge_select u_select (
@@ -48,9 +50,11 @@ module aer_merge_node
     .prefer_b_next(prefer_b_next),
     /* verilator lint_off PINCONNECTEMPTY */
     .ready(),
+    .take_a(),
     /* verilator lint_on PINCONNECTEMPTY */
     .take(take),
     .take_event(take_event),
+    .present_bound(present_bound),
     .rest_bound(rest_bound)
   );
 
@@ -65,13 +69,14 @@ module aer_merge_node
 
   // OUTPUT BUFFER
   aer_merge_fifo #(
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .LAGGING(LAGGING)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .push(take),
     .push_event(take_event),
-    .rest_bound(rest_bound),
+    .rest_bound(LAGGING ? present_bound : rest_bound),
     .room(room),
     .pop(out_pop),
     .head_valid(out_valid),

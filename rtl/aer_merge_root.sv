@@ -23,6 +23,7 @@ module aer_merge_root
   // SPINE REGISTER
   output logic [1:0] spine_valid,
   output event_t spine_event [2],
+  output logic [2:0] spine_bank [2],       // group and bank index of each event
   output logic spine_last,
   output logic spine_empty,
 
@@ -67,6 +68,7 @@ module aer_merge_root
   logic prefer_b_next;
   logic ready;
   logic [1:0] take;
+  logic [1:0] take_a;
   event_t take_event [2];
   logic [PERIOD_W-1:0] rest_bound;
 
@@ -84,7 +86,11 @@ module aer_merge_root
     .prefer_b_next(prefer_b_next),
     .ready(ready),
     .take(take),
+    .take_a(take_a),
     .take_event(take_event),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .present_bound(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rest_bound(rest_bound)
   );
 
@@ -115,12 +121,36 @@ module aer_merge_root
     end
   end
 
+  // BANK NUMBERS
+  // The bank of every pair head is mapped beside the choice and selected like the event, so the
+  // router decodes a registered number instead of mapping the spine events in its own cycle.
+  logic [2:0] head_bank [2][2];
+  logic [2:0] take_bank [2];
+
+  for (genvar n = 0; n < 2; n++) begin : g_head_bank
+    for (genvar h = 0; h < 2; h++) begin : g_head
+      assign head_bank[n][h] = {bank_group_of(pair_event[n][h]), bank_index_of(pair_event[n][h])};
+    end
+  end
+
+  assign take_bank[0] = take_a[0] ? head_bank[0][0] : head_bank[1][0];
+
+  always_comb begin
+    if (take_a[0]) begin
+      take_bank[1] = take_a[1] ? head_bank[0][1] : head_bank[1][0];
+    end else begin
+      take_bank[1] = take_a[1] ? head_bank[0][0] : head_bank[1][1];
+    end
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_spine
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         spine_event[s] <= '0;
+        spine_bank[s] <= '0;
       end else if (take[s]) begin
         spine_event[s] <= take_event[s];
+        spine_bank[s] <= take_bank[s];
       end
     end
   end

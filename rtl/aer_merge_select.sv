@@ -22,7 +22,9 @@ module aer_merge_select
   // CHOSEN EVENTS
   output logic ready,                      // an event could pass if there were room
   output logic [1:0] take,                 // thermometer
+  output logic [1:0] take_a,               // slot filled from stream A
   output event_t take_event [2],
+  output logic [PERIOD_W-1:0] present_bound,  // oldest period in both streams before the pops
   output logic [PERIOD_W-1:0] rest_bound   // oldest period left in both streams after the pops
 );
 
@@ -107,6 +109,7 @@ module aer_merge_select
   assign second_taken = first_taken & (second_a_ready | second_b_ready) & room[1];
 
   assign take = {second_taken, first_taken};
+  assign take_a = {second_a, first_a};
   assign prefer_b_next = prefer_b ^ (first_taken & first_tie) ^ (second_taken & second_tie);
 
   // POPS
@@ -147,6 +150,7 @@ module aer_merge_select
   logic [PERIOD_W-1:0] bound_bb;
 
   assign bound_none = period_min(a_bound[0], b_bound[0]);
+  assign present_bound = bound_none;
   assign bound_a = period_min(a_bound[1], b_bound[0]);
   assign bound_b = period_min(a_bound[0], b_bound[1]);
   assign bound_aa = period_min(a_bound[2], b_bound[0]);

@@ -44,7 +44,8 @@ module aer_merge_tree
 
   for (genvar n = 0; n < 4; n++) begin : g_first
     aer_merge_node #(
-      .DEPTH(NODE_DEPTH)
+      .DEPTH(NODE_DEPTH),
+      .LAGGING(1'b1)
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),
@@ -71,7 +72,8 @@ module aer_merge_tree
 
   for (genvar n = 0; n < 2; n++) begin : g_second
     aer_merge_node #(
-      .DEPTH(NODE_DEPTH)
+      .DEPTH(NODE_DEPTH),
+      .LAGGING(1'b1)
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),

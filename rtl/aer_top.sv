@@ -241,6 +241,7 @@ module aer_top
   // ROOT AND SPINE
   logic [1:0] spine_valid;
   event_t spine_event [2];
+  logic [2:0] spine_bank [2];
   logic spine_last;
   logic emit_allowed;
   logic router_room;
@@ -264,6 +265,7 @@ module aer_top
     .marker_done(marker_done),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
+    .spine_bank(spine_bank),
     .spine_last(spine_last),
     .spine_empty(spine_empty),
     .watermark(root_watermark),
@@ -285,6 +287,7 @@ module aer_top
     .take(~active_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
+    .spine_bank(spine_bank),
     .room(router_room),
     .empty(router_empty),
     .update_valid(update_valid),

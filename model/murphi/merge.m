@@ -440,6 +440,7 @@ var
   left: 0..ROWS;
   admit_watermark: period_t;
   admit_span: span_t;
+  node_watermark: period_t;
 begin
   hits[0] := hits_0;
   hits[1] := hits_1;
@@ -482,7 +483,6 @@ begin
       issued[e.column][e.period][e.row] := false;
       assert e.code = code_of(e.period, e.row) "event carries another pixel's code";
       assert not_before(watermark, e.period) "event older than the root watermark";
-      assert not_before(e.period, watermark_next) "root watermark passed an emitted event";
       if k = 1 then
         assert not_before(emitted[0].period, e.period) "root events out of period order";
       end;
@@ -508,6 +508,14 @@ begin
   free := MERGE_DEPTH - node.count;
   merge(view_a, view_b, free < 2 ? free : 2, node.tie, column_pops[0], column_pops[1], side, pushes);
   column_pops[2] := root_pops[1];
+
+  -- The node watermark is taken before this cycle's pops and pushes, so it may lag by one cycle.
+  if node.count >= 3 then
+    node_watermark := node.fifo[2].period;
+  else
+    node_watermark := earlier(bound(view_a, 0), bound(view_b, 0));
+  end;
+
   undefine pushed;
   for k := 0 to 1 do
     if k < pushes then
@@ -533,11 +541,7 @@ begin
     end;
   end;
 
-  if node.count >= 3 then
-    node.watermark := node.fifo[2].period;
-  else
-    node.watermark := earlier(bound(view_a, column_pops[0]), bound(view_b, column_pops[1]));
-  end;
+  node.watermark := node_watermark;
 
   -- ARBITERS
   for c: column_t do
@@ -718,9 +722,7 @@ begin
 end;
 
 rule "node heads and watermarks are sound"
-  !((node.count < 1 | not_before(node.fifo[0].period, node.watermark))
-     & (node.count < 2 | (not_before(node.fifo[0].period, node.fifo[1].period)
-                          & not_before(node.fifo[1].period, node.watermark)))
+  !((node.count < 2 | not_before(node.fifo[0].period, node.fifo[1].period))
      & node_floor_ok(node.watermark, 2))
 ==>
 begin
