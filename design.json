@@ -14,6 +14,7 @@
     "rtl/aer_merge_select.sv",
     "rtl/aer_merge_node.sv",
     "rtl/aer_merge_tree.sv",
+    "rtl/aer_merge_stage.sv",
     "rtl/aer_merge_root.sv",
     "rtl/aer_bank_queue.sv",
     "rtl/aer_bank_router.sv",

@@ -33,7 +33,7 @@ Parameters = collections.namedtuple(
     "column_depth merge_depth tree_out_depth queue_depth broadcast_delay wire_stage span lagging_levels")
 
 RECOMMENDED = Parameters(column_depth=4, merge_depth=4, tree_out_depth=12, queue_depth=12,
-                         broadcast_delay=2, wire_stage=0, span=20, lagging_levels=2)
+                         broadcast_delay=2, wire_stage=4, span=20, lagging_levels=2)
 
 
 def le(a, b):
@@ -292,11 +292,12 @@ class Node:
 class Buffer:
     """A FIFO with one producer, used for the tree output and the optional wire stage."""
 
-    __slots__ = ("source", "depth", "fifo", "heads", "wm", "pops", "peak")
+    __slots__ = ("source", "depth", "lagging", "fifo", "heads", "wm", "pops", "peak")
 
-    def __init__(self, source, depth):
+    def __init__(self, source, depth, lagging=False):
         self.source = source
         self.depth = depth
+        self.lagging = lagging
         self.fifo = []
         self.heads = []
         self.wm = 0
@@ -306,13 +307,19 @@ class Buffer:
     def step(self):
         source = self.source
         source_heads = source.heads
+        if len(self.fifo) > 2:
+            lagging_wm = self.fifo[2][0]
+        else:
+            lagging_wm = source_heads[0][0] if source_heads else source.wm
         taken = min(2, self.depth - len(self.fifo), len(source_heads))
         source.pops = taken
         fifo = self.fifo[self.pops:] + source_heads[:taken]
         self.pops = 0
         self.fifo = fifo
         self.peak = max(self.peak, len(fifo))
-        if len(fifo) > 2:
+        if self.lagging:
+            self.wm = lagging_wm
+        elif len(fifo) > 2:
             self.wm = fifo[2][0]
         elif taken < len(source_heads):
             self.wm = source_heads[taken][0]
@@ -389,7 +396,9 @@ class Path:
                      for number in range(len(sources) // 2)]
             self.levels.append(level)
             sources = level
-        self.tree_outputs = [Buffer(node, parameters.tree_out_depth) for node in sources]
+        # The tree output buffer belongs to the top node, so it lags with the third level
+        lagging = parameters.lagging_levels >= 3
+        self.tree_outputs = [Buffer(node, parameters.tree_out_depth, lagging) for node in sources]
         self.wire_stages = []
         sources = self.tree_outputs
         if parameters.wire_stage:
@@ -629,7 +638,7 @@ SWEEP = [
     ("tree_out_depth", (4, 6, 8, 10)),
     ("queue_depth", (6, 8, 10)),
     ("broadcast_delay", (1, 3, 4)),
-    ("wire_stage", (2, 4)),
+    ("wire_stage", (0, 2)),
     ("lagging_levels", (0, 3)),
 ]
 

@@ -14,7 +14,7 @@ module aer_hist_bank
   input  logic [WORD_W-1:0] readout_word,
   output logic [RAM_DATA_W-1:0] read_data,
   output logic idle,
-  output logic [1:0] saturated        // increments lost to saturation in the last write
+  output logic [1:0] saturated        // increments lost to saturation in the write before last
 );
 
   localparam int LANES = RAM_DATA_W / COUNT_W;
@@ -56,7 +56,7 @@ module aer_hist_bank
   logic [RAM_DATA_W-1:0] base;
   logic [RAM_DATA_W-1:0] sum;
   logic [LANES-1:0][1:0] lost;
-  logic [1:0] lost_total;
+  logic [LANES-1:0][1:0] lost_held;
 
   // READ SLOT
   // add_valid means that the coming edge belongs to a write.
@@ -178,23 +178,25 @@ module aer_hist_bank
       // Past 65,535 the low bits hold the excess minus one
       lost[l] = overflow ? low[1:0] + 2'd1 : 2'd0;
     end
-    lost_total = lost[0] + lost[1] + lost[2] + lost[3];
   end
 
   // FORWARD AND SATURATION COUNT
   // Every write, clears included, is held for one cycle. Its address is
   // compared with the update entering the adders one cycle early, so that only
-  // a multiplexer sits in front of them.
+  // a multiplexer sits in front of them. The lost increments of the lanes are
+  // held before they are summed, because the sum does not fit behind the adders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_hit <= 1'b0;
       forward_data <= '0;
-      saturated <= '0;
+      lost_held <= '0;
     end else begin
       forward_hit <= write_sampled & (ram_address == fetch_word);
       forward_data <= ram_write_data;
-      saturated <= add_valid ? lost_total : '0;
+      lost_held <= add_valid ? lost : '0;
     end
   end
+
+  assign saturated = lost_held[0] + lost_held[1] + lost_held[2] + lost_held[3];
 
 endmodule

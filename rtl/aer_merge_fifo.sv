@@ -51,21 +51,24 @@ module aer_merge_fifo
   assign push_one = push[0] & ~push[1];
   assign push_two = push[1];
 
-  // Old entries left at new positions 0 and 1
+  // Old entries left at new positions 0 and 1, by the position they come from
+  logic head_0_from_0;
+  logic head_0_from_1;
+  logic head_0_from_2;
+  logic head_1_from_1;
+  logic head_1_from_2;
+  logic head_1_from_3;
   logic left_0;
   logic left_1;
 
-  always_comb begin
-    left_0 = occupied[0];
-    left_1 = occupied[1];
-    if (pop_one) begin
-      left_0 = occupied[1];
-      left_1 = occupied[2];
-    end else if (pop_two) begin
-      left_0 = occupied[2];
-      left_1 = occupied[3];
-    end
-  end
+  assign head_0_from_0 = pop_none & occupied[0];
+  assign head_0_from_1 = pop_one & occupied[1];
+  assign head_0_from_2 = pop_two & occupied[2];
+  assign head_1_from_1 = pop_none & occupied[1];
+  assign head_1_from_2 = pop_one & occupied[2];
+  assign head_1_from_3 = pop_two & occupied[3];
+  assign left_0 = head_0_from_0 | head_0_from_1 | head_0_from_2;
+  assign left_1 = head_1_from_1 | head_1_from_2 | head_1_from_3;
 
   // STORE READ CANDIDATES
   event_t stored [3];                      // third, fourth and fifth entry
@@ -162,33 +165,26 @@ module aer_merge_fifo
   end
 
   // NEXT HEADS
-  event_t old_0;
-  event_t old_1;
+  // Each head is one AND-OR over its candidates with one-hot selects, so the late pop passes one
+  // level of selects and one fanout tree before the data.
   event_t head_next [2];
+  logic head_0_pushed;
+  logic head_1_first_pushed;
+  logic head_1_second_pushed;
 
-  always_comb begin
-    if (pop_one) begin
-      old_0 = head_event[1];
-      old_1 = stored[0];
-    end else if (pop_two) begin
-      old_0 = stored[0];
-      old_1 = stored[1];
-    end else begin
-      old_0 = head_event[0];
-      old_1 = head_event[1];
-    end
-  end
+  assign head_0_pushed = ~left_0;
+  assign head_1_first_pushed = ~left_1 & left_0;
+  assign head_1_second_pushed = ~left_1 & ~left_0;
 
-  always_comb begin
-    head_next[0] = left_0 ? old_0 : push_event[0];
-    if (left_1) begin
-      head_next[1] = old_1;
-    end else if (left_0) begin
-      head_next[1] = push_event[0];
-    end else begin
-      head_next[1] = push_event[1];
-    end
-  end
+  assign head_next[0] = ({EVENT_W{head_0_from_0}} & head_event[0])
+                      | ({EVENT_W{head_0_from_1}} & head_event[1])
+                      | ({EVENT_W{head_0_from_2}} & stored[0])
+                      | ({EVENT_W{head_0_pushed}} & push_event[0]);
+  assign head_next[1] = ({EVENT_W{head_1_from_1}} & head_event[1])
+                      | ({EVENT_W{head_1_from_2}} & stored[0])
+                      | ({EVENT_W{head_1_from_3}} & stored[1])
+                      | ({EVENT_W{head_1_first_pushed}} & push_event[0])
+                      | ({EVENT_W{head_1_second_pushed}} & push_event[1]);
 
   // NEXT WATERMARK
   // The watermark is the third entry when there is one, else what is still behind the buffer

@@ -33,8 +33,34 @@ module aer_merge_root
   output logic stalled
 );
 
-  // Four entries per pair buffer keep two events per cycle flowing with registered free space
+  // Four entries per stage and pair buffer keep two events per cycle flowing with registered free space
+  localparam int STAGE_DEPTH = 4;
   localparam int PAIR_DEPTH = 4;
+
+  // TREE STAGES
+  // Each tree output is registered once more beside the root, so that no order decision of the
+  // root has to reach the tree within the cycle. This costs one cycle of latency.
+  logic [1:0] stage_valid [4];
+  event_t stage_event [4][2];
+  logic [PERIOD_W-1:0] stage_watermark [4];
+  logic [1:0] stage_pop [4];
+
+  for (genvar t = 0; t < 4; t++) begin : g_stage
+    aer_merge_stage #(
+      .DEPTH(STAGE_DEPTH)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(tree_valid[t]),
+      .in_event(tree_event[t]),
+      .in_watermark(tree_watermark[t]),
+      .in_pop(tree_pop[t]),
+      .out_valid(stage_valid[t]),
+      .out_event(stage_event[t]),
+      .out_watermark(stage_watermark[t]),
+      .out_pop(stage_pop[t])
+    );
+  end
 
   // PAIR NODES
   logic [1:0] pair_valid [2];
@@ -48,14 +74,14 @@ module aer_merge_root
     ) u_pair (
       .clk(clk),
       .rst_n(rst_n),
-      .a_valid(tree_valid[2*n]),
-      .a_event(tree_event[2*n]),
-      .a_watermark(tree_watermark[2*n]),
-      .a_pop(tree_pop[2*n]),
-      .b_valid(tree_valid[2*n+1]),
-      .b_event(tree_event[2*n+1]),
-      .b_watermark(tree_watermark[2*n+1]),
-      .b_pop(tree_pop[2*n+1]),
+      .a_valid(stage_valid[2*n]),
+      .a_event(stage_event[2*n]),
+      .a_watermark(stage_watermark[2*n]),
+      .a_pop(stage_pop[2*n]),
+      .b_valid(stage_valid[2*n+1]),
+      .b_event(stage_event[2*n+1]),
+      .b_watermark(stage_watermark[2*n+1]),
+      .b_pop(stage_pop[2*n+1]),
       .out_valid(pair_valid[n]),
       .out_event(pair_event[n]),
       .out_watermark(pair_watermark[n]),

@@ -1,0 +1,60 @@
+// Register stage on a merge stream that loads on its registered free space alone.
+module aer_merge_stage
+  import aer_pkg::*;
+#(
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // INPUT STREAM
+  input  logic [1:0] in_valid,             // thermometer
+  input  event_t in_event [2],
+  input  logic [PERIOD_W-1:0] in_watermark,
+  output logic [1:0] in_pop,               // thermometer
+
+  // OUTPUT STREAM
+  output logic [1:0] out_valid,
+  output event_t out_event [2],
+  output logic [PERIOD_W-1:0] out_watermark,
+  input  logic [1:0] out_pop               // thermometer
+);
+
+  // The stage takes what the source shows as far as its registered room allows, with no order
+  // decision, so the pop back to the source crosses the wires after a few gates.
+  logic [1:0] room;
+  logic [1:0] take;
+  logic [PERIOD_W-1:0] rest_bound;
+
+  assign take[0] = in_valid[0] & room[0];
+  assign take[1] = in_valid[1] & room[1] & take[0];
+  assign in_pop = take;
+
+  // BOUND AFTER THE TAKE
+  always_comb begin
+    if (take[1]) begin
+      rest_bound = in_watermark;
+    end else if (take[0]) begin
+      rest_bound = in_valid[1] ? in_event[1].period : in_watermark;
+    end else begin
+      rest_bound = in_valid[0] ? in_event[0].period : in_watermark;
+    end
+  end
+
+  // BUFFER
+  aer_merge_fifo #(
+    .DEPTH(DEPTH)
+  ) u_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(take),
+    .push_event(in_event),
+    .rest_bound(rest_bound),
+    .room(room),
+    .pop(out_pop),
+    .head_valid(out_valid),
+    .head_event(out_event),
+    .watermark(out_watermark)
+  );
+
+endmodule
