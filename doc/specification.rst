@@ -17,7 +17,7 @@ Data flow
    col_* (north, 32 columns)
      -> 32 column arbiters (snapshot, grant, code capture, column buffer)
      -> 4 merge trees of 7 two-input nodes (period order)
-     -> root (two events per cycle) -> spine register
+     -> 4 tree stages -> root (two events per cycle) -> spine register
           histogram mode: bank router -> 8 bank queues -> 8 bank engines + SRAMs
                           -> readout (read and clear, one pixel per cycle)
           event mode:     formatter
@@ -70,8 +70,8 @@ So the merged stream is in period order at every level.
 
 A watermark may lag, because it is only a bound.
 The nodes of the first two tree levels take theirs from the buffer and the input bounds before this cycle's pops and pushes, so that no pop or push decision reaches the watermark register, and it trails the exact value by up to one cycle.
-The top node of each tree and the root's pair nodes keep the exact watermark.
-In the cycle model the lag costs nothing in the node levels, but in the tree output buffer it gave 59 short cycles over eight seeds in the rotating tree workload with 3 events per period (1.9993 events per cycle).
+The top node of each tree, the tree stages and the root's pair nodes keep the exact watermark.
+In the cycle model the lag costs nothing in the two lower levels, but a lagging tree output buffer lost cycles in the rotating tree workload with 3 events per period (1.9993 events per cycle without the tree stages, 1.9999 with them).
 
 Merge trees and root
 --------------------
@@ -82,6 +82,9 @@ A node counts only its registered free space, so it passes at most ``MERGE_DEPTH
 ``MERGE_DEPTH`` is therefore 4: in the cycle model, 2 entries give 1.3196 events per cycle when each period's hits lie in one tree (48 events per period), and 3 entries give 1.9031.
 Ties between equal periods are broken round-robin, so that columns running in step do not all feed the same banks.
 The top node of each tree has a deeper buffer (twelve entries) that keeps two events ready for the root across the admission loop.
+Each tree output then passes a four-entry stage beside the root.
+The stage loads what the tree shows as far as its registered free space allows, with no order decision, so the root's choices never reach the trees in the cycle they are made.
+Two entries give 1.0233 events per cycle in the cycle model, four give 2.0000.
 The root takes up to two events per cycle from the four trees, both from one tree if need be, and the last events of one period together with the first of the next.
 It is built as two pair stages (trees 0 and 1, trees 2 and 3) with four-entry buffers and a final two-input merge, because a four-input choice in one cycle was 10 ns long at the first placement.
 The final merge loads the two-slot spine register, but only with a credit from the consumer.
@@ -110,6 +113,7 @@ Consecutive updates of one word coalesce in an accumulate register, each lane ad
 A read at s of the word that the update read at s-1 writes at s+1 takes the forwarded value.
 The forward register holds the address and data of every write, clear writes included, for one cycle only, so no forwarding state outlives an update.
 Counts saturate at 65,535, and each clamped increment is counted.
+The lanes' clamped increments are held for one cycle before they are summed, so they reach the counter one cycle after the write.
 
 Readout
 -------
@@ -179,15 +183,17 @@ For one hit in one snapshot with nothing else in flight, the event moves as foll
    * - 6
      - top node (tree output buffer)
    * - 7
-     - root pair stage
+     - tree stage
    * - 8
-     - final merge into the spine register
+     - root pair stage
    * - 9
-     - formatter buffer
+     - final merge into the spine register
    * - 10
+     - formatter buffer
+   * - 11
      - link register, ``link_valid`` high
 
-That is 10 cycles against the limit of 12, and the bench measures 10 (``test=latency``).
+That is 11 cycles against the limit of 12, and the bench measures 11 (``test=latency``).
 
 Models
 ======
