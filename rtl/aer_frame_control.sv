@@ -49,17 +49,22 @@ module aer_frame_control
   frame_state_t state_next;
 
   // SEEDING
+  // The 32 valid bits come from pins along the whole north edge, so their AND is registered first.
+  // The front-end holds a snapshot until it is taken, so the tag is still column 0's first one.
   logic seeded;
   logic seed_now;
+  logic all_valid;
 
-  assign seed_now = clear_pass_done & (&col_valid) & ~seeded & ~seed_valid;
+  assign seed_now = clear_pass_done & all_valid & ~seeded & ~seed_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seeded <= 1'b0;
       seed_valid <= 1'b0;
       seed_period <= '0;
+      all_valid <= 1'b0;
     end else begin
+      all_valid <= &col_valid;
       seeded <= seeded | seed_valid;
       seed_valid <= seed_now;
       if (seed_now) begin

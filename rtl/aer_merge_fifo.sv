@@ -36,39 +36,12 @@ module aer_merge_fifo
     end
   end
 
-  // POP AND PUSH COUNTS
-  logic pop_none;
-  logic pop_one;
-  logic pop_two;
-  logic push_none;
+  // PUSH COUNT
   logic push_one;
   logic push_two;
 
-  assign pop_none = ~pop[0];
-  assign pop_one = pop[0] & ~pop[1];
-  assign pop_two = pop[1];
-  assign push_none = ~push[0];
   assign push_one = push[0] & ~push[1];
   assign push_two = push[1];
-
-  // Old entries left at new positions 0 and 1, by the position they come from
-  logic head_0_from_0;
-  logic head_0_from_1;
-  logic head_0_from_2;
-  logic head_1_from_1;
-  logic head_1_from_2;
-  logic head_1_from_3;
-  logic left_0;
-  logic left_1;
-
-  assign head_0_from_0 = pop_none & occupied[0];
-  assign head_0_from_1 = pop_one & occupied[1];
-  assign head_0_from_2 = pop_two & occupied[2];
-  assign head_1_from_1 = pop_none & occupied[1];
-  assign head_1_from_2 = pop_one & occupied[2];
-  assign head_1_from_3 = pop_two & occupied[3];
-  assign left_0 = head_0_from_0 | head_0_from_1 | head_0_from_2;
-  assign left_1 = head_1_from_1 | head_1_from_2 | head_1_from_3;
 
   // STORE READ CANDIDATES
   event_t stored [3];                      // third, fourth and fifth entry
@@ -136,15 +109,9 @@ module aer_merge_fifo
       if (!rst_n) begin
         read_pointer <= SLOTS'(1);
         write_pointer <= SLOTS'(1);
-      end else if (pop_two) begin
-        read_pointer <= read_after[2];
-        write_pointer <= write_after[2];
-      end else if (pop_one) begin
-        read_pointer <= read_after[1];
-        write_pointer <= write_after[1];
       end else begin
-        read_pointer <= read_after[0];
-        write_pointer <= write_after[0];
+        read_pointer <= pop[1] ? read_after[2] : (pop[0] ? read_after[1] : read_after[0]);
+        write_pointer <= pop[1] ? write_after[2] : (pop[0] ? write_after[1] : write_after[0]);
       end
     end
 
@@ -164,27 +131,44 @@ module aer_merge_fifo
     assign stored[2] = '0;
   end
 
+  // NEXT STATE FOR EACH POP COUNT
+  // The next heads, pointers, watermark and occupancy are formed for no, one and two pops from registered
+  // state and this cycle's pushes. The pop count comes from the parent late in the cycle, so it only
+  // selects among them at the flops.
+  event_t old_entry [5];                   // entries 0 to 4 as far as they are visible
+  event_t head_option [3][2];
+  logic [DEPTH-1:0] filled_option [3];
+  logic [DEPTH+3:0] padded;                // filled shifted up by two, full below
+
+  assign old_entry[0] = head_event[0];
+  assign old_entry[1] = head_event[1];
+  assign old_entry[2] = stored[0];
+  assign old_entry[3] = stored[1];
+  assign old_entry[4] = stored[2];
+  assign padded = {2'b00, filled, 2'b11};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      // heads
+      head_option[k][0] = occupied[k] ? old_entry[k] : push_event[0];
+      if (occupied[k + 1]) begin
+        head_option[k][1] = old_entry[k + 1];
+      end else begin
+        head_option[k][1] = occupied[k] ? push_event[0] : push_event[1];
+      end
+
+      // the count moves by the pushes less k
+      for (int i = 0; i < DEPTH; i++) begin
+        filled_option[k][i] = push_two ? padded[i + k] : (push_one ? padded[i + k + 1] : padded[i + k + 2]);
+      end
+    end
+  end
+
   // NEXT HEADS
-  // Each head is one AND-OR over its candidates with one-hot selects, so the late pop passes one
-  // level of selects and one fanout tree before the data.
   event_t head_next [2];
-  logic head_0_pushed;
-  logic head_1_first_pushed;
-  logic head_1_second_pushed;
 
-  assign head_0_pushed = ~left_0;
-  assign head_1_first_pushed = ~left_1 & left_0;
-  assign head_1_second_pushed = ~left_1 & ~left_0;
-
-  assign head_next[0] = ({EVENT_W{head_0_from_0}} & head_event[0])
-                      | ({EVENT_W{head_0_from_1}} & head_event[1])
-                      | ({EVENT_W{head_0_from_2}} & stored[0])
-                      | ({EVENT_W{head_0_pushed}} & push_event[0]);
-  assign head_next[1] = ({EVENT_W{head_1_from_1}} & head_event[1])
-                      | ({EVENT_W{head_1_from_2}} & stored[0])
-                      | ({EVENT_W{head_1_from_3}} & stored[1])
-                      | ({EVENT_W{head_1_first_pushed}} & push_event[0])
-                      | ({EVENT_W{head_1_second_pushed}} & push_event[1]);
+  assign head_next[0] = pop[1] ? head_option[2][0] : (pop[0] ? head_option[1][0] : head_option[0][0]);
+  assign head_next[1] = pop[1] ? head_option[2][1] : (pop[0] ? head_option[1][1] : head_option[0][1]);
 
   // NEXT WATERMARK
   // The watermark is the third entry when there is one, else what is still behind the buffer
@@ -195,55 +179,29 @@ module aer_merge_fifo
     // count reaches it. Every later entry and push is at least as new as the third entry.
     assign watermark_next = occupied[2] ? stored[0].period : rest_bound;
   end else begin : g_exact
-    logic left_2;                          // an old entry is left at new position 2
-    logic [PERIOD_W-1:0] old_2_period;
+    logic [PERIOD_W-1:0] watermark_option [3];
 
     always_comb begin
-      if (pop_one) begin
-        left_2 = occupied[3];
-        old_2_period = stored[1].period;
-      end else if (pop_two) begin
-        left_2 = occupied[4];
-        old_2_period = stored[2].period;
-      end else begin
-        left_2 = occupied[2];
-        old_2_period = stored[0].period;
+      for (int k = 0; k < 3; k++) begin
+        if (occupied[k + 2]) begin
+          watermark_option[k] = old_entry[k + 2].period;
+        end else if (occupied[k + 1] && push[0]) begin
+          watermark_option[k] = push_event[0].period;
+        end else if (occupied[k] && push_two) begin
+          watermark_option[k] = push_event[1].period;
+        end else begin
+          watermark_option[k] = rest_bound;
+        end
       end
     end
 
-    always_comb begin
-      if (left_2) begin
-        watermark_next = old_2_period;
-      end else if (left_1 && !push_none) begin
-        watermark_next = push_event[0].period;
-      end else if (left_0 && push_two) begin
-        watermark_next = push_event[1].period;
-      end else begin
-        watermark_next = rest_bound;
-      end
-    end
+    assign watermark_next = pop[1] ? watermark_option[2] : (pop[0] ? watermark_option[1] : watermark_option[0]);
   end
 
   // NEXT OCCUPANCY
-  // The count moves by pushes less pops, so each thermometer bit takes one of its four neighbours or itself
-  logic [DEPTH+3:0] padded;                // filled shifted up by two, full below
-  logic [4:0] change;                      // one-hot, count change of -2 to +2
-
-  assign padded = {2'b00, filled, 2'b11};
-  assign change[0] = push_none & pop_two;
-  assign change[1] = (push_none & pop_one) | (push_one & pop_two);
-  assign change[2] = (push_none & pop_none) | (push_one & pop_one) | (push_two & pop_two);
-  assign change[3] = (push_one & pop_none) | (push_two & pop_one);
-  assign change[4] = push_two & pop_none;
-
   logic [DEPTH-1:0] filled_next;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      filled_next[i] = (change[0] & padded[i + 4]) | (change[1] & padded[i + 3]) | (change[2] & padded[i + 2])
-                     | (change[3] & padded[i + 1]) | (change[4] & padded[i]);
-    end
-  end
+  assign filled_next = pop[1] ? filled_option[2] : (pop[0] ? filled_option[1] : filled_option[0]);
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
