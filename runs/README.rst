@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics.
-Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL.
+Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
    :header-rows: 1
@@ -72,5 +72,23 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.11% of tiles
      - not run
      - 113,780
+   * - 7
+     - lagging watermarks in the two lower tree levels, bank number in the spine register
+     - detailed placement
+     - -2.25 after ``repair_timing``, -2.26 placed
+     - -1,116, -846 placed
+     - not run
+     - 1.12% of tiles
+     - not run
+     - 109,756
+   * - 8
+     - tree stages beside the root (latency 11), flat head selects, held saturation sums
+     - detailed placement
+     - -1.25 after ``repair_timing``, -1.14 placed
+     - -421, -282 placed
+     - not run
+     - 1.11% of tiles
+     - not run
+     - 113,575
 
-Records: ``first_placement.rst`` (runs 1 to 5).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 onwards).

@@ -1,0 +1,171 @@
+Merge timing at placement
+=========================
+
+Runs 7 to 9 take the RTL through ``make flow-legal`` with the flow unchanged (``OR_SEED = 11``, four threads, setup repair bounded to two passes of 1,000 iterations).
+Slack is read from the end of ``3_4_place_resized.log`` and from ``make flow-timing`` on the detailed placement.
+The endpoint tables come from an extra STA session on ``3_4_place_resized.odb`` with the same libraries, constraints and placement parasitics, grouped by the instance that owns the flop.
+
+Run 7: lagging watermarks in the lower tree levels
+--------------------------------------------------
+
+The nodes of the first two tree levels now take their watermark from the buffer and the input bounds before the cycle's pops and pushes.
+The root maps every pair head to its bank beside the choice and loads the 3-bit bank number into the spine register, so the router only decodes it.
+
+The watermarks left the list of worst endpoints, but the heads of the same second-level nodes took their place at the same slack::
+
+    worst slack max -2.251
+    tns max -1115.589
+
+The worst path runs from the heads of one second-level node through the top node's choice to the pop of its sibling.
+Of its 10.33 ns, 3.28 ns are a row of 31 ``buf_1`` cells with 2 fF loads that the setup repair inserted (``rebuffer17189`` to ``rebuffer17234``)::
+
+    2    0.012    0.335    3.612 v _229458_/Y (sg13g2_nand4_1)
+    1    0.002    0.200    3.812 v rebuffer17234/X (sg13g2_buf_1)
+    1    0.002    0.103    3.916 v rebuffer17233/X (sg13g2_buf_1)
+    ...
+    1    0.006    0.116    6.692 v rebuffer17189/X (sg13g2_buf_1)
+
+.. list-table:: Run 7, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+   * - tree second-level node buffers
+     - -2.251
+     - 287
+   * - tree top node buffers
+     - -2.212
+     - 288
+   * - bank engines (saturation sum)
+     - -1.641
+     - 35
+   * - tree first-level node buffers
+     - -1.586
+     - 630
+   * - column arbiters
+     - -1.375
+     - 596
+   * - root pair buffers
+     - -1.198
+     - 76
+   * - counters
+     - -1.149
+     - 120
+   * - frame control (seeding)
+     - -0.525
+     - 7
+   * - bank router queues
+     - -0.071
+     - 8
+
+Every merge level failed on the same kind of path: a parent's choice, then the pop, then the child's next state.
+The top node's watermark path went from its heads to the root's pair choice and back, across the distance between tree and root.
+The router queue write, at -0.97 ns in the first placement, is now at -0.07 ns, and the readout's moment adder is not among the failing endpoints.
+
+Run 8: tree stages beside the root
+----------------------------------
+
+Each tree output now passes a four-entry stage beside the root that loads on its registered room alone (latency 10 to 11 cycles).
+The merge buffers form their heads as one AND-OR over one-hot selects, and each bank engine holds its lanes' lost increments for a cycle before summing them.
+
+.. list-table:: Run 8, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree second-level node buffers
+     - -1.246
+     - 263
+     - 147
+   * - tree first-level node buffers
+     - -1.068
+     - 367
+     - 176
+   * - tree top node buffers
+     - -1.000
+     - 172
+     - 21
+   * - frame control (seeding)
+     - -0.908
+     - 12
+     - 8
+   * - tree stages
+     - -0.748
+     - 103
+     - 17
+   * - root pair buffers
+     - -0.642
+     - 53
+     - 20
+   * - column arbiters
+     - -0.329
+     - 181
+     - 0
+   * - counters
+     - -0.182
+     - 8
+     - 0
+
+The bank engines dropped out, and no path shows a row of repair buffers longer than four.
+In the remaining merge paths the choice is done after about 2.4 ns.
+After that the pop passes five levels of select logic in the child buffer, each behind its own fanout tree, for example in the second-level node::
+
+    0.101  2.440 nor2_2 _244168_/Y          choice done
+    0.227  5.733 buf_4 fanout6760/X         pop reaches the child
+    0.140  7.523 nor2_1 _246727_/Y
+    0.110  8.323 nor2b_1 _247438_/Y
+    0.291  9.244 nand4_1 _247599_/Y         head_event[22]
+
+The seeding path runs from ``col_valid`` along the whole north edge through the 32-input AND to the seed registers.
+
+Run 9: pop count selects last
+-----------------------------
+
+The merge buffers now form their next heads, pointers, watermark and occupancy for each pop count from registered state and the pushes, so the pop only drives the final multiplexers.
+The AND of the 32 ``col_valid`` pins is registered before it starts the seeding, which the interface allows because the front-end holds a snapshot until it is taken.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - logic cells
+     - flops
+     - WNS after repair (ns)
+     - TNS after repair (ns)
+     - WNS after detailed placement (ns)
+     - TNS after detailed placement (ns)
+     - latency (cycles)
+   * - 6
+     - 113,780
+     - 14,680
+     - -2.231
+     - -1,024.7
+     - not read
+     - not read
+     - 10
+   * - 7
+     - 109,756
+     - 14,684
+     - -2.251
+     - -1,115.6
+     - -2.260
+     - -846.3
+     - 10
+   * - 8
+     - 113,575
+     - 15,434
+     - -1.246
+     - -421.2
+     - -1.141
+     - -281.9
+     - 11
+
+The logic cells are the synthesized cells less the ABC buffers and the eight macros.
+Global placement reported 1.12% (run 7) and 1.11% (run 8) overflowed tiles.
+Hold, the shift mode and timing after the clock tree were not checked in these runs.
