@@ -90,5 +90,14 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.11% of tiles
      - not run
      - 113,575
+   * - 9
+     - pop count selects last in the merge buffers, seeding AND registered
+     - detailed placement
+     - -1.28 after ``repair_timing``, -1.15 placed
+     - -277, -181 placed
+     - not run
+     - 1.14% of tiles
+     - not run
+     - 117,317
 
 Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 onwards).

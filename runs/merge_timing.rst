@@ -127,6 +127,62 @@ Run 9: pop count selects last
 The merge buffers now form their next heads, pointers, watermark and occupancy for each pop count from registered state and the pushes, so the pop only drives the final multiplexers.
 The AND of the 32 ``col_valid`` pins is registered before it starts the seeding, which the interface allows because the front-end holds a snapshot until it is taken.
 
+The total slack improved by a third, the worst slack did not::
+
+    worst slack max -1.280
+    tns max -277.275
+
+.. list-table:: Run 9, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree second-level node buffers
+     - -1.280
+     - 166
+     - 70
+   * - tree stages
+     - -1.132
+     - 72
+     - 27
+   * - tree first-level node buffers
+     - -0.979
+     - 288
+     - 59
+   * - column arbiters
+     - -0.704
+     - 212
+     - 43
+   * - root pair buffers
+     - -0.681
+     - 63
+     - 14
+   * - tree top node buffers
+     - -0.589
+     - 92
+     - 4
+   * - counters
+     - -0.499
+     - 92
+     - 24
+   * - frame control
+     - -0.413
+     - 1
+     - 0
+
+The seeding path is split: what is left is the AND from the pins into ``all_valid`` at -0.41 ns, because the pins span the whole north edge. The top nodes went from -1.00 to -0.59 ns.
+The column arbiters and counters got worse without any change to them, so about 0.3 ns of each figure is placement noise between runs.
+Yosys takes the hold case of each head as a flop enable, and ABC rebuilds the multiplexers around it, so the pop still passes about nine gate levels in the child instead of the final two.
+The worst path also shows where the rest goes: the parent's choice is done at 2.46 ns, but its signals feed the parent's own buffer (head options, store writes and pointers, several hundred loads in the twelve-entry top node) before the pop is formed, and that fanout tree alone takes 1.23 ns::
+
+    0.235  2.461 nand2_2  _247384_/Y      choice done
+    0.271  3.695 buf_1    fanout9833/X    end of the choice fanout tree
+    0.181  4.522 nor2b_2  _247483_/Y      pop formed
+    0.248  5.496 buf_2    fanout8081/X    pop reaches the child
+    0.098  9.347 o21ai_1  _378136_/Y      head_event[21]
+
 Summary
 -------
 
@@ -165,7 +221,16 @@ Summary
      - -1.141
      - -281.9
      - 11
+   * - 9
+     - 117,317
+     - 15,185
+     - -1.280
+     - -277.3
+     - -1.153
+     - -180.7
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7) and 1.11% (run 8) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8) and 1.14% (run 9) overflowed tiles.
+Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
