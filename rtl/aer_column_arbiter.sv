@@ -240,8 +240,9 @@ module aer_column_arbiter
       end
       valid_option[o] = kept_valid[o] | write_slot[o];
     end
+    // An AND-OR select keeps the hold case from becoming a flop enable in front of the late pop
     for (int i = 0; i < DEPTH; i++) begin
-      entry_next[i] = pop ? entry_option[1][i] : entry_option[0][i];
+      entry_next[i] = ({$bits(entry_t){pop}} & entry_option[1][i]) | ({$bits(entry_t){~pop}} & entry_option[0][i]);
     end
     entry_valid_next = pop ? valid_option[1] : valid_option[0];
   end

@@ -36,12 +36,16 @@ module aer_merge_fifo
     end
   end
 
-  // PUSH COUNT
+  // PUSH AND POP COUNTS
+  // The late pop count selects through AND-OR terms rather than multiplexers, so that synthesis
+  // does not turn the hold case into a flop enable in front of the select.
   logic push_one;
   logic push_two;
+  logic [2:0] popped;                      // one-hot, no, one or two pops
 
   assign push_one = push[0] & ~push[1];
   assign push_two = push[1];
+  assign popped = {pop[1], pop[0] & ~pop[1], ~pop[0]};
 
   // STORE READ CANDIDATES
   event_t stored [3];                      // third, fourth and fifth entry
@@ -110,8 +114,10 @@ module aer_merge_fifo
         read_pointer <= SLOTS'(1);
         write_pointer <= SLOTS'(1);
       end else begin
-        read_pointer <= pop[1] ? read_after[2] : (pop[0] ? read_after[1] : read_after[0]);
-        write_pointer <= pop[1] ? write_after[2] : (pop[0] ? write_after[1] : write_after[0]);
+        read_pointer <= ({SLOTS{popped[2]}} & read_after[2]) | ({SLOTS{popped[1]}} & read_after[1])
+                      | ({SLOTS{popped[0]}} & read_after[0]);
+        write_pointer <= ({SLOTS{popped[2]}} & write_after[2]) | ({SLOTS{popped[1]}} & write_after[1])
+                       | ({SLOTS{popped[0]}} & write_after[0]);
       end
     end
 
@@ -150,12 +156,10 @@ module aer_merge_fifo
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       // heads
-      head_option[k][0] = occupied[k] ? old_entry[k] : push_event[0];
-      if (occupied[k + 1]) begin
-        head_option[k][1] = old_entry[k + 1];
-      end else begin
-        head_option[k][1] = occupied[k] ? push_event[0] : push_event[1];
-      end
+      head_option[k][0] = ({EVENT_W{occupied[k]}} & old_entry[k]) | ({EVENT_W{~occupied[k]}} & push_event[0]);
+      head_option[k][1] = ({EVENT_W{occupied[k + 1]}} & old_entry[k + 1])
+                        | ({EVENT_W{~occupied[k + 1] & occupied[k]}} & push_event[0])
+                        | ({EVENT_W{~occupied[k + 1] & ~occupied[k]}} & push_event[1]);
 
       // the count moves by the pushes less k
       for (int i = 0; i < DEPTH; i++) begin
@@ -167,8 +171,10 @@ module aer_merge_fifo
   // NEXT HEADS
   event_t head_next [2];
 
-  assign head_next[0] = pop[1] ? head_option[2][0] : (pop[0] ? head_option[1][0] : head_option[0][0]);
-  assign head_next[1] = pop[1] ? head_option[2][1] : (pop[0] ? head_option[1][1] : head_option[0][1]);
+  for (genvar h = 0; h < 2; h++) begin : g_head_next
+    assign head_next[h] = ({EVENT_W{popped[2]}} & head_option[2][h]) | ({EVENT_W{popped[1]}} & head_option[1][h])
+                        | ({EVENT_W{popped[0]}} & head_option[0][h]);
+  end
 
   // NEXT WATERMARK
   // The watermark is the third entry when there is one, else what is still behind the buffer
@@ -195,13 +201,15 @@ module aer_merge_fifo
       end
     end
 
-    assign watermark_next = pop[1] ? watermark_option[2] : (pop[0] ? watermark_option[1] : watermark_option[0]);
+    assign watermark_next = ({PERIOD_W{popped[2]}} & watermark_option[2]) | ({PERIOD_W{popped[1]}} & watermark_option[1])
+                          | ({PERIOD_W{popped[0]}} & watermark_option[0]);
   end
 
   // NEXT OCCUPANCY
   logic [DEPTH-1:0] filled_next;
 
-  assign filled_next = pop[1] ? filled_option[2] : (pop[0] ? filled_option[1] : filled_option[0]);
+  assign filled_next = ({DEPTH{popped[2]}} & filled_option[2]) | ({DEPTH{popped[1]}} & filled_option[1])
+                     | ({DEPTH{popped[0]}} & filled_option[0]);
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
