@@ -99,5 +99,14 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.14% of tiles
      - not run
      - 117,317
+   * - 10
+     - AND-OR pop selects in the merge and column buffers
+     - detailed placement
+     - -1.04 after ``repair_timing``, -1.06 placed
+     - -222, -123 placed
+     - not run
+     - 1.07% of tiles
+     - not run
+     - 122,857
 
 Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 onwards).

@@ -183,8 +183,59 @@ The worst path also shows where the rest goes: the parent's choice is done at 2.
     0.248  5.496 buf_2    fanout8081/X    pop reaches the child
     0.098  9.347 o21ai_1  _378136_/Y      head_event[21]
 
-Summary
--------
+Run 10: AND-OR pop selects
+--------------------------
+
+The merge buffers and the column buffers now select by the pop count through AND-OR terms instead of multiplexers.
+No head flop of the merge network is synthesized with an enable any more (1,768 plain flops), and the merge paths gained 0.4 to 0.7 ns::
+
+    worst slack max -1.041
+    tns max -221.829
+
+.. list-table:: Run 10, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - frame control (frame end count)
+     - -1.041
+     - 12
+     - 8
+   * - tree first-level node buffers
+     - -0.839
+     - 267
+     - 36
+   * - column arbiters
+     - -0.818
+     - 277
+     - 53
+   * - counters
+     - -0.667
+     - 73
+     - 32
+   * - tree second-level node buffers
+     - -0.652
+     - 120
+     - 6
+   * - root pair buffers
+     - -0.649
+     - 34
+     - 17
+   * - tree top node buffers
+     - -0.573
+     - 106
+     - 4
+   * - tree stages
+     - -0.414
+     - 24
+     - 0
+
+The worst path is no longer in the merge network.
+It runs from the root watermark through the 25-bit difference to the frame end into ``remaining`` in frame control (41 cells, a carry chain of xnor and nor stages).
+The first-level nodes and the columns fail on the pop from the first level back to the columns, where the fanout trees are still built of ``buf_1`` cells of 0.3 to 0.5 ns each.
+The counters fail on their 32-bit ripple carry.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +280,24 @@ Summary
      - -1.153
      - -180.7
      - 11
+   * - 10
+     - 122,857
+     - 15,435
+     - -1.041
+     - -221.8
+     - -1.058
+     - -122.8
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8) and 1.14% (run 9) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9) and 1.07% (run 10) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
+
+Still open
+----------
+
+The target of -0.43 ns after the setup repair is not met, with 156 endpoints below it in run 10.
+The next RTL steps are the frame end count in frame control (compare against W in a pipelined form or keep the difference as a counter), a split carry for the counters, and the first-level pop into the columns.
+The merge choices still feed their own buffer before the pops are formed, which costs about 1.2 ns on the second level in run 9; synthesis merges any copy of the choice logic, so that part needs timing-driven buffering in the flow.
+Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``) and the setup repair is bounded, and many remaining fanout trees are built of the weakest buffer, which both belong to the flow.
