@@ -2,7 +2,8 @@
 module aer_merge_fifo
   import aer_pkg::*;
 #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit LAGGING = 1'b0             // watermark taken before the pops and pushes
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,7 +11,7 @@ module aer_merge_fifo
   // WRITE SIDE
   input  logic [1:0] push,                 // thermometer
   input  event_t push_event [2],
-  input  logic [PERIOD_W-1:0] rest_bound,  // oldest period not yet pushed, after this cycle
+  input  logic [PERIOD_W-1:0] rest_bound,  // oldest period not yet pushed, after this cycle (before it if LAGGING)
   output logic [1:0] room,                 // at least one, at least two entries free
 
   // READ SIDE
@@ -35,40 +36,16 @@ module aer_merge_fifo
     end
   end
 
-  // POP AND PUSH COUNTS
-  logic pop_none;
-  logic pop_one;
-  logic pop_two;
-  logic push_none;
+  // PUSH AND POP COUNTS
+  // The late pop count selects through AND-OR terms rather than multiplexers, so that synthesis
+  // does not turn the hold case into a flop enable in front of the select.
   logic push_one;
   logic push_two;
+  logic [2:0] popped;                      // one-hot, no, one or two pops
 
-  assign pop_none = ~pop[0];
-  assign pop_one = pop[0] & ~pop[1];
-  assign pop_two = pop[1];
-  assign push_none = ~push[0];
   assign push_one = push[0] & ~push[1];
   assign push_two = push[1];
-
-  // Old entries left at new positions 0, 1 and 2
-  logic left_0;
-  logic left_1;
-  logic left_2;
-
-  always_comb begin
-    left_0 = occupied[0];
-    left_1 = occupied[1];
-    left_2 = occupied[2];
-    if (pop_one) begin
-      left_0 = occupied[1];
-      left_1 = occupied[2];
-      left_2 = occupied[3];
-    end else if (pop_two) begin
-      left_0 = occupied[2];
-      left_1 = occupied[3];
-      left_2 = occupied[4];
-    end
-  end
+  assign popped = {pop[1], pop[0] & ~pop[1], ~pop[0]};
 
   // STORE READ CANDIDATES
   event_t stored [3];                      // third, fourth and fifth entry
@@ -136,15 +113,11 @@ module aer_merge_fifo
       if (!rst_n) begin
         read_pointer <= SLOTS'(1);
         write_pointer <= SLOTS'(1);
-      end else if (pop_two) begin
-        read_pointer <= read_after[2];
-        write_pointer <= write_after[2];
-      end else if (pop_one) begin
-        read_pointer <= read_after[1];
-        write_pointer <= write_after[1];
       end else begin
-        read_pointer <= read_after[0];
-        write_pointer <= write_after[0];
+        read_pointer <= ({SLOTS{popped[2]}} & read_after[2]) | ({SLOTS{popped[1]}} & read_after[1])
+                      | ({SLOTS{popped[0]}} & read_after[0]);
+        write_pointer <= ({SLOTS{popped[2]}} & write_after[2]) | ({SLOTS{popped[1]}} & write_after[1])
+                       | ({SLOTS{popped[0]}} & write_after[0]);
       end
     end
 
@@ -164,73 +137,79 @@ module aer_merge_fifo
     assign stored[2] = '0;
   end
 
+  // NEXT STATE FOR EACH POP COUNT
+  // The next heads, pointers, watermark and occupancy are formed for no, one and two pops from registered
+  // state and this cycle's pushes. The pop count comes from the parent late in the cycle, so it only
+  // selects among them at the flops.
+  event_t old_entry [5];                   // entries 0 to 4 as far as they are visible
+  event_t head_option [3][2];
+  logic [DEPTH-1:0] filled_option [3];
+  logic [DEPTH+3:0] padded;                // filled shifted up by two, full below
+
+  assign old_entry[0] = head_event[0];
+  assign old_entry[1] = head_event[1];
+  assign old_entry[2] = stored[0];
+  assign old_entry[3] = stored[1];
+  assign old_entry[4] = stored[2];
+  assign padded = {2'b00, filled, 2'b11};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      // heads
+      head_option[k][0] = ({EVENT_W{occupied[k]}} & old_entry[k]) | ({EVENT_W{~occupied[k]}} & push_event[0]);
+      head_option[k][1] = ({EVENT_W{occupied[k + 1]}} & old_entry[k + 1])
+                        | ({EVENT_W{~occupied[k + 1] & occupied[k]}} & push_event[0])
+                        | ({EVENT_W{~occupied[k + 1] & ~occupied[k]}} & push_event[1]);
+
+      // the count moves by the pushes less k
+      for (int i = 0; i < DEPTH; i++) begin
+        filled_option[k][i] = push_two ? padded[i + k] : (push_one ? padded[i + k + 1] : padded[i + k + 2]);
+      end
+    end
+  end
+
   // NEXT HEADS
-  event_t old_0;
-  event_t old_1;
   event_t head_next [2];
-  logic [PERIOD_W-1:0] old_2_period;
+
+  for (genvar h = 0; h < 2; h++) begin : g_head_next
+    assign head_next[h] = ({EVENT_W{popped[2]}} & head_option[2][h]) | ({EVENT_W{popped[1]}} & head_option[1][h])
+                        | ({EVENT_W{popped[0]}} & head_option[0][h]);
+  end
+
+  // NEXT WATERMARK
+  // The watermark is the third entry when there is one, else what is still behind the buffer
   logic [PERIOD_W-1:0] watermark_next;
 
-  always_comb begin
-    if (pop_one) begin
-      old_0 = head_event[1];
-      old_1 = stored[0];
-      old_2_period = stored[1].period;
-    end else if (pop_two) begin
-      old_0 = stored[0];
-      old_1 = stored[1];
-      old_2_period = stored[2].period;
-    end else begin
-      old_0 = head_event[0];
-      old_1 = head_event[1];
-      old_2_period = stored[0].period;
-    end
-  end
+  if (LAGGING) begin : g_lagging
+    // Taken before this cycle's pops and pushes, so it may lag the stream by one cycle but no late
+    // count reaches it. Every later entry and push is at least as new as the third entry.
+    assign watermark_next = occupied[2] ? stored[0].period : rest_bound;
+  end else begin : g_exact
+    logic [PERIOD_W-1:0] watermark_option [3];
 
-  always_comb begin
-    head_next[0] = left_0 ? old_0 : push_event[0];
-    if (left_1) begin
-      head_next[1] = old_1;
-    end else if (left_0) begin
-      head_next[1] = push_event[0];
-    end else begin
-      head_next[1] = push_event[1];
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        if (occupied[k + 2]) begin
+          watermark_option[k] = old_entry[k + 2].period;
+        end else if (occupied[k + 1] && push[0]) begin
+          watermark_option[k] = push_event[0].period;
+        end else if (occupied[k] && push_two) begin
+          watermark_option[k] = push_event[1].period;
+        end else begin
+          watermark_option[k] = rest_bound;
+        end
+      end
     end
-  end
 
-  // The watermark is the third entry when there is one, else what is still behind the buffer
-  always_comb begin
-    if (left_2) begin
-      watermark_next = old_2_period;
-    end else if (left_1 && !push_none) begin
-      watermark_next = push_event[0].period;
-    end else if (left_0 && push_two) begin
-      watermark_next = push_event[1].period;
-    end else begin
-      watermark_next = rest_bound;
-    end
+    assign watermark_next = ({PERIOD_W{popped[2]}} & watermark_option[2]) | ({PERIOD_W{popped[1]}} & watermark_option[1])
+                          | ({PERIOD_W{popped[0]}} & watermark_option[0]);
   end
 
   // NEXT OCCUPANCY
-  // The count moves by pushes less pops, so each thermometer bit takes one of its four neighbours or itself
-  logic [DEPTH+3:0] padded;                // filled shifted up by two, full below
-  logic [4:0] change;                      // one-hot, count change of -2 to +2
-
-  assign padded = {2'b00, filled, 2'b11};
-  assign change[0] = push_none & pop_two;
-  assign change[1] = (push_none & pop_one) | (push_one & pop_two);
-  assign change[2] = (push_none & pop_none) | (push_one & pop_one) | (push_two & pop_two);
-  assign change[3] = (push_one & pop_none) | (push_two & pop_one);
-  assign change[4] = push_two & pop_none;
-
   logic [DEPTH-1:0] filled_next;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      filled_next[i] = (change[0] & padded[i + 4]) | (change[1] & padded[i + 3]) | (change[2] & padded[i + 2])
-                     | (change[3] & padded[i + 1]) | (change[4] & padded[i]);
-    end
-  end
+  assign filled_next = ({DEPTH{popped[2]}} & filled_option[2]) | ({DEPTH{popped[1]}} & filled_option[1])
+                     | ({DEPTH{popped[0]}} & filled_option[0]);
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
