@@ -190,11 +190,24 @@ foreach rib $ribs {
         drive $half $row_net
         set rib_net [output_net $half clk_rib_${rib_name}_$side]
 
-        # Macros hang on their channel's rib, ahead of the tap and leaf levels, so that they are clocked early
-        foreach iterm $rib_macros {
-            $iterm connect $rib_net
+        # Macros hang on a buffer of their own from their channel's rib, ahead of the tap and leaf levels, so
+        # that they are clocked early. The buffer keeps the macro pins off the rib, which the router would
+        # otherwise take for a leaf net and route on the signal layers.
+        set macro_loads 0
+        if {[llength $rib_macros]} {
+            set pin_x 0.0
+            foreach iterm $rib_macros {
+                set pin_x [expr {$pin_x + [um [lindex [$iterm getAvgXY] 1]]}]
+            }
+            set pin_x [expr {$pin_x / [llength $rib_macros]}]
+            set macro_buffer [place_buffer clk_macro_${rib_name}_$side $tap_buffer $pin_x $rib_y]
+            drive $macro_buffer $rib_net
+            set macro_net [output_net $macro_buffer clk_macro_${rib_name}_$side]
+            foreach iterm $rib_macros {
+                $iterm connect $macro_net
+            }
+            set macro_loads 1
         }
-        set macro_loads [llength $rib_macros]
         if {![dict exists $sinks $rib_name,$side]} {
             continue
         }
