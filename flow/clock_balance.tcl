@@ -91,7 +91,7 @@ for {set round 0} {$round < 8} {incr round} {
         set location [$inst getLocation]
         $delay setLocation [lindex $location 0] [lindex $location 1]
         $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $balance_block $name]
+        set net [odb::dbNet_create $balance_block ${name}_net]
         $net setSigType CLOCK
         $input disconnect
         [$delay findITerm A] connect $rib_net

@@ -80,7 +80,7 @@ foreach port {clk reg_clk} {
                 set buffer [odb::dbInst_create $leaf_block [[ord::get_db] findMaster sg13g2_buf_4] $name]
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
-                set best [odb::dbNet_create $leaf_block $name]
+                set best [odb::dbNet_create $leaf_block clk_leaf_$buffered]
                 $best setSigType CLOCK
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $best

@@ -117,8 +117,10 @@ foreach iterm [$root_net getITerms] {
 }
 puts "clock: [llength [$root_net getITerms]] clk sinks, [llength $macro_sinks] macros, [dict size $sinks] rib halves"
 
+# Buffers take the name of the net that they drive with a suffix, since a netlist cannot give a cell and a
+# wire one name
 proc place_buffer {name master x y} {
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master ${name}_buffer]
     set width [$master getWidth]
     set height [$master getHeight]
     set x [expr {max([$::core xMin], min([$::core xMax] - $width, [dbu_of $x] - $width / 2))}]
