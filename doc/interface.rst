@@ -282,6 +282,7 @@ Registers
 
 Word addresses.
 An unmapped address reads zero, ignores writes and is acknowledged.
+Write data bits above a register's fields are ignored and read back as zero, so bits 31 to 24 of ``reg_wdata`` are never used, since no register is wider than 24 bits.
 No register has a side effect on read.
 
 .. list-table::

@@ -93,3 +93,47 @@ foreach port {clk reg_clk} {
     }
 }
 puts "clock: $moved clock pins moved off trunk nets, $buffered new leaf buffers"
+
+# FANOUT
+# The tree builder can give a root buffer twice the kit's fanout limit of eight. Such a buffer gets a twin
+# on the same input, and the twin takes the loads nearer to it.
+set split 0
+foreach net [$leaf_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [load_count $net] <= $fanout_limit} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [repeater_output [$driver getInst]] eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set name [$net getName]_split
+    set twin [odb::dbInst_create $leaf_block [$inst getMaster] ${name}_buffer]
+    set location [$inst getLocation]
+    $twin setLocation [lindex $location 0] [lindex $location 1]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $leaf_block $name]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm X] connect $twin_net
+
+    # Loads are ordered along the wider side of their spread and the upper half moves
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    incr split
+}
+puts "clock: $split buffers over the fanout limit split"

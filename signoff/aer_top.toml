@@ -25,6 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan and global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 24 bits (FRAME_PERIODS), and write data above a register's fields is ignored, as the interface note states"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
