@@ -3,7 +3,8 @@ Runs
 ====
 
 Every run is at four threads with ``OR_SEED = 11``.
-Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics.
+Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
+Runs R1 and R2 are routed runs; detailed routing used eight threads.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -108,5 +109,23 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.07% of tiles
      - not run
      - 122,857
+   * - R1
+     - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
+     - sign-off
+     - -1.73 after the tree, -2.19 at global route, -1.88 routed (flow), -2.30 sign-off
+     - -126, -1,468, -143, -527
+     - 0.050 after the tree; -0.060 sign-off (slow corner, 22 endpoints)
+     - none
+     - 0 router markers, LVS clean
+     - 113,780
+   * - R2
+     - run 10's RTL from a clean checkout; macros on their own clock buffer, clock pins off trunk nets
+     - global route
+     - -0.72 after the tree, -1.25 at global route
+     - -10.9, -1,153
+     - 0.050 after the tree
+     - none
+     - not run
+     - 122,857
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 onwards).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10), ``first_route.rst`` (runs R1 and R2).
