@@ -5,40 +5,44 @@ It takes one hit snapshot per column per laser period from the column front-end,
 At the end of a frame it reads and clears the histograms and sends one lifetime record (early sum, late sum, first moment) per pixel.
 The block is one flat level, `aer_top`, in IHP SG13G2 at 115 MHz (8.695 ns), long-life grade.
 
-![Placement of aer_top](doc/images/placement.png)
+![Routed aer_top, run R1](doc/images/routing_r1.png)
 
-Global placement of the full design (run 5): two stacks of four SRAMs at the west and east edges with their channels, the spine between them, the column arbiters along the north edge.
+The routed design of run R1: two stacks of four SRAMs at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
 
-**The design is not signed off.** It is placed, not yet routed; the open items are listed below and in `signoff/pending`.
+**The design is not signed off.** It has been routed once (run R1, the RTL of run 6) and taken through the full sign-off command, which fails on setup and hold slack, slew, fanout and size; the open items are listed below and in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | bench `test=workload`, commit 8e568ad |
-| events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit 8e568ad |
-| readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit 8e568ad |
-| latency, snapshot to link, uncontended | 12 cycles | 10 | bench `test=latency`, commit 8e568ad |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 22 of 30 / 14 of 20 | `signoff --only mutants`, commit 8e568ad (open) |
-| synthesized size | 96,000 logic cells (1.5 x planned) | 113,780 | run 5 (open) |
-| size in the requirements | about 32,000 cells | 113,780 | run 5 (open) |
-| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -2.23 ns before legalization | run 6 (open) |
-| setup and hold, both corners, routed | 0 ns | not run | - |
-| clock insertion delay / skew | 2.7 ns / 0.6 ns | not run (no clock tree yet) | - |
-| maximum transition, data / clock | 0.8 ns / 0.4 ns | not run | - |
-| static IR drop | 3% per rail | not run | - |
-| DRC, LVS, antennas | clean | not run | - |
+| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | bench `test=workload`, commit 2bccc54 |
+| events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit 2bccc54 |
+| readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit 2bccc54 |
+| latency, snapshot to link, uncontended | 12 cycles | 11 | bench `test=latency`, commit 2bccc54 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff --only mutants`, commit 2bccc54 |
+| line and branch coverage | 90% | 99.5% / 99.2% | `signoff` on run R1's checkout |
+| synthesized size | 96,000 logic cells (1.5 x planned) | 122,857 | run 10 (open) |
+| size in the requirements | about 32,000 cells | 122,857 | run 10 (open) |
+| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -1.04 ns | run 10 (open) |
+| clock insertion delay / skew, after the tree | 2.7 ns / 0.6 ns | 2.65 ns / 0.42 ns | R1, `scripts/clock` |
+| macro clock ahead of its channel flops | about 0.7 ns | 0.94 to 1.08 ns | R1, `scripts/clock` |
+| clock trunk on Metal4/Metal5 at twice the width | every trunk net | 27 nets off the trunk layers | R1, `scripts/clock` (fixed in the flow, not yet routed) |
+| setup, routed, sign-off | 0 ns | -2.30 ns (run 6's RTL); -1.25 ns at global route with run 10's RTL | R1, R2 (open) |
+| hold, routed, sign-off | 0 ns | -0.060 ns, 22 endpoints at the slow corner | R1 (open) |
+| maximum transition / fanout | 0.8 ns / 8 | 785 pins / 2 clock buffers over | R1 (fixed in the flow, not yet routed) |
+| router markers, LVS, antennas | clean | clean | R1 |
 
 ## Status
 
-Closed: the specification and the interface note (`doc/`), the review table, the Murphi models of the merge protocol and a bank pipeline, the reference and cycle models, the full-size RTL, the self-checking bench (all twelve runs pass under `signoff`), the constraints of both modes and the flow through global placement on the designed floorplan, with the scan chains stitched.
+Closed: the specification with its floorplan and clocking, the interface note, the review table, the Murphi models, the reference and cycle models, the full-size RTL, the self-checking bench, mutants and coverage, the constraints of both modes, the flow through routing and GDS with the planned clock tree, and the project's own checks (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width).
 
 Open:
-- Size: 113,780 logic cells and 14,680 flops, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements. The buffer depths that two events per cycle need (cycle model) set most of it.
-- Placed setup slack: the merge network's node watermark and pop paths are still several nanoseconds long after placement repair (runs/first_placement.rst).
-- Mutants: 22 of 30 caught over all modules, against 26; the survivors (mostly the merge choice's tie and second-pick terms, which change only the rate and the tie order) need sharper bench checks.
+- Setup slack: run 10's RTL reaches -1.04 ns at placement against -0.43 ns; the frame-end count, the 32-bit counters and the first-level pop into the columns are the next RTL work (runs/merge_timing.rst). Routed, run 6's RTL reads -2.30 ns at sign-off.
+- Hold: 22 endpoints miss by up to 0.06 ns at the slow corner after routing; the ECO stage that should repair them on the routed database is not written yet.
+- Size: 122,857 logic cells and 15,435 flops, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements.
+- The fixes from R1's sign-off (scan_mode buffering, clock fanout, clock pins off trunk nets, cell and net names) are in the flow and checked on R2 at global routing, but no routed run has them yet.
+- RTL freeze is not declared, since the placed slack still asks for RTL changes; coverage joins CI at freeze.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
-- Clock tree, routing, GDS and the full sign-off have not been run, nor gate-level simulation, coverage, equivalence and crossings.
 
 ## Layout of the repository
 
@@ -48,8 +52,8 @@ Open:
 | `tb/` | the top-level bench (`aer_tb.sv`) and its description |
 | `model/` | reference model, cycle model, Murphi models (`model/murphi/`) |
 | `constraints/` | SDC of the `func` and `shift` modes and the timing grade |
-| `flow/` | ORFS configuration and the floorplan, pin, grid, scan, buffering and repair hooks |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan flush, timing report, placement picture |
+| `flow/` | ORFS configuration and the floorplan, pin, grid, scan, buffering, repair, clock tree and routing hooks |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width, timing report, placement picture |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and run records |
@@ -68,6 +72,10 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make flow-place`, `make flow-legal` | the flow through global placement, and through legalization with setup repair |
 | `make flow-check` | holds the placed design and the settings to the floorplan and scan targets |
 | `make four-state`, `make scan-flush` | the four-state reset check and the scan flush through all nine chains |
+| `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-finish` | the flow through the clock tree, global routing, detailed routing, and fill and GDS |
+| `make flow-handoff` | GDS, netlist, SDC, SPEF, LEF and the Liberty of each corner in `build/handoff` |
+| `make clock-check`, `make trunk-check` | insertion, skew and macro lead after the tree; trunk layers and width after routing |
+| `make signoff` | the flow from a clean checkout to GDS, the project's checks, and the full `signoff` run (hours) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
