@@ -63,7 +63,7 @@ Sign-off
      - no register is wider than 24 bits; listed under ``[[allow]]`` with that reason
    * - electrical, slew
      - ``785 pins over; worst _314730_/A 3.129 ns (at most 0.8)``, also at the typical (159) and fast (154) corners
-     - ``scan_mode`` was held constant in the flow, so its net was never buffered and drew 137 antenna diodes; the flow now leaves it free like ``scan_en``
+     - ``scan_mode`` is held constant in the flow, so its net was never buffered and drew 137 antenna diodes. Leaving it free like ``scan_en`` was tried and taken back, because the flow then timed the reset bypass and about 15,000 recovery endpoints failed at placement (-4.65 ns on R1's placement). Open: the net needs buffers of its own ahead of resizing
    * - electrical, fanout
      - ``clkbuf_0_clk_tap_band_north_east_4_regs/X 16 (at most 8), clkbuf_0_reg_clk/X 16``
      - two root buffers of the tree builder; ``flow/clock_leaves.tcl`` now splits them

@@ -29,7 +29,8 @@ The routed design of run R1: two stacks of four SRAMs at the west and east edges
 | clock trunk on Metal4/Metal5 at twice the width | every trunk net | 27 nets off the trunk layers | R1, `scripts/clock` (fixed in the flow, not yet routed) |
 | setup, routed, sign-off | 0 ns | -2.30 ns (run 6's RTL); -1.25 ns at global route with run 10's RTL | R1, R2 (open) |
 | hold, routed, sign-off | 0 ns | -0.060 ns, 22 endpoints at the slow corner | R1 (open) |
-| maximum transition / fanout | 0.8 ns / 8 | 785 pins / 2 clock buffers over | R1 (fixed in the flow, not yet routed) |
+| maximum transition / fanout | 0.8 ns / 8 | 785 pins / 2 clock buffers over | R1 (fanout fixed in the flow, not yet routed; slew open) |
+| clock slew at the registers, typical corner | 150 ps | 219.55 ps on 16 gated readout flops | R1 (open) |
 | router markers, LVS, antennas | clean | clean | R1 |
 
 ## Status
@@ -40,7 +41,8 @@ Open:
 - Setup slack: run 10's RTL reaches -1.04 ns at placement against -0.43 ns; the frame-end count, the 32-bit counters and the first-level pop into the columns are the next RTL work (runs/merge_timing.rst). Routed, run 6's RTL reads -2.30 ns at sign-off.
 - Hold: 22 endpoints miss by up to 0.06 ns at the slow corner after routing; the ECO stage that should repair them on the routed database is not written yet.
 - Size: 122,857 logic cells and 15,435 flops, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements.
-- The fixes from R1's sign-off (scan_mode buffering, clock fanout, clock pins off trunk nets, cell and net names) are in the flow and checked on R2 at global routing, but no routed run has them yet.
+- Slew: the `scan_mode` net is held constant in the flow and was left unbuffered (785 pins over 0.8 ns in R1); freeing it in the flow made the reset bypass fail recovery at about 15,000 endpoints, so it needs buffers of its own. Clock slew at the typical corner is 219.55 ps on 16 flops behind one readout clock gate, against 150 ps.
+- The other fixes from R1's sign-off (clock fanout, clock pins off trunk nets, cell and net names, the unread write-data bits) are in the flow and configuration, checked on R2 at global routing or on R1's database, but no routed run has them yet.
 - RTL freeze is not declared, since the placed slack still asks for RTL changes; coverage joins CI at freeze.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
