@@ -123,12 +123,12 @@ First review
      - An H-tree puts taps on the macros, where Metal4 is blocked.
      - high
      - A Metal4 spine up the centre with Metal5 ribs.
-     - first clock tree run (not run yet)
+     - run R1: the tree as planned, insertion 2.65 ns against 2.7 (``make clock-check``); 27 trunk nets left the trunk layers (``make trunk-check``), fixed in the flow and not yet routed
    * - R22
      - Clock gates were left out of the insertion budget.
      - medium
      - Each gate is the last stage and drives about four flops.
-     - first clock tree run (not run yet)
+     - run R1: gates in, skew 0.42 ns against 0.6 (``make clock-check``); clock slew 219.55 ps at the typical corner on 16 flops of one readout gate (open)
    * - R23
      - Shift mode gave the register port 10 ns instead of 20 ns.
      - medium
@@ -138,7 +138,7 @@ First review
      - Macro input hold of about 1.0 ns fails against flops on the same leaf.
      - high
      - Macro clocks arrive about 0.7 ns early; delay cells for the rest.
-     - hold at every corner after the first clock tree (not run yet)
+     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; no hold miss at a macro pin at sign-off (22 misses at the slow corner, all in bank queue shift paths)
    * - R25
      - ``reg_`` inputs straight into ``clk`` flops put the 20 ns budget inside the crossing bound.
      - medium
