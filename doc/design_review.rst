@@ -138,7 +138,7 @@ First review
      - Macro input hold of about 1.0 ns fails against flops on the same leaf.
      - high
      - Macro clocks arrive about 0.7 ns early; delay cells for the rest.
-     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; no hold miss at a macro pin at sign-off (22 misses at the slow corner, all in bank queue shift paths)
+     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; no hold miss at a macro pin at sign-off (22 misses at the slow corner; the five reported are scan-data paths inside bank queue 6)
    * - R25
      - ``reg_`` inputs straight into ``clk`` flops put the 20 ns budget inside the crossing bound.
      - medium

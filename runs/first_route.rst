@@ -72,7 +72,7 @@ Sign-off
      - the merge watermark and pop paths of run 6's RTL; run 10's RTL is the fix (R2)
    * - slack, hold
      - ``hold/func/slow_1p08V_125C: -0.060419 ns ... 22 of 30499 endpoints miss``, and the same in shift mode
-     - bank queue shift paths at the slow corner with the aged clock derates; to be repaired after routing by ECO
+     - at the slow corner with the aged clock derates; the five in the report are scan-data paths inside bank queue 6; to be repaired on the routed database by an ECO stage
    * - size
      - ``1.1378e+05 cells (at most 96000)``
      - open, listed
