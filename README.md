@@ -20,7 +20,7 @@ The routed design of run R1: two stacks of four SRAMs at the west and east edges
 | readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit 2bccc54 |
 | latency, snapshot to link, uncontended | 12 cycles | 11 | bench `test=latency`, commit 2bccc54 |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff --only mutants`, commit 2bccc54 |
-| line and branch coverage | 90% | 99.5% / 99.2% | `signoff` on run R1's checkout |
+| line and branch coverage | 90% | 99.5% / 99.2% | `signoff --only coverage`, commit 932d465 |
 | synthesized size | 96,000 logic cells (1.5 x planned) | 122,857 | run 10 (open) |
 | size in the requirements | about 32,000 cells | 122,857 | run 10 (open) |
 | placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -1.04 ns | run 10 (open) |
