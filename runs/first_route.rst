@@ -76,11 +76,14 @@ Sign-off
    * - size
      - ``1.1378e+05 cells (at most 96000)``
      - open, listed
-   * - lock, design, bench, equiv, rtl, antenna, grid, crossings, coverage, placement, lvs, macros, parasitics, corners, power
+   * - clocks
+     - ``slew/func/typ_1p20V_25C: 219.55 ps (at most 150), u_readout.g_pipeline_slice[41].slice[3]$_DFF_PN0_/CLK; 16 of 14680 pins over``
+     - one readout clock gate drives flops spread too far for its drive; open
+   * - lock, design, bench, gatesim, equiv, rtl, antenna, grid, crossings, coverage, placement, routing, lvs, macros, parasitics, corners, power, ir, sdc, constrained, exceptions
      - passed
-     -
+     - static IR drop 0.04% on VDD and 0.05% on VSS, fed over the 73 TopMetal1 pin shapes of each net
 
-The rest of the run (DRC, IR drop, clocks, constraints, routing) is recorded below as it finished.
+DRC with the kit's main and extra rules was still running when this record was written; the decks that had finished (front end, back end, wells and three of the six extra parts) had no marker.
 
 The trunk check on R1's ``5_route.odb`` failed on 27 nets::
 
