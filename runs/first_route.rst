@@ -83,7 +83,7 @@ Sign-off
      - passed
      - static IR drop 0.04% on VDD and 0.05% on VSS, fed over the 73 TopMetal1 pin shapes of each net
 
-DRC with the kit's main and extra rules was still running when this record was written; the decks that had finished (front end, back end, wells and three of the six extra parts) had no marker.
+DRC with the kit's main and extra rules was still running when this record was written, 2 hours 20 minutes into the sign-off run; the parts that had finished (front end, back end, wells and four of the six extra parts) had no marker, and two extra parts had not ended after 130 minutes each.
 
 The trunk check on R1's ``5_route.odb`` failed on 27 nets::
 

@@ -32,6 +32,7 @@ The routed design of run R1: two stacks of four SRAMs at the west and east edges
 | maximum transition / fanout | 0.8 ns / 8 | 785 pins / 2 clock buffers over | R1 (fanout fixed in the flow, not yet routed; slew open) |
 | clock slew at the registers, typical corner | 150 ps | 219.55 ps on 16 gated readout flops | R1 (open) |
 | router markers, LVS, antennas | clean | clean | R1 |
+| DRC, main and extra rules | clean | no marker in the parts that finished; two extra parts unfinished | R1 (open) |
 
 ## Status
 
