@@ -94,3 +94,17 @@ foreach entry $fanout_nets {
     set levels [fanout_buffer_net $net]
     puts "buffer_fanout: [$net getName] $count loads, $levels levels"
 }
+
+# SCAN MODE
+# The flow holds scan_mode at 0 by case analysis, and buffer_ports and repair_design pass over a constant net,
+# so in run R1 the port drove its 137 loads across the die unbuffered (3.1 ns slew at the slow corner). A
+# buffer at the port takes the loads, and the case analysis is lifted for repair_design alone, which then
+# buffers the net like any other. place_repair.tcl sets it again before timing repair.
+set scan_mode_term [[ord::get_db_block] findBTerm scan_mode]
+set scan_mode_box [$scan_mode_term getBBox]
+set scan_mode_location [list [expr {[ord::dbu_to_microns [$scan_mode_box xMin]] - 5.0}] \
+    [ord::dbu_to_microns [$scan_mode_box yMin]]]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_mode] -location $scan_mode_location \
+    -buffer_name scan_mode_port_buffer -net_name scan_mode_loads
+unset_case_analysis [get_ports scan_mode]
+puts "buffer_fanout: scan_mode buffered at the port and freed for repair_design"
