@@ -76,69 +76,80 @@ module aer_frame_control
   // FRAME LIMIT
   // The frame end is held as the number of periods left before it, counted from the root watermark.
   // Every frame rule needs only that difference, so no wide period count is kept.
+  // A borrow out of the low six bits is taken from the high bits one cycle later, so the root watermark
+  // reaches only six-bit steps. The count is 64 * (remaining_high - borrowed) + remaining_low.
   localparam int REMAINING_W = FRAME_LENGTH_W + 1;
+  localparam int HIGH_W = REMAINING_W - PERIOD_W;
 
-  logic [REMAINING_W-1:0] remaining;
-  logic [REMAINING_W-1:0] remaining_next;
-  logic [PERIOD_W-1:0] advance;
+  logic [PERIOD_W-1:0] remaining_low;
+  logic [HIGH_W-1:0] remaining_high;
+  logic borrowed;
+  logic remaining_short;
   logic [FRAME_LENGTH_W-1:0] length;
   logic start_idle;
   logic finish;
   logic start;
   logic cut;
 
-  assign advance = root_watermark - admit_base;
   assign length = (setting_frame_length == '0) ? FRAME_LENGTH_W'(1) : setting_frame_length;
+  assign remaining_short = remaining_high == HIGH_W'(borrowed);
 
   assign start_idle = (state == IDLE) & seeded & setting_enable;
   assign finish = ((state == MARKER) & marker_done) | ((state == READOUT) & readout_done);
   assign start = start_idle | (finish & setting_enable);
-  assign cut = enable_cleared & (state == ACQUIRE) & (remaining > REMAINING_W'(SPAN_MAX));
+  assign cut = enable_cleared & (state == ACQUIRE) & (~remaining_short | (remaining_low > PERIOD_W'(SPAN_MAX)));
 
-  // The upper bits take at most a borrow from the six-bit step, so they are selected rather than subtracted
-  function automatic logic [REMAINING_W-1:0] less_advance(input logic [REMAINING_W-1:0] base, input logic [PERIOD_W-1:0] step);
-    logic [PERIOD_W:0] low;
-    logic [REMAINING_W-PERIOD_W-1:0] high;
-    low = {1'b0, base[PERIOD_W-1:0]} - {1'b0, step};
-    high = base[REMAINING_W-1:PERIOD_W];
-    return {low[PERIOD_W] ? high - 1'b1 : high, low[PERIOD_W-1:0]};
+  // Low bits less the watermark's advance since admit_base, with the borrow on top.
+  // Both come from one compare and one subtraction against a bound of registered values.
+  function automatic logic [PERIOD_W:0] low_step(input logic [PERIOD_W-1:0] low, input logic [PERIOD_W-1:0] base, input logic [PERIOD_W-1:0] watermark);
+    logic [PERIOD_W:0] bound;
+    logic wrapped;
+    bound = {1'b0, low} + {1'b0, base};
+    wrapped = watermark < base;
+    return {{wrapped, watermark} > bound, PERIOD_W'(bound[PERIOD_W-1:0] - watermark)};
   endfunction
 
-  // The span is taken from the low seven bits, because 128 or more periods less one step still exceed SPAN_MAX
-  function automatic logic [SPAN_W-1:0] span_of(input logic [REMAINING_W-1:0] base, input logic [PERIOD_W-1:0] step);
-    logic [PERIOD_W:0] near;
-    logic far;
-    near = base[PERIOD_W:0] - {1'b0, step};
-    far = |base[REMAINING_W-1:PERIOD_W+1];
-    return (far | (near > (PERIOD_W + 1)'(SPAN_MAX))) ? SPAN_W'(SPAN_MAX) : near[SPAN_W-1:0];
+  function automatic logic [SPAN_W-1:0] span_of(input logic [HIGH_W-1:0] high, input logic [PERIOD_W:0] step);
+    logic near;
+    near = step[PERIOD_W] ? (high == HIGH_W'(1)) : (high == '0);
+    return (near & (step[PERIOD_W-1:0] <= PERIOD_W'(SPAN_MAX))) ? step[SPAN_W-1:0] : SPAN_W'(SPAN_MAX);
   endfunction
 
   // Every candidate is stepped in parallel, so the frame sequence only selects among them.
   // A clear of enable is seen one cycle after the setting falls, so it never meets a start.
-  logic [REMAINING_W-1:0] started;
-  logic [REMAINING_W-1:0] shortened;
-  logic [REMAINING_W-1:0] continued;
+  logic [HIGH_W-1:0] high_started;
+  logic [HIGH_W-1:0] high_continued;
+  logic [HIGH_W-1:0] high_next;
+  logic [PERIOD_W:0] step_started;
+  logic [PERIOD_W:0] step_shortened;
+  logic [PERIOD_W:0] step_continued;
+  logic [PERIOD_W:0] step_next;
   logic [SPAN_W-1:0] span_started;
   logic [SPAN_W-1:0] span_shortened;
   logic [SPAN_W-1:0] span_continued;
   logic [SPAN_W-1:0] span_next;
 
-  assign started = less_advance(REMAINING_W'(length), advance);
-  assign shortened = less_advance(REMAINING_W'(SPAN_MAX), advance);
-  assign continued = less_advance(remaining, advance);
-  assign span_started = span_of(REMAINING_W'(length), advance);
-  assign span_shortened = span_of(REMAINING_W'(SPAN_MAX), advance);
-  assign span_continued = span_of(remaining, advance);
+  assign high_started = HIGH_W'(length[FRAME_LENGTH_W-1:PERIOD_W]);
+  assign high_continued = remaining_high - HIGH_W'(borrowed);
+  assign step_started = low_step(length[PERIOD_W-1:0], admit_base, root_watermark);
+  assign step_shortened = low_step(PERIOD_W'(SPAN_MAX), admit_base, root_watermark);
+  assign step_continued = low_step(remaining_low, admit_base, root_watermark);
+  assign span_started = span_of(high_started, step_started);
+  assign span_shortened = span_of('0, step_shortened);
+  assign span_continued = span_of(high_continued, step_continued);
 
   always_comb begin
     if (start) begin
-      remaining_next = started;
+      high_next = high_started;
+      step_next = step_started;
       span_next = span_started;
     end else if (cut) begin
-      remaining_next = shortened;
+      high_next = '0;
+      step_next = step_shortened;
       span_next = span_shortened;
     end else begin
-      remaining_next = continued;
+      high_next = high_continued;
+      step_next = step_continued;
       span_next = span_continued;
     end
   end
@@ -153,9 +164,9 @@ module aer_frame_control
         end
       end
       ACQUIRE: begin
-        if (remaining == '0 && active_mode) begin
+        if (remaining_short && remaining_low == '0 && active_mode) begin
           state_next = MARKER;
-        end else if (remaining == '0) begin
+        end else if (remaining_short && remaining_low == '0) begin
           state_next = DRAIN;
         end
       end
@@ -193,7 +204,9 @@ module aer_frame_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      remaining <= '0;
+      remaining_low <= '0;
+      remaining_high <= '0;
+      borrowed <= 1'b0;
       admit_base <= '0;
       admit_span <= '0;
       active_enable <= 1'b0;
@@ -203,7 +216,9 @@ module aer_frame_control
       frame_done <= 1'b0;
     end else begin
       state <= state_next;
-      remaining <= remaining_next;
+      remaining_low <= step_next[PERIOD_W-1:0];
+      remaining_high <= high_next;
+      borrowed <= step_next[PERIOD_W];
       admit_base <= seed_valid ? seed_period : root_watermark;
       admit_span <= (state_next == ACQUIRE) ? span_next : '0;
       if (enable_cleared) begin
