@@ -113,24 +113,38 @@ module aer_registers
   end
 
   // SATURATING COUNTERS
+  // The carry out of the low half is added to the high half one cycle later, and a read adds a carry
+  // still pending, so the value read is exact at every edge. A count saturates only from a high half
+  // that is full with the carry taken, and that half then stays at all ones by itself.
   logic [31:0] counter [COUNTERS];
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [32:0] sum;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic carry;
+    logic [16:0] sum;
+    logic full;
 
-    assign sum = {1'b0, counter[i]} + 33'(increment[i]);
+    assign sum = {1'b0, low} + 17'(increment[i]);
+    assign full = carry ? (high == 16'hFFFE) : (high == 16'hFFFF);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[i] <= '0;
+        low <= '0;
+        high <= '0;
+        carry <= 1'b0;
       end else if (counter_clear) begin
-        counter[i] <= '0;
-      end else if (sum[32]) begin
-        counter[i] <= '1;
+        low <= '0;
+        high <= '0;
+        carry <= 1'b0;
       end else begin
-        counter[i] <= sum[31:0];
+        high <= high + 16'(carry);
+        carry <= sum[16] & ~full;
+        low <= (sum[16] & full) ? 16'hFFFF : sum[15:0];
       end
     end
+
+    assign counter[i] = {high + 16'(carry), low};
   end
 
   // FRAME TOTALS
