@@ -49,10 +49,15 @@ module aer_frame_control
   frame_state_t state_next;
 
   // SEEDING
-  // The 32 valid bits come from pins along the whole north edge, so their AND is registered first.
+  // The 32 valid bits come from pins along the whole north edge, so each eight adjacent ones are ANDed
+  // and registered beside their pins, and the four groups are ANDed a cycle later.
   // The front-end holds a snapshot until it is taken, so the tag is still column 0's first one.
+  localparam int VALID_GROUPS = 4;
+  localparam int GROUP_COLUMNS = COLUMNS / VALID_GROUPS;
+
   logic seeded;
   logic seed_now;
+  logic [VALID_GROUPS-1:0] group_valid;
   logic all_valid;
 
   assign seed_now = clear_pass_done & all_valid & ~seeded & ~seed_valid;
@@ -62,9 +67,13 @@ module aer_frame_control
       seeded <= 1'b0;
       seed_valid <= 1'b0;
       seed_period <= '0;
+      group_valid <= '0;
       all_valid <= 1'b0;
     end else begin
-      all_valid <= &col_valid;
+      for (int g = 0; g < VALID_GROUPS; g++) begin
+        group_valid[g] <= &col_valid[g*GROUP_COLUMNS +: GROUP_COLUMNS];
+      end
+      all_valid <= &group_valid;
       seeded <= seeded | seed_valid;
       seed_valid <= seed_now;
       if (seed_now) begin
