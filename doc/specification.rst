@@ -146,7 +146,7 @@ Settings and counters live in the ``clk`` domain.
 Frames and settings
 ===================
 
-Frame control keeps a 32-bit period count of W, the frame end and the admission span.
+Frame control keeps the number of periods from W to the frame end, and the admission span.
 At each frame start it copies the written settings to the active set, so one frame never mixes two settings.
 A write that clears enable during a frame moves the frame end to ``min(frame_end, W + 20)`` at once.
 No column can have admitted a period at or beyond ``W + 20``, because admission is judged against a broadcast W that is never newer than the root's.

@@ -237,6 +237,125 @@ It runs from the root watermark through the 25-bit difference to the frame end i
 The first-level nodes and the columns fail on the pop from the first level back to the columns, where the fanout trees are still built of ``buf_1`` cells of 0.3 to 0.5 ns each.
 The counters fail on their 32-bit ripple carry.
 
+Run 11: frame end count in six-bit steps, split counters
+--------------------------------------------------------
+
+Frame control now keeps the periods left to the frame end as a 19-bit high part, a six-bit low part and a borrow.
+The root watermark reaches only the low part.
+Its new value and the borrow come from one compare and one subtraction of the watermark against the low part plus ``admit_base``, both registered, and the high part takes the borrow in the next cycle.
+The frame end and the cut by enable read the three registers.
+Each counter is split into 16-bit halves, and the carry out of the low half is registered and added to the high half in the next cycle.
+A read adds a carry that is still pending, so the value read is exact at every edge.
+
+Both changes are cycle-exact.
+We proved each with SymbiYosys (yices, k-induction from reset) on a miter of the old and new module with every input free, asserting equal outputs, equal state and an equal count.
+The proof fails when the saturation guard is taken out of the new counter or the borrow case out of the span compare.
+
+Run 11 did not finish.
+OpenROAD aborted in ``repair_timing`` at iteration 1000 of the first pass, on an assertion in the ECO journal, just after a buffer removal::
+
+    1000* |  50 |  569 |  47 |  0 |  33 | +0.1% | -2.694 | -647.4 | -1649.6 | 4081 | g_tree\[1\]...
+    ... Assertion '!this->empty()' failed.
+     6# odb::dbDatabase::commitEco(odb::dbBlock*)
+     7# rsz::Resizer::journalEnd()
+
+A second start of the step from the same global placement repeated the first 80 iterations of the repair log exactly, so we stopped it before iteration 1000.
+The abort looks tied to the netlist, so the next RTL change went into run 13 rather than a workaround into the flow, and run 13 passed the same step.
+
+Run 13: column valid AND in two steps
+-------------------------------------
+
+An STA session on run 10's database put ``all_valid`` at -0.612 ns, counted in run 10's table under frame control.
+Each eight adjacent ``col_valid`` pins are now ANDed and registered beside them, and the four group flops are ANDed into ``all_valid`` a cycle later.
+Seeding takes one more cycle after the clear pass, which the interface allows for the reason given in run 9.
+The proofs of run 11 do not cover this change, which is a cycle later by design, and the bench does.
+The RTL is otherwise run 11's::
+
+    worst slack max -1.088
+    tns max -77.681
+
+Frame control and the counters have no failing endpoint left.
+The worst path into the frame end count now starts in the readout (``totals_final``) and arrives at 5.33 ns, against 9.11 ns from the root watermark in run 10.
+
+.. list-table:: Frame control and counters, worst slack after the setup repair
+   :header-rows: 1
+
+   * - endpoints
+     - run 10 (ns)
+     - run 13 (ns)
+   * - frame end count
+     - -1.041
+     - 2.770
+   * - admission span
+     - 0.339
+     - 0.869
+   * - ``all_valid``
+     - -0.612
+     - 6.716
+   * - group valid flops
+     - -
+     - 1.918
+   * - counters
+     - -0.667
+     - 1.056
+   * - counter increment stage
+     - -0.397
+     - -0.077
+
+.. list-table:: Run 13, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - column arbiters
+     - -1.088
+     - 35
+     - 1
+   * - tree top node buffers
+     - -0.827
+     - 151
+     - 15
+   * - tree second-level node buffers
+     - -0.673
+     - 86
+     - 8
+   * - tree stages
+     - -0.639
+     - 14
+     - 1
+   * - root pair buffers
+     - -0.614
+     - 48
+     - 16
+   * - tree first-level node buffers
+     - -0.464
+     - 79
+     - 1
+   * - bank channels
+     - -0.149
+     - 1
+     - 0
+   * - counters (increment stage)
+     - -0.077
+     - 1
+     - 0
+
+The endpoints below -0.43 ns fell from 156 to 42, all in the merge network and the column arbiters.
+The top nodes and the tree stages got worse without any change to them, which is within the placement noise noted for run 9.
+The increment stage is now limited by the tag error sum over the 32 columns.
+Yosys maps that sum to one multiply-accumulate cell whatever the order of its terms, so a tree in the RTL would not change it.
+
+The worst path runs from ``window_base`` in column 31 to ``col_ready`` in column 0.
+Synthesis merges the 32 columns' copies of ``window_base`` and ``window_span``, which all load the same ``admit_base`` and ``admit_span``, into one set of 11 flops in column 31 (run 10's netlist has the same).
+That set drives every column along the edge::
+
+    0.311  0.311 ^ g_column[31].u_arbiter.window_base[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    1.064  2.686 ^ fanout18551/X (sg13g2_buf_2)
+    1.438  5.917 ^ _375944_/Y (sg13g2_a21oi_1)
+    0.364  9.114 ^ _376095_/Y (sg13g2_nor2_1)          to g_column[0] col_ready
+
 .. list-table::
    :header-rows: 1
 
@@ -288,16 +407,33 @@ The counters fail on their 32-bit ripple carry.
      - -1.058
      - -122.8
      - 11
+   * - 11
+     - 123,286
+     - 15,442
+     - aborted in the repair
+     - aborted in the repair
+     - not reached
+     - not reached
+     - 11
+   * - 13
+     - 122,392
+     - 15,446
+     - -1.088
+     - -77.7
+     - -1.109
+     - -33.8
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9) and 1.07% (run 10) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.01% (run 11) and 1.12% (run 13) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
 
 Still open
 ----------
 
-The target of -0.43 ns after the setup repair is not met, with 156 endpoints below it in run 10.
-The next RTL steps are the frame end count in frame control (compare against W in a pipelined form or keep the difference as a counter), a split carry for the counters, and the first-level pop into the columns.
+The target of -0.43 ns after the setup repair is not met, with 42 endpoints below it in run 13, all in the merge network and the column arbiters.
+The frame end count, the counters and the seeding AND are done.
+The merged ``window_base`` and ``window_span`` flops need a copy in each column that synthesis keeps, and the first-level pop into the columns is still open.
 The merge choices still feed their own buffer before the pops are formed, which costs about 1.2 ns on the second level in run 9; synthesis merges any copy of the choice logic, so that part needs timing-driven buffering in the flow.
 Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``) and the setup repair is bounded, and many remaining fanout trees are built of the weakest buffer, which both belong to the flow.
