@@ -97,9 +97,14 @@ foreach entry $fanout_nets {
 
 # SCAN MODE
 # The flow holds scan_mode at 0 by case analysis, and buffer_ports and repair_design pass over a constant net,
-# so in run R1 the port drove its 137 loads across the die unbuffered (3.1 ns slew at the slow corner). A
-# buffer at the port takes the loads, and the case analysis is lifted for repair_design alone, which then
-# buffers the net like any other. place_repair.tcl sets it again before timing repair.
+# so in run R1 the port drove its loads across the die unbuffered (3.1 ns slew at the slow corner). Its few
+# loads lie far apart, and repair_design alone gave them one buffer over a 3.2 mm span (1.5 ns routed, run
+# R3), so they get a tree split by location in pairs first. A buffer at the port takes the tree, and the case
+# analysis is lifted for repair_design alone, which then mends the long wires between the tree's buffers.
+# place_repair.tcl sets it again before timing repair.
+set fanout_group_size 2
+set scan_mode_levels [fanout_buffer_net [[ord::get_db_block] findNet scan_mode]]
+set fanout_group_size 8
 set scan_mode_term [[ord::get_db_block] findBTerm scan_mode]
 set scan_mode_box [$scan_mode_term getBBox]
 set scan_mode_location [list [expr {[ord::dbu_to_microns [$scan_mode_box xMin]] - 5.0}] \
@@ -107,4 +112,4 @@ set scan_mode_location [list [expr {[ord::dbu_to_microns [$scan_mode_box xMin]] 
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets scan_mode] -location $scan_mode_location \
     -buffer_name scan_mode_port_buffer -net_name scan_mode_loads
 unset_case_analysis [get_ports scan_mode]
-puts "buffer_fanout: scan_mode buffered at the port and freed for repair_design"
+puts "buffer_fanout: scan_mode split into $scan_mode_levels levels, buffered at the port and freed for repair_design"
