@@ -67,9 +67,14 @@ module aer_merge_fifo
     logic [SLOTS-1:0] second_write;
 
     // Both pushed events are written behind the stored ones, whether they end up in the store or in a
-    // head, so the slot writes never wait for the pop. The slots are free because a push needs room.
-    // With a single slot only the second event can belong in the store, so it wins.
+    // head, so the slot writes never wait for the pop. The two slots behind the store are loaded whenever
+    // the registered room says they are free, pushed or not, so the late push count only reaches the
+    // pointers. Nothing reads a slot until the occupancy covers it. With a single slot only the second
+    // event can belong in the store, so it wins.
+    logic [SLOTS-1:0] slot_free;
+
     assign second_write = rotate(write_pointer, 1);
+    assign slot_free = ({SLOTS{room[0]}} & write_pointer) | ({SLOTS{room[1]}} & second_write);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -78,10 +83,8 @@ module aer_merge_fifo
         end
       end else begin
         for (int i = 0; i < SLOTS; i++) begin
-          if (push[1] && second_write[i]) begin
-            slot[i] <= push_event[1];
-          end else if (push[0] && write_pointer[i]) begin
-            slot[i] <= push_event[0];
+          if (slot_free[i]) begin
+            slot[i] <= (second_write[i] && (push[1] || !write_pointer[i])) ? push_event[1] : push_event[0];
           end
         end
       end
