@@ -40,15 +40,15 @@ module aer_merge_node
     .a_valid(a_valid),
     .a_event(a_event),
     .a_watermark(a_watermark),
-    .a_pop(a_pop),
     .b_valid(b_valid),
     .b_event(b_event),
     .b_watermark(b_watermark),
-    .b_pop(b_pop),
     .prefer_b(prefer_b),
     .room(room),
     .prefer_b_next(prefer_b_next),
     /* verilator lint_off PINCONNECTEMPTY */
+    .a_pop(),
+    .b_pop(),
     .ready(),
     .take_a(),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -56,6 +56,28 @@ module aer_merge_node
     .take_event(take_event),
     .present_bound(present_bound),
     .rest_bound(rest_bound)
+  );
+
+  // POPS
+  logic [PERIOD_W-1:0] a_period [2];
+  logic [PERIOD_W-1:0] b_period [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_period
+    assign a_period[h] = a_event[h].period;
+    assign b_period[h] = b_event[h].period;
+  end
+
+  aer_merge_pop u_pop (
+    .a_valid(a_valid),
+    .a_period(a_period),
+    .a_watermark(a_watermark),
+    .a_pop(a_pop),
+    .b_valid(b_valid),
+    .b_period(b_period),
+    .b_watermark(b_watermark),
+    .b_pop(b_pop),
+    .prefer_b(prefer_b),
+    .room(room)
   );
 
   // ROUND-ROBIN POINTER

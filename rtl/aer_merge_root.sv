@@ -102,11 +102,9 @@ module aer_merge_root
     .a_valid(pair_valid[0]),
     .a_event(pair_event[0]),
     .a_watermark(pair_watermark[0]),
-    .a_pop(pair_pop[0]),
     .b_valid(pair_valid[1]),
     .b_event(pair_event[1]),
     .b_watermark(pair_watermark[1]),
-    .b_pop(pair_pop[1]),
     .prefer_b(prefer_b),
     .room({emit_allowed, emit_allowed}),
     .prefer_b_next(prefer_b_next),
@@ -115,9 +113,33 @@ module aer_merge_root
     .take_a(take_a),
     .take_event(take_event),
     /* verilator lint_off PINCONNECTEMPTY */
+    .a_pop(),
+    .b_pop(),
     .present_bound(),
     /* verilator lint_on PINCONNECTEMPTY */
     .rest_bound(rest_bound)
+  );
+
+  // POPS
+  logic [PERIOD_W-1:0] pair_period [2][2];
+
+  for (genvar n = 0; n < 2; n++) begin : g_pair_period
+    for (genvar h = 0; h < 2; h++) begin : g_head
+      assign pair_period[n][h] = pair_event[n][h].period;
+    end
+  end
+
+  aer_merge_pop u_pop (
+    .a_valid(pair_valid[0]),
+    .a_period(pair_period[0]),
+    .a_watermark(pair_watermark[0]),
+    .a_pop(pair_pop[0]),
+    .b_valid(pair_valid[1]),
+    .b_period(pair_period[1]),
+    .b_watermark(pair_watermark[1]),
+    .b_pop(pair_pop[1]),
+    .prefer_b(prefer_b),
+    .room({emit_allowed, emit_allowed})
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
