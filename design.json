@@ -12,7 +12,7 @@
     "rtl/aer_column_arbiter.sv",
     "rtl/aer_merge_fifo.sv",
     "rtl/aer_merge_select.sv",
-    "rtl/aer_merge_pop.sv",
+    "rtl/aer_merge_take.sv",
     "rtl/aer_merge_node.sv",
     "rtl/aer_merge_tree.sv",
     "rtl/aer_merge_stage.sv",

@@ -11,7 +11,7 @@ module aer_merge_fifo
   // WRITE SIDE
   input  logic [1:0] push,                 // thermometer
   input  event_t push_event [2],
-  input  logic [PERIOD_W-1:0] rest_bound,  // oldest period not yet pushed, after this cycle (before it if LAGGING)
+  input  logic [PERIOD_W-1:0] bound [3],   // oldest period to come from the first, second and third push on
   output logic [1:0] room,                 // at least one, at least two entries free
 
   // READ SIDE
@@ -180,13 +180,15 @@ module aer_merge_fifo
   end
 
   // NEXT WATERMARK
-  // The watermark is the third entry when there is one, else what is still behind the buffer
+  // The watermark is the third entry when there is one, else what is still behind the buffer. The
+  // writer gives the bound from each of its next three pushes on, which is the pushed period where
+  // there is a push, so the push count itself does not reach the watermark.
   logic [PERIOD_W-1:0] watermark_next;
 
   if (LAGGING) begin : g_lagging
     // Taken before this cycle's pops and pushes, so it may lag the stream by one cycle but no late
     // count reaches it. Every later entry and push is at least as new as the third entry.
-    assign watermark_next = occupied[2] ? stored[0].period : rest_bound;
+    assign watermark_next = occupied[2] ? stored[0].period : bound[0];
   end else begin : g_exact
     logic [PERIOD_W-1:0] watermark_option [3];
 
@@ -194,12 +196,12 @@ module aer_merge_fifo
       for (int k = 0; k < 3; k++) begin
         if (occupied[k + 2]) begin
           watermark_option[k] = old_entry[k + 2].period;
-        end else if (occupied[k + 1] && push[0]) begin
-          watermark_option[k] = push_event[0].period;
-        end else if (occupied[k] && push_two) begin
-          watermark_option[k] = push_event[1].period;
+        end else if (occupied[k + 1]) begin
+          watermark_option[k] = bound[0];
+        end else if (occupied[k]) begin
+          watermark_option[k] = bound[1];
         end else begin
-          watermark_option[k] = rest_bound;
+          watermark_option[k] = bound[2];
         end
       end
     end

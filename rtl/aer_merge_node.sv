@@ -27,38 +27,7 @@ module aer_merge_node
   input  logic [1:0] out_pop               // thermometer
 );
 
-  // CHOICE
-  logic prefer_b;
-  logic prefer_b_next;
-  logic [1:0] room;
-  logic [1:0] take;
-  event_t take_event [2];
-  logic [PERIOD_W-1:0] present_bound;
-  logic [PERIOD_W-1:0] rest_bound;
-
-  aer_merge_select u_select (
-    .a_valid(a_valid),
-    .a_event(a_event),
-    .a_watermark(a_watermark),
-    .b_valid(b_valid),
-    .b_event(b_event),
-    .b_watermark(b_watermark),
-    .prefer_b(prefer_b),
-    .room(room),
-    .prefer_b_next(prefer_b_next),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .a_pop(),
-    .b_pop(),
-    .ready(),
-    .take_a(),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .take(take),
-    .take_event(take_event),
-    .present_bound(present_bound),
-    .rest_bound(rest_bound)
-  );
-
-  // POPS
+  // PERIODS
   logic [PERIOD_W-1:0] a_period [2];
   logic [PERIOD_W-1:0] b_period [2];
 
@@ -67,7 +36,11 @@ module aer_merge_node
     assign b_period[h] = b_event[h].period;
   end
 
-  aer_merge_pop u_pop (
+  // POPS TO THE CHILDREN
+  logic prefer_b;
+  logic [1:0] room;
+
+  aer_merge_select u_pop (
     .a_valid(a_valid),
     .a_period(a_period),
     .a_watermark(a_watermark),
@@ -77,7 +50,55 @@ module aer_merge_node
     .b_watermark(b_watermark),
     .b_pop(b_pop),
     .prefer_b(prefer_b),
-    .room(room)
+    .room(room),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .prefer_b_next(),
+    .ready(),
+    .take(),
+    .take_a()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // CHOICE FOR THE BUFFER
+  logic prefer_b_next;
+  logic [1:0] take;
+  logic [1:0] take_a;
+  logic [1:0] a_taken;
+  logic [1:0] b_taken;
+  event_t take_event [2];
+  logic [PERIOD_W-1:0] bound [3];
+
+  aer_merge_select u_choice (
+    .a_valid(a_valid),
+    .a_period(a_period),
+    .a_watermark(a_watermark),
+    .a_pop(a_taken),
+    .b_valid(b_valid),
+    .b_period(b_period),
+    .b_watermark(b_watermark),
+    .b_pop(b_taken),
+    .prefer_b(prefer_b),
+    .room(room),
+    .prefer_b_next(prefer_b_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ready(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .take(take),
+    .take_a(take_a)
+  );
+
+  aer_merge_take u_take (
+    .a_valid(a_valid),
+    .a_event(a_event),
+    .a_watermark(a_watermark),
+    .b_valid(b_valid),
+    .b_event(b_event),
+    .b_watermark(b_watermark),
+    .take_a(take_a),
+    .a_pop(a_taken),
+    .b_pop(b_taken),
+    .take_event(take_event),
+    .bound(bound)
   );
 
   // ROUND-ROBIN POINTER
@@ -98,7 +119,7 @@ module aer_merge_node
     .rst_n(rst_n),
     .push(take),
     .push_event(take_event),
-    .rest_bound(LAGGING ? present_bound : rest_bound),
+    .bound(bound),
     .room(room),
     .pop(out_pop),
     .head_valid(out_valid),

@@ -89,38 +89,7 @@ module aer_merge_root
     );
   end
 
-  // FINAL CHOICE
-  logic prefer_b;
-  logic prefer_b_next;
-  logic ready;
-  logic [1:0] take;
-  logic [1:0] take_a;
-  event_t take_event [2];
-  logic [PERIOD_W-1:0] rest_bound;
-
-  aer_merge_select u_select (
-    .a_valid(pair_valid[0]),
-    .a_event(pair_event[0]),
-    .a_watermark(pair_watermark[0]),
-    .b_valid(pair_valid[1]),
-    .b_event(pair_event[1]),
-    .b_watermark(pair_watermark[1]),
-    .prefer_b(prefer_b),
-    .room({emit_allowed, emit_allowed}),
-    .prefer_b_next(prefer_b_next),
-    .ready(ready),
-    .take(take),
-    .take_a(take_a),
-    .take_event(take_event),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .a_pop(),
-    .b_pop(),
-    .present_bound(),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .rest_bound(rest_bound)
-  );
-
-  // POPS
+  // PERIODS
   logic [PERIOD_W-1:0] pair_period [2][2];
 
   for (genvar n = 0; n < 2; n++) begin : g_pair_period
@@ -129,7 +98,10 @@ module aer_merge_root
     end
   end
 
-  aer_merge_pop u_pop (
+  // POPS TO THE PAIR NODES
+  logic prefer_b;
+
+  aer_merge_select u_pop (
     .a_valid(pair_valid[0]),
     .a_period(pair_period[0]),
     .a_watermark(pair_watermark[0]),
@@ -139,7 +111,53 @@ module aer_merge_root
     .b_watermark(pair_watermark[1]),
     .b_pop(pair_pop[1]),
     .prefer_b(prefer_b),
-    .room({emit_allowed, emit_allowed})
+    .room({emit_allowed, emit_allowed}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .prefer_b_next(),
+    .ready(),
+    .take(),
+    .take_a()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // FINAL CHOICE
+  logic prefer_b_next;
+  logic ready;
+  logic [1:0] take;
+  logic [1:0] take_a;
+  logic [1:0] taken [2];
+  event_t take_event [2];
+  logic [PERIOD_W-1:0] bound [3];
+
+  aer_merge_select u_choice (
+    .a_valid(pair_valid[0]),
+    .a_period(pair_period[0]),
+    .a_watermark(pair_watermark[0]),
+    .a_pop(taken[0]),
+    .b_valid(pair_valid[1]),
+    .b_period(pair_period[1]),
+    .b_watermark(pair_watermark[1]),
+    .b_pop(taken[1]),
+    .prefer_b(prefer_b),
+    .room({emit_allowed, emit_allowed}),
+    .prefer_b_next(prefer_b_next),
+    .ready(ready),
+    .take(take),
+    .take_a(take_a)
+  );
+
+  aer_merge_take u_take (
+    .a_valid(pair_valid[0]),
+    .a_event(pair_event[0]),
+    .a_watermark(pair_watermark[0]),
+    .b_valid(pair_valid[1]),
+    .b_event(pair_event[1]),
+    .b_watermark(pair_watermark[1]),
+    .take_a(take_a),
+    .a_pop(taken[0]),
+    .b_pop(taken[1]),
+    .take_event(take_event),
+    .bound(bound)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,7 +237,7 @@ module aer_merge_root
     end else if (seed_valid) begin
       watermark <= seed_period;
     end else if (!behind) begin
-      watermark <= rest_bound;
+      watermark <= bound[2];
     end
   end
 

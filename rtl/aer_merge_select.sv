@@ -1,16 +1,17 @@
 // Period-ordered choice of up to two events from the heads of two merge streams.
+(* keep_hierarchy *)
 module aer_merge_select
   import aer_pkg::*;
 (
   // STREAM A
   input  logic [1:0] a_valid,
-  input  event_t a_event [2],
+  input  logic [PERIOD_W-1:0] a_period [2],
   input  logic [PERIOD_W-1:0] a_watermark,
   output logic [1:0] a_pop,                // thermometer
 
   // STREAM B
   input  logic [1:0] b_valid,
-  input  event_t b_event [2],
+  input  logic [PERIOD_W-1:0] b_period [2],
   input  logic [PERIOD_W-1:0] b_watermark,
   output logic [1:0] b_pop,                // thermometer
 
@@ -19,14 +20,15 @@ module aer_merge_select
   input  logic [1:0] room,                 // first and second slot may be taken
   output logic prefer_b_next,
 
-  // CHOSEN EVENTS
+  // CHOICE
   output logic ready,                      // an event could pass if there were room
   output logic [1:0] take,                 // thermometer
-  output logic [1:0] take_a,               // slot filled from stream A
-  output event_t take_event [2],
-  output logic [PERIOD_W-1:0] present_bound,  // oldest period in both streams before the pops
-  output logic [PERIOD_W-1:0] rest_bound   // oldest period left in both streams after the pops
+  output logic [1:0] take_a                // slot filled from stream A
 );
+
+  // A merge node has two instances, one for the pops alone and one for its own buffer, because the
+  // buffer's fanout would otherwise delay the pops. Synthesis keeps the module whole, which stops it
+  // from merging the two.
 
   // PERIODS
   logic [PERIOD_W-1:0] a0;
@@ -34,10 +36,10 @@ module aer_merge_select
   logic [PERIOD_W-1:0] b0;
   logic [PERIOD_W-1:0] b1;
 
-  assign a0 = a_event[0].period;
-  assign a1 = a_event[1].period;
-  assign b0 = b_event[0].period;
-  assign b1 = b_event[1].period;
+  assign a0 = a_period[0];
+  assign a1 = a_period[1];
+  assign b0 = b_period[0];
+  assign b1 = b_period[1];
 
   // ORDER COMPARES
   // Every compare works on flop outputs, and the valid bits pick among the results afterwards
@@ -117,56 +119,5 @@ module aer_merge_select
   assign a_pop[1] = second_taken & first_a & second_a;
   assign b_pop[0] = (first_taken & first_b) | (second_taken & second_b);
   assign b_pop[1] = second_taken & first_b & second_b;
-
-  // EVENTS
-  assign take_event[0] = first_a ? a_event[0] : b_event[0];
-
-  always_comb begin
-    if (first_a) begin
-      take_event[1] = second_a ? a_event[1] : b_event[0];
-    end else begin
-      take_event[1] = second_a ? a_event[0] : b_event[1];
-    end
-  end
-
-  // BOUND AFTER THE POPS
-  // The oldest remaining bound is ranked for each of the six pop combinations beside the choice, which
-  // then only selects one of them
-  logic [PERIOD_W-1:0] a_bound [3];
-  logic [PERIOD_W-1:0] b_bound [3];
-
-  assign a_bound[0] = a_valid[0] ? a0 : a_watermark;
-  assign a_bound[1] = a_valid[1] ? a1 : a_watermark;
-  assign a_bound[2] = a_watermark;
-  assign b_bound[0] = b_valid[0] ? b0 : b_watermark;
-  assign b_bound[1] = b_valid[1] ? b1 : b_watermark;
-  assign b_bound[2] = b_watermark;
-
-  logic [PERIOD_W-1:0] bound_none;
-  logic [PERIOD_W-1:0] bound_a;
-  logic [PERIOD_W-1:0] bound_b;
-  logic [PERIOD_W-1:0] bound_aa;
-  logic [PERIOD_W-1:0] bound_ab;
-  logic [PERIOD_W-1:0] bound_bb;
-
-  assign bound_none = period_min(a_bound[0], b_bound[0]);
-  assign present_bound = bound_none;
-  assign bound_a = period_min(a_bound[1], b_bound[0]);
-  assign bound_b = period_min(a_bound[0], b_bound[1]);
-  assign bound_aa = period_min(a_bound[2], b_bound[0]);
-  assign bound_ab = period_min(a_bound[1], b_bound[1]);
-  assign bound_bb = period_min(a_bound[0], b_bound[2]);
-
-  always_comb begin
-    if (!first_taken) begin
-      rest_bound = bound_none;
-    end else if (!second_taken) begin
-      rest_bound = first_a ? bound_a : bound_b;
-    end else if (first_a == second_a) begin
-      rest_bound = first_a ? bound_aa : bound_bb;
-    end else begin
-      rest_bound = bound_ab;
-    end
-  end
 
 endmodule

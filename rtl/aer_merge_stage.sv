@@ -24,22 +24,20 @@ module aer_merge_stage
   // decision, so the pop back to the source crosses the wires after a few gates.
   logic [1:0] room;
   logic [1:0] take;
-  logic [PERIOD_W-1:0] rest_bound;
+  logic [PERIOD_W-1:0] bound [3];
 
   assign take[0] = in_valid[0] & room[0];
   assign take[1] = in_valid[1] & room[1] & take[0];
   assign in_pop = take;
 
-  // BOUND AFTER THE TAKE
-  always_comb begin
-    if (take[1]) begin
-      rest_bound = in_watermark;
-    end else if (take[0]) begin
-      rest_bound = in_valid[1] ? in_event[1].period : in_watermark;
-    end else begin
-      rest_bound = in_valid[0] ? in_event[0].period : in_watermark;
-    end
-  end
+  // BOUNDS FROM EACH TAKEN EVENT ON
+  logic [PERIOD_W-1:0] head_bound [2];
+
+  assign head_bound[0] = in_valid[0] ? in_event[0].period : in_watermark;
+  assign head_bound[1] = in_valid[1] ? in_event[1].period : in_watermark;
+  assign bound[0] = head_bound[0];
+  assign bound[1] = take[0] ? head_bound[1] : head_bound[0];
+  assign bound[2] = take[1] ? in_watermark : (take[0] ? head_bound[1] : head_bound[0]);
 
   // BUFFER
   aer_merge_fifo #(
@@ -49,7 +47,7 @@ module aer_merge_stage
     .rst_n(rst_n),
     .push(take),
     .push_event(in_event),
-    .rest_bound(rest_bound),
+    .bound(bound),
     .room(room),
     .pop(out_pop),
     .head_valid(out_valid),
