@@ -109,6 +109,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.07% of tiles
      - not run
      - 122,857
+   * - 12
+     - merge pops from a kept copy of the choice, free store slots loaded on the registered room
+     - detailed placement
+     - -0.81 after ``repair_timing``, -0.65 placed
+     - -26, -14 placed
+     - not run
+     - 1.02% of tiles
+     - not run
+     - 128,433
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off
@@ -128,4 +137,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - not run
      - 122,857
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10), ``first_route.rst`` (runs R1 and R2).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10 and 12 on), ``first_route.rst`` (runs R1 and R2).

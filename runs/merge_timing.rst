@@ -237,6 +237,77 @@ It runs from the root watermark through the 25-bit difference to the frame end i
 The first-level nodes and the columns fail on the pop from the first level back to the columns, where the fanout trees are still built of ``buf_1`` cells of 0.3 to 0.5 ns each.
 The counters fail on their 32-bit ripple carry.
 
+Run 12: pops from a kept copy of the choice
+-------------------------------------------
+
+Every merge node and the root's final merge now form their pops in a second instance of the choice, in a module that synthesis keeps whole (``keep_hierarchy``) so that it cannot merge the two.
+The pops then leave the node before the choice fans out into its own buffer.
+The merge store slots are loaded whenever the registered room shows them free, so the push count no longer reaches the slot enables.
+The even run numbers from 12 on are the merge network and the columns, the odd ones frame control and the counters.
+
+The first-level nodes and the columns now pass the target, and the total slack fell to an eighth::
+
+    worst slack max -0.811
+    tns max -25.994
+
+.. list-table:: Run 12, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.811
+     - 47
+     - 6
+   * - tree second-level node buffers
+     - -0.599
+     - 62
+     - 5
+   * - root pair buffers
+     - -0.589
+     - 13
+     - 2
+   * - tree stages
+     - -0.495
+     - 4
+     - 1
+   * - tree first-level node buffers
+     - -0.370
+     - 8
+     - 0
+   * - router
+     - -0.287
+     - 1
+     - 0
+   * - column arbiters
+     - -0.270
+     - 7
+     - 0
+   * - counters
+     - -0.240
+     - 1
+     - 0
+   * - frame control
+     - -0.139
+     - 1
+     - 0
+
+Repair started from -4.19 ns and 3,026 failing endpoints instead of -7.84 ns and 4,340.
+What still fails is the exact watermark of the top nodes, pair nodes and tree stages, and the heads of the second-level nodes.
+The exact watermark waited for the push count, the pushed periods and the bound after the pops, which the choice selected through three fanout trees in a row (top node of tree 1)::
+
+    0.400  2.551 a221oi_1  _235937_/Y      choice done
+    0.313  3.847 buf_2     fanout9284/X
+    0.319  5.403 buf_2     fanout7426/X
+    0.338  6.449 buf_1     fanout7274/X
+    0.207  8.855 nand3b_1  _286138_/Y      watermark[0]
+
+The second-level heads wait for the node's own choice, whose slot selects reach the pushed events through four fanout trees.
+Frame control and the counters gained 0.9 and 0.4 ns without any change to them, so part of this run's gain is placement noise.
+The 31 copies add 238 cells each.
+
 .. list-table::
    :header-rows: 1
 
@@ -288,9 +359,17 @@ The counters fail on their 32-bit ripple carry.
      - -1.058
      - -122.8
      - 11
+   * - 12
+     - 128,433
+     - 15,435
+     - -0.811
+     - -26.0
+     - -0.654
+     - -13.8
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9) and 1.07% (run 10) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10) and 1.02% (run 12) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
 
