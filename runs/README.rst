@@ -118,6 +118,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.02% of tiles
      - not run
      - 128,433
+   * - 14
+     - separate kept choices for the pops and the buffer, watermark bounds selected by the pops
+     - detailed placement
+     - -0.60 after ``repair_timing``, -0.50 placed
+     - -17, -9 placed
+     - not run
+     - 1.15% of tiles
+     - not run
+     - 134,713
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off

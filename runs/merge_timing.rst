@@ -308,6 +308,87 @@ The second-level heads wait for the node's own choice, whose slot selects reach 
 Frame control and the counters gained 0.9 and 0.4 ns without any change to them, so part of this run's gain is placement noise.
 The 31 copies add 238 cells each.
 
+Run 14: a choice for the buffer of its own, bounds selected by the pops
+-----------------------------------------------------------------------
+
+Each node now has two kept instances of the choice, one that drives only the pops to the children and one for its own buffer, and the events and bounds are formed beside them.
+The exact watermark no longer waits for the push count and the pushed periods.
+The writer hands the buffer the bound from each of its next three pushes on, which it selects by the pop counts: the first is the bound before the pops, the second the bound after one pop from the first side, or the later head when each side gives one.
+A Yosys equivalence check with matched registers proves the tree and the root equal to the RTL before the copies.
+The slot loading of run 12 changes what free slots hold, so it was checked at the buffer's ports instead, against run 10's buffer with legal pushes and pops: 14 cycles from reset pass for depths 3 and 4, with and without the lag, and a slot enable taken from the wrong room bit fails.
+The same check did not finish within ten minutes for depths 6 and 12.
+
+Only one endpoint of the merge network and the columns is still below the target::
+
+    worst slack max -0.601
+    tns max -16.731
+
+.. list-table:: Run 14, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.601
+     - 40
+     - 1
+   * - bank engines
+     - -0.526
+     - 4
+     - 1
+   * - frame control
+     - -0.431
+     - 6
+     - 1
+   * - counters
+     - -0.334
+     - 10
+     - 0
+   * - root pair buffers
+     - -0.277
+     - 5
+     - 0
+   * - tree second-level node buffers
+     - -0.190
+     - 16
+     - 0
+   * - tree stages
+     - -0.153
+     - 9
+     - 0
+   * - tree first-level node buffers
+     - -0.149
+     - 32
+     - 0
+   * - column arbiters
+     - -0.145
+     - 27
+     - 0
+   * - router
+     - -0.091
+     - 5
+     - 0
+   * - formatter
+     - -0.086
+     - 1
+     - 0
+
+The worst path runs from a second-level head through the top node's choice into one of its heads.
+The choice hands over the slot selects at 3.9 ns, and the 4:1 select of the second event then passes two fanout trees with an inverter between them::
+
+    0.139  2.721 a21oi_1   u_choice/_356_/Y  choice done
+    0.081  3.896 inv_1     u_choice/_504_/Y  slot select leaves the copy
+    0.392  4.652 buf_1     fanout7705/X
+    0.377  5.832 buf_1     fanout7385/X
+    0.674  7.135 nand2_1   _285574_/Y        second event, 42 fF
+    0.522  8.510 nand3_1   _285621_/Y        head_event[16], 37 fF
+
+The next endpoint of the top nodes is at -0.298 ns.
+The bank engine and frame control endpoints are outside these changes.
+Repair started from -3.16 ns and 2,578 failing endpoints and stopped at its bound of 2,300 moves.
+
 .. list-table::
    :header-rows: 1
 
@@ -367,9 +448,17 @@ The 31 copies add 238 cells each.
      - -0.654
      - -13.8
      - 11
+   * - 14
+     - 134,713
+     - 15,435
+     - -0.601
+     - -16.7
+     - -0.501
+     - -9.3
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10) and 1.02% (run 12) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.02% (run 12) and 1.15% (run 14) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
 
