@@ -55,14 +55,16 @@ module aer_merge_node
     .prefer_b_next(),
     .ready(),
     .take(),
-    .take_a()
+    .first_source(),
+    .second_source()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // CHOICE FOR THE BUFFER
   logic prefer_b_next;
   logic [1:0] take;
-  logic [1:0] take_a;
+  logic [1:0] first_source;
+  logic [3:0] second_source;
   logic [1:0] a_taken;
   logic [1:0] b_taken;
   event_t take_event [2];
@@ -84,7 +86,8 @@ module aer_merge_node
     .ready(),
     /* verilator lint_on PINCONNECTEMPTY */
     .take(take),
-    .take_a(take_a)
+    .first_source(first_source),
+    .second_source(second_source)
   );
 
   aer_merge_take u_take (
@@ -94,7 +97,8 @@ module aer_merge_node
     .b_valid(b_valid),
     .b_event(b_event),
     .b_watermark(b_watermark),
-    .take_a(take_a),
+    .first_source(first_source),
+    .second_source(second_source),
     .a_pop(a_taken),
     .b_pop(b_taken),
     .take_event(take_event),

@@ -116,7 +116,8 @@ module aer_merge_root
     .prefer_b_next(),
     .ready(),
     .take(),
-    .take_a()
+    .first_source(),
+    .second_source()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -124,7 +125,8 @@ module aer_merge_root
   logic prefer_b_next;
   logic ready;
   logic [1:0] take;
-  logic [1:0] take_a;
+  logic [1:0] first_source;
+  logic [3:0] second_source;
   logic [1:0] taken [2];
   event_t take_event [2];
   logic [PERIOD_W-1:0] bound [3];
@@ -143,7 +145,8 @@ module aer_merge_root
     .prefer_b_next(prefer_b_next),
     .ready(ready),
     .take(take),
-    .take_a(take_a)
+    .first_source(first_source),
+    .second_source(second_source)
   );
 
   aer_merge_take u_take (
@@ -153,7 +156,8 @@ module aer_merge_root
     .b_valid(pair_valid[1]),
     .b_event(pair_event[1]),
     .b_watermark(pair_watermark[1]),
-    .take_a(take_a),
+    .first_source(first_source),
+    .second_source(second_source),
     .a_pop(taken[0]),
     .b_pop(taken[1]),
     .take_event(take_event),
@@ -199,15 +203,9 @@ module aer_merge_root
     end
   end
 
-  assign take_bank[0] = take_a[0] ? head_bank[0][0] : head_bank[1][0];
-
-  always_comb begin
-    if (take_a[0]) begin
-      take_bank[1] = take_a[1] ? head_bank[0][1] : head_bank[1][0];
-    end else begin
-      take_bank[1] = take_a[1] ? head_bank[0][0] : head_bank[1][1];
-    end
-  end
+  assign take_bank[0] = ({3{first_source[0]}} & head_bank[0][0]) | ({3{first_source[1]}} & head_bank[1][0]);
+  assign take_bank[1] = ({3{second_source[0]}} & head_bank[0][0]) | ({3{second_source[1]}} & head_bank[0][1])
+                      | ({3{second_source[2]}} & head_bank[1][0]) | ({3{second_source[3]}} & head_bank[1][1]);
 
   for (genvar s = 0; s < 2; s++) begin : g_spine
     always_ff @(posedge clk or negedge rst_n) begin

@@ -23,7 +23,8 @@ module aer_merge_select
   // CHOICE
   output logic ready,                      // an event could pass if there were room
   output logic [1:0] take,                 // thermometer
-  output logic [1:0] take_a                // slot filled from stream A
+  output logic [1:0] first_source,         // one-hot over the heads a0 and b0
+  output logic [3:0] second_source         // one-hot over the heads a0, a1, b0 and b1
 );
 
   // A merge node has two instances, one for the pops alone and one for its own buffer, because the
@@ -111,7 +112,8 @@ module aer_merge_select
   assign second_taken = first_taken & (second_a_ready | second_b_ready) & room[1];
 
   assign take = {second_taken, first_taken};
-  assign take_a = {second_a, first_a};
+  assign first_source = {~first_a, first_a};
+  assign second_source = {~first_a & ~second_a, first_a & ~second_a, first_a & second_a, ~first_a & second_a};
   assign prefer_b_next = prefer_b ^ (first_taken & first_tie) ^ (second_taken & second_tie);
 
   // POPS

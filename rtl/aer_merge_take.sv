@@ -11,7 +11,8 @@ module aer_merge_take
   input  logic [PERIOD_W-1:0] b_watermark,
 
   // CHOICE
-  input  logic [1:0] take_a,               // slot filled from stream A
+  input  logic [1:0] first_source,         // one-hot over the heads a0 and b0
+  input  logic [3:0] second_source,        // one-hot over the heads a0, a1, b0 and b1
   input  logic [1:0] a_pop,                // thermometer
   input  logic [1:0] b_pop,                // thermometer
 
@@ -21,15 +22,11 @@ module aer_merge_take
 );
 
   // EVENTS
-  assign take_event[0] = take_a[0] ? a_event[0] : b_event[0];
-
-  always_comb begin
-    if (take_a[0]) begin
-      take_event[1] = take_a[1] ? a_event[1] : b_event[0];
-    end else begin
-      take_event[1] = take_a[1] ? a_event[0] : b_event[1];
-    end
-  end
+  // The choice gives each slot its source as one-hot selects, so the events pass a single AND-OR
+  // instead of two multiplexer levels behind each other.
+  assign take_event[0] = ({EVENT_W{first_source[0]}} & a_event[0]) | ({EVENT_W{first_source[1]}} & b_event[0]);
+  assign take_event[1] = ({EVENT_W{second_source[0]}} & a_event[0]) | ({EVENT_W{second_source[1]}} & a_event[1])
+                       | ({EVENT_W{second_source[2]}} & b_event[0]) | ({EVENT_W{second_source[3]}} & b_event[1]);
 
   // BOUNDS FOR EACH POP COMBINATION
   // Every bound is ranked beside the choice, which then only selects one of them
