@@ -3,7 +3,8 @@ module aer_merge_node
   import aer_pkg::*;
 #(
   parameter int DEPTH = 2,
-  parameter bit LAGGING = 1'b0             // output watermark taken before the pops and pushes
+  parameter bit LAGGING = 1'b0,            // output watermark taken before the pops and pushes
+  parameter bit SECOND_HEADS = 1'b1        // the children can show a second head
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -40,7 +41,9 @@ module aer_merge_node
   logic prefer_b;
   logic [1:0] room;
 
-  aer_merge_select u_pop (
+  aer_merge_select #(
+    .SECOND_HEADS(SECOND_HEADS)
+  ) u_pop (
     .a_valid(a_valid),
     .a_period(a_period),
     .a_watermark(a_watermark),
@@ -70,7 +73,9 @@ module aer_merge_node
   event_t take_event [2];
   logic [PERIOD_W-1:0] bound [3];
 
-  aer_merge_select u_choice (
+  aer_merge_select #(
+    .SECOND_HEADS(SECOND_HEADS)
+  ) u_choice (
     .a_valid(a_valid),
     .a_period(a_period),
     .a_watermark(a_watermark),

@@ -2,7 +2,9 @@
 (* keep_hierarchy *)
 module aer_merge_select
   import aer_pkg::*;
-(
+#(
+  parameter bit SECOND_HEADS = 1'b1        // the streams can show a second head
+) (
   // STREAM A
   input  logic [1:0] a_valid,
   input  logic [PERIOD_W-1:0] a_period [2],
@@ -67,6 +69,10 @@ module aer_merge_select
   assign b1_le_aw = period_le(b1, a_watermark);
 
   // READINESS
+  // Column streams show a single head. The constant is set inside the module, because synthesis
+  // keeps the module whole and would not carry a tied input into it.
+  logic a_second;
+  logic b_second;
   logic a0_ready;
   logic b0_ready;
   logic a1_after_a0;
@@ -74,12 +80,14 @@ module aer_merge_select
   logic b1_after_b0;
   logic a0_after_b0;
 
+  assign a_second = SECOND_HEADS & a_valid[1];
+  assign b_second = SECOND_HEADS & b_valid[1];
   assign a0_ready = a_valid[0] & (b_valid[0] ? a0_le_b0 : a0_le_bw);
   assign b0_ready = b_valid[0] & (a_valid[0] ? b0_le_a0 : b0_le_aw);
-  assign a1_after_a0 = a_valid[1] & (b_valid[0] ? a1_le_b0 : a1_le_bw);
-  assign b0_after_a0 = b_valid[0] & (a_valid[1] ? b0_le_a1 : b0_le_aw);
-  assign b1_after_b0 = b_valid[1] & (a_valid[0] ? b1_le_a0 : b1_le_aw);
-  assign a0_after_b0 = a_valid[0] & (b_valid[1] ? a0_le_b1 : a0_le_bw);
+  assign a1_after_a0 = a_second & (b_valid[0] ? a1_le_b0 : a1_le_bw);
+  assign b0_after_a0 = b_valid[0] & (a_second ? b0_le_a1 : b0_le_aw);
+  assign b1_after_b0 = b_second & (a_valid[0] ? b1_le_a0 : b1_le_aw);
+  assign a0_after_b0 = a_valid[0] & (b_second ? a0_le_b1 : a0_le_bw);
 
   // FIRST SLOT
   logic first_tie;

@@ -45,7 +45,8 @@ module aer_merge_tree
   for (genvar n = 0; n < 4; n++) begin : g_first
     aer_merge_node #(
       .DEPTH(NODE_DEPTH),
-      .LAGGING(1'b1)
+      .LAGGING(1'b1),
+      .SECOND_HEADS(1'b0)
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),
