@@ -127,6 +127,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.15% of tiles
      - not run
      - 134,713
+   * - 16
+     - one-hot slot sources from the kept choice
+     - detailed placement
+     - -0.69 after ``repair_timing``, -0.68 placed
+     - -10, -7 placed
+     - not run
+     - 1.13% of tiles
+     - not run
+     - 133,584
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off

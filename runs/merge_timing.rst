@@ -389,6 +389,74 @@ The next endpoint of the top nodes is at -0.298 ns.
 The bank engine and frame control endpoints are outside these changes.
 Repair started from -3.16 ns and 2,578 failing endpoints and stopped at its bound of 2,300 moves.
 
+Run 16: one-hot slot sources
+----------------------------
+
+The kept choice now hands each slot its source as one-hot selects (a0 or b0 for the first, a0, a1, b0 or b1 for the second), and the events are formed by a single AND-OR.
+The 4:1 select of the second event no longer waits behind the select of the first.
+The equivalence check with matched registers passes against run 14's RTL.
+
+The top nodes went from -0.601 to -0.124 ns, and 71 endpoints fail in all::
+
+    worst slack max -0.692
+    tns max -10.246
+
+.. list-table:: Run 16, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - frame control
+     - -0.692
+     - 5
+     - 4
+   * - root pair buffers
+     - -0.431
+     - 9
+     - 1
+   * - tree first-level node buffers
+     - -0.367
+     - 15
+     - 0
+   * - tree stages
+     - -0.334
+     - 4
+     - 0
+   * - counters
+     - -0.318
+     - 2
+     - 0
+   * - column arbiters
+     - -0.244
+     - 11
+     - 0
+   * - tree second-level node buffers
+     - -0.225
+     - 8
+     - 0
+   * - tree top node buffers
+     - -0.124
+     - 16
+     - 0
+   * - router
+     - -0.002
+     - 1
+     - 0
+
+Repair started from -2.51 ns and 2,074 failing endpoints.
+The one merge endpoint below the target misses it by 1 ps.
+It is a head of pair node 1, reached from a stage head through the pair's choice, where the repair left weak gates on long wires at the end of the path::
+
+    0.120  2.955 inv_4      u_choice/_325_/Y   choice done
+    0.354  5.023 nor2_2     u_choice/_484_/Y   slot select leaves the copy
+    0.669  7.436 a221oi_1   _241875_/Y         second event, 33 fF
+    0.497  8.261 a221oi_1   _241879_/Y         head option, 17 fF
+    0.214  8.475 nand3_1    _241882_/Y         head_event[7]
+
+The other merge units have at least 0.06 ns to spare, but they moved by up to 0.2 ns between runs 14 and 16 without a change in their own paths.
+
 .. list-table::
    :header-rows: 1
 
@@ -456,9 +524,17 @@ Repair started from -3.16 ns and 2,578 failing endpoints and stopped at its boun
      - -0.501
      - -9.3
      - 11
+   * - 16
+     - 133,584
+     - 15,435
+     - -0.692
+     - -10.2
+     - -0.676
+     - -7.4
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.02% (run 12) and 1.15% (run 14) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.02% (run 12), 1.15% (run 14) and 1.13% (run 16) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
 
