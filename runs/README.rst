@@ -136,6 +136,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.13% of tiles
      - not run
      - 133,584
+   * - 18
+     - single column head folded into the first-level choices
+     - detailed placement
+     - -0.34 after ``repair_timing``, -0.24 placed
+     - -3.8, -4.3 placed
+     - not run
+     - 1.16% of tiles
+     - not run
+     - 128,995
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off

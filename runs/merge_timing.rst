@@ -457,6 +457,59 @@ It is a head of pair node 1, reached from a stage head through the pair's choice
 
 The other merge units have at least 0.06 ns to spare, but they moved by up to 0.2 ns between runs 14 and 16 without a change in their own paths.
 
+Run 18: single column head in the first-level choices
+-----------------------------------------------------
+
+A column shows one head, and the tree ties the second valid bit of the first-level nodes low.
+Synthesis keeps the choice module whole and does not carry that constant into it, so run 16's first-level copies still held the logic of a second head.
+A parameter now sets it inside the module, which removes 4,600 cells.
+The equivalence check with matched registers passes against run 16's RTL.
+
+No endpoint is below the target any more, and 39 fail in all::
+
+    worst slack max -0.335
+    tns max -3.780
+
+.. list-table:: Run 18, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.335
+     - 11
+     - 0
+   * - frame control
+     - -0.292
+     - 1
+     - 0
+   * - tree stages
+     - -0.242
+     - 1
+     - 0
+   * - tree second-level node buffers
+     - -0.238
+     - 9
+     - 0
+   * - tree first-level node buffers
+     - -0.211
+     - 3
+     - 0
+   * - column arbiters
+     - -0.100
+     - 12
+     - 0
+   * - router
+     - -0.071
+     - 2
+     - 0
+
+Repair started from -2.20 ns and 2,287 failing endpoints.
+The worst endpoint is a head of the top node of tree 3 (``head_event[20]``).
+The root pair buffers and the counters have no failing endpoint, and frame control passes without a change of its own, so the margin of about 0.1 ns to the target is within the noise seen between runs 14 and 16.
+
 .. list-table::
    :header-rows: 1
 
@@ -532,16 +585,29 @@ The other merge units have at least 0.06 ns to spare, but they moved by up to 0.
      - -0.676
      - -7.4
      - 11
+   * - 18
+     - 128,995
+     - 15,435
+     - -0.335
+     - -3.8
+     - -0.238
+     - -4.3
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.02% (run 12), 1.15% (run 14) and 1.13% (run 16) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.02% (run 12), 1.15% (run 14), 1.13% (run 16) and 1.16% (run 18) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
 
 Still open
 ----------
 
-The target of -0.43 ns after the setup repair is not met, with 156 endpoints below it in run 10.
-The next RTL steps are the frame end count in frame control (compare against W in a pipelined form or keep the difference as a counter), a split carry for the counters, and the first-level pop into the columns.
-The merge choices still feed their own buffer before the pops are formed, which costs about 1.2 ns on the second level in run 9; synthesis merges any copy of the choice logic, so that part needs timing-driven buffering in the flow.
-Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``) and the setup repair is bounded, and many remaining fanout trees are built of the weakest buffer, which both belong to the flow.
+Run 18 meets the target of -0.43 ns after the setup repair with the merge and column changes alone, by about 0.1 ns, and the frame control and counter changes are not in it.
+The margin depends on the bounded repair, which stopped at its move limit in every run and left weak gates on long wires at the ends of the worst merge paths.
+The kept choice modules put 62 submodules into the synthesized netlist, which the flow, the four-state check (run 14's netlist) and the bench take as they are.
+Gate-level simulation, the equivalence and structure checks of sign-off and every step after placement have not been run on it.
+The merge changes add about 6,100 logic cells to run 10 (128,995), against a planned 96,000.
+Hold, the shift mode and timing after the clock tree were not checked.
+The mutant draw of the changed lines leaves two more survivors than run 10's RTL (26 of 30).
+Both only let a watermark lag: the stage bound with one period bit of the second head stuck at 0, and the lagging second-level watermark that ignores its third entry.
+Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``), and most fanout trees are still built of the weakest buffer.
