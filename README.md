@@ -15,15 +15,15 @@ The routed design of run R1: two stacks of four SRAMs at the west and east edges
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | bench `test=workload`, commit 2bccc54 |
-| events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit 2bccc54 |
-| readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit 2bccc54 |
-| latency, snapshot to link, uncontended | 12 cycles | 11 | bench `test=latency`, commit 2bccc54 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff --only mutants`, commit 2bccc54 |
+| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | bench `test=workload`, commit ebd6df0 |
+| events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit ebd6df0 |
+| readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit ebd6df0 |
+| latency, snapshot to link, uncontended | 12 cycles | 11 | bench `test=latency`, commit ebd6df0 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff --only mutants`, commit ebd6df0 |
 | line and branch coverage | 90% | 99.5% / 99.2% | `signoff --only coverage`, commit 932d465 |
-| synthesized size | 96,000 logic cells (1.5 x planned) | 122,857 | run 10 (open) |
-| size in the requirements | about 32,000 cells | 122,857 | run 10 (open) |
-| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -1.04 ns | run 10 (open) |
+| synthesized size | 96,000 logic cells (1.5 x planned) | 128,995 | run 18 (open) |
+| size in the requirements | about 32,000 cells | 128,995 | run 18 (open) |
+| placed setup slack, slow corner, aged derates | -0.43 ns (5% of the period) | -0.34 ns | run 18, bounded repair at placement |
 | clock insertion delay / skew, after the tree | 2.7 ns / 0.6 ns | 2.65 ns / 0.42 ns | R1, `scripts/clock` |
 | macro clock ahead of its channel flops | about 0.7 ns | 0.94 to 1.08 ns | R1, `scripts/clock` |
 | clock trunk on Metal4/Metal5 at twice the width | every trunk net | 27 nets off the trunk layers | R1, `scripts/clock` (fixed in the flow, not yet routed) |
@@ -39,7 +39,7 @@ The routed design of run R1: two stacks of four SRAMs at the west and east edges
 Closed: the specification with its floorplan and clocking, the interface note, the review table, the Murphi models, the reference and cycle models, the full-size RTL, the self-checking bench, mutants and coverage, the constraints of both modes, the flow through routing and GDS with the planned clock tree, and the project's own checks (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width).
 
 Open:
-- Setup slack: run 10's RTL reaches -1.04 ns at placement against -0.43 ns; the frame-end count, the 32-bit counters and the first-level pop into the columns are the next RTL work (runs/merge_timing.rst). Routed, run 6's RTL reads -2.30 ns at sign-off.
+- Setup slack: with the merge changes, run 18 reaches -0.34 ns after the bounded repair at placement against -0.43 ns, a margin of about 0.1 ns that is within the noise between runs; the frame-end count and the 32-bit counters are changed separately (runs/merge_timing.rst). Routed, run 6's RTL reads -2.30 ns at sign-off.
 - Hold: 22 endpoints miss by up to 0.06 ns at the slow corner after routing; the ECO stage that should repair them on the routed database is not written yet.
 - Size: 122,857 logic cells and 15,435 flops, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements.
 - Slew: the `scan_mode` net is held constant in the flow and was left unbuffered (785 pins over 0.8 ns in R1); freeing it in the flow made the reset bypass fail recovery at about 15,000 endpoints, so it needs buffers of its own. Clock slew at the typical corner is 219.55 ps on 16 flops behind one readout clock gate, against 150 ps.
