@@ -89,35 +89,79 @@ module aer_merge_root
     );
   end
 
-  // FINAL CHOICE
-  logic prefer_b;
-  logic prefer_b_next;
-  logic ready;
-  logic [1:0] take;
-  logic [1:0] take_a;
-  event_t take_event [2];
-  logic [PERIOD_W-1:0] rest_bound;
+  // PERIODS
+  logic [PERIOD_W-1:0] pair_period [2][2];
 
-  aer_merge_select u_select (
+  for (genvar n = 0; n < 2; n++) begin : g_pair_period
+    for (genvar h = 0; h < 2; h++) begin : g_head
+      assign pair_period[n][h] = pair_event[n][h].period;
+    end
+  end
+
+  // POPS TO THE PAIR NODES
+  logic prefer_b;
+
+  aer_merge_select u_pop (
     .a_valid(pair_valid[0]),
-    .a_event(pair_event[0]),
+    .a_period(pair_period[0]),
     .a_watermark(pair_watermark[0]),
     .a_pop(pair_pop[0]),
     .b_valid(pair_valid[1]),
-    .b_event(pair_event[1]),
+    .b_period(pair_period[1]),
     .b_watermark(pair_watermark[1]),
     .b_pop(pair_pop[1]),
+    .prefer_b(prefer_b),
+    .room({emit_allowed, emit_allowed}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .prefer_b_next(),
+    .ready(),
+    .take(),
+    .first_source(),
+    .second_source()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // FINAL CHOICE
+  logic prefer_b_next;
+  logic ready;
+  logic [1:0] take;
+  logic [1:0] first_source;
+  logic [3:0] second_source;
+  logic [1:0] taken [2];
+  event_t take_event [2];
+  logic [PERIOD_W-1:0] bound [3];
+
+  aer_merge_select u_choice (
+    .a_valid(pair_valid[0]),
+    .a_period(pair_period[0]),
+    .a_watermark(pair_watermark[0]),
+    .a_pop(taken[0]),
+    .b_valid(pair_valid[1]),
+    .b_period(pair_period[1]),
+    .b_watermark(pair_watermark[1]),
+    .b_pop(taken[1]),
     .prefer_b(prefer_b),
     .room({emit_allowed, emit_allowed}),
     .prefer_b_next(prefer_b_next),
     .ready(ready),
     .take(take),
-    .take_a(take_a),
+    .first_source(first_source),
+    .second_source(second_source)
+  );
+
+  aer_merge_take u_take (
+    .a_valid(pair_valid[0]),
+    .a_event(pair_event[0]),
+    .a_watermark(pair_watermark[0]),
+    .b_valid(pair_valid[1]),
+    .b_event(pair_event[1]),
+    .b_watermark(pair_watermark[1]),
+    .first_source(first_source),
+    .second_source(second_source),
+    .a_pop(taken[0]),
+    .b_pop(taken[1]),
     .take_event(take_event),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .present_bound(),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .rest_bound(rest_bound)
+    .bound(bound)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,15 +203,9 @@ module aer_merge_root
     end
   end
 
-  assign take_bank[0] = take_a[0] ? head_bank[0][0] : head_bank[1][0];
-
-  always_comb begin
-    if (take_a[0]) begin
-      take_bank[1] = take_a[1] ? head_bank[0][1] : head_bank[1][0];
-    end else begin
-      take_bank[1] = take_a[1] ? head_bank[0][0] : head_bank[1][1];
-    end
-  end
+  assign take_bank[0] = ({3{first_source[0]}} & head_bank[0][0]) | ({3{first_source[1]}} & head_bank[1][0]);
+  assign take_bank[1] = ({3{second_source[0]}} & head_bank[0][0]) | ({3{second_source[1]}} & head_bank[0][1])
+                      | ({3{second_source[2]}} & head_bank[1][0]) | ({3{second_source[3]}} & head_bank[1][1]);
 
   for (genvar s = 0; s < 2; s++) begin : g_spine
     always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +235,7 @@ module aer_merge_root
     end else if (seed_valid) begin
       watermark <= seed_period;
     end else if (!behind) begin
-      watermark <= rest_bound;
+      watermark <= bound[2];
     end
   end
 

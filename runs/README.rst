@@ -109,6 +109,42 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.07% of tiles
      - not run
      - 122,857
+   * - 12
+     - merge pops from a kept copy of the choice, free store slots loaded on the registered room
+     - detailed placement
+     - -0.81 after ``repair_timing``, -0.65 placed
+     - -26, -14 placed
+     - not run
+     - 1.02% of tiles
+     - not run
+     - 128,433
+   * - 14
+     - separate kept choices for the pops and the buffer, watermark bounds selected by the pops
+     - detailed placement
+     - -0.60 after ``repair_timing``, -0.50 placed
+     - -17, -9 placed
+     - not run
+     - 1.15% of tiles
+     - not run
+     - 134,713
+   * - 16
+     - one-hot slot sources from the kept choice
+     - detailed placement
+     - -0.69 after ``repair_timing``, -0.68 placed
+     - -10, -7 placed
+     - not run
+     - 1.13% of tiles
+     - not run
+     - 133,584
+   * - 18
+     - single column head folded into the first-level choices
+     - detailed placement
+     - -0.34 after ``repair_timing``, -0.24 placed
+     - -3.8, -4.3 placed
+     - not run
+     - 1.16% of tiles
+     - not run
+     - 128,995
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off
@@ -128,4 +164,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - not run
      - 122,857
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10), ``first_route.rst`` (runs R1 and R2).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10 and 12 on), ``first_route.rst`` (runs R1 and R2).

@@ -356,6 +356,279 @@ That set drives every column along the edge::
     1.438  5.917 ^ _375944_/Y (sg13g2_a21oi_1)
     0.364  9.114 ^ _376095_/Y (sg13g2_nor2_1)          to g_column[0] col_ready
 
+Run 12: pops from a kept copy of the choice
+-------------------------------------------
+
+Every merge node and the root's final merge now form their pops in a second instance of the choice, in a module that synthesis keeps whole (``keep_hierarchy``) so that it cannot merge the two.
+The pops then leave the node before the choice fans out into its own buffer.
+The merge store slots are loaded whenever the registered room shows them free, so the push count no longer reaches the slot enables.
+The even run numbers from 12 on are the merge network and the columns, the odd ones frame control and the counters.
+
+The first-level nodes and the columns now pass the target, and the total slack fell to an eighth::
+
+    worst slack max -0.811
+    tns max -25.994
+
+.. list-table:: Run 12, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.811
+     - 47
+     - 6
+   * - tree second-level node buffers
+     - -0.599
+     - 62
+     - 5
+   * - root pair buffers
+     - -0.589
+     - 13
+     - 2
+   * - tree stages
+     - -0.495
+     - 4
+     - 1
+   * - tree first-level node buffers
+     - -0.370
+     - 8
+     - 0
+   * - router
+     - -0.287
+     - 1
+     - 0
+   * - column arbiters
+     - -0.270
+     - 7
+     - 0
+   * - counters
+     - -0.240
+     - 1
+     - 0
+   * - frame control
+     - -0.139
+     - 1
+     - 0
+
+Repair started from -4.19 ns and 3,026 failing endpoints instead of -7.84 ns and 4,340.
+What still fails is the exact watermark of the top nodes, pair nodes and tree stages, and the heads of the second-level nodes.
+The exact watermark waited for the push count, the pushed periods and the bound after the pops, which the choice selected through three fanout trees in a row (top node of tree 1)::
+
+    0.400  2.551 a221oi_1  _235937_/Y      choice done
+    0.313  3.847 buf_2     fanout9284/X
+    0.319  5.403 buf_2     fanout7426/X
+    0.338  6.449 buf_1     fanout7274/X
+    0.207  8.855 nand3b_1  _286138_/Y      watermark[0]
+
+The second-level heads wait for the node's own choice, whose slot selects reach the pushed events through four fanout trees.
+Frame control and the counters gained 0.9 and 0.4 ns without any change to them, so part of this run's gain is placement noise.
+The 31 copies add 238 cells each.
+
+Run 14: a choice for the buffer of its own, bounds selected by the pops
+-----------------------------------------------------------------------
+
+Each node now has two kept instances of the choice, one that drives only the pops to the children and one for its own buffer, and the events and bounds are formed beside them.
+The exact watermark no longer waits for the push count and the pushed periods.
+The writer hands the buffer the bound from each of its next three pushes on, which it selects by the pop counts: the first is the bound before the pops, the second the bound after one pop from the first side, or the later head when each side gives one.
+A Yosys equivalence check with matched registers proves the tree and the root equal to the RTL before the copies.
+The slot loading of run 12 changes what free slots hold, so it was checked at the buffer's ports instead, against run 10's buffer with legal pushes and pops: 14 cycles from reset pass for depths 3 and 4, with and without the lag, and a slot enable taken from the wrong room bit fails.
+The same check did not finish within ten minutes for depths 6 and 12.
+
+Only one endpoint of the merge network and the columns is still below the target::
+
+    worst slack max -0.601
+    tns max -16.731
+
+.. list-table:: Run 14, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.601
+     - 40
+     - 1
+   * - bank engines
+     - -0.526
+     - 4
+     - 1
+   * - frame control
+     - -0.431
+     - 6
+     - 1
+   * - counters
+     - -0.334
+     - 10
+     - 0
+   * - root pair buffers
+     - -0.277
+     - 5
+     - 0
+   * - tree second-level node buffers
+     - -0.190
+     - 16
+     - 0
+   * - tree stages
+     - -0.153
+     - 9
+     - 0
+   * - tree first-level node buffers
+     - -0.149
+     - 32
+     - 0
+   * - column arbiters
+     - -0.145
+     - 27
+     - 0
+   * - router
+     - -0.091
+     - 5
+     - 0
+   * - formatter
+     - -0.086
+     - 1
+     - 0
+
+The worst path runs from a second-level head through the top node's choice into one of its heads.
+The choice hands over the slot selects at 3.9 ns, and the 4:1 select of the second event then passes two fanout trees with an inverter between them::
+
+    0.139  2.721 a21oi_1   u_choice/_356_/Y  choice done
+    0.081  3.896 inv_1     u_choice/_504_/Y  slot select leaves the copy
+    0.392  4.652 buf_1     fanout7705/X
+    0.377  5.832 buf_1     fanout7385/X
+    0.674  7.135 nand2_1   _285574_/Y        second event, 42 fF
+    0.522  8.510 nand3_1   _285621_/Y        head_event[16], 37 fF
+
+The next endpoint of the top nodes is at -0.298 ns.
+The bank engine and frame control endpoints are outside these changes.
+Repair started from -3.16 ns and 2,578 failing endpoints and stopped at its bound of 2,300 moves.
+
+Run 16: one-hot slot sources
+----------------------------
+
+The kept choice now hands each slot its source as one-hot selects (a0 or b0 for the first, a0, a1, b0 or b1 for the second), and the events are formed by a single AND-OR.
+The 4:1 select of the second event no longer waits behind the select of the first.
+The equivalence check with matched registers passes against run 14's RTL.
+
+The top nodes went from -0.601 to -0.124 ns, and 71 endpoints fail in all::
+
+    worst slack max -0.692
+    tns max -10.246
+
+.. list-table:: Run 16, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - frame control
+     - -0.692
+     - 5
+     - 4
+   * - root pair buffers
+     - -0.431
+     - 9
+     - 1
+   * - tree first-level node buffers
+     - -0.367
+     - 15
+     - 0
+   * - tree stages
+     - -0.334
+     - 4
+     - 0
+   * - counters
+     - -0.318
+     - 2
+     - 0
+   * - column arbiters
+     - -0.244
+     - 11
+     - 0
+   * - tree second-level node buffers
+     - -0.225
+     - 8
+     - 0
+   * - tree top node buffers
+     - -0.124
+     - 16
+     - 0
+   * - router
+     - -0.002
+     - 1
+     - 0
+
+Repair started from -2.51 ns and 2,074 failing endpoints.
+The one merge endpoint below the target misses it by 1 ps.
+It is a head of pair node 1, reached from a stage head through the pair's choice, where the repair left weak gates on long wires at the end of the path::
+
+    0.120  2.955 inv_4      u_choice/_325_/Y   choice done
+    0.354  5.023 nor2_2     u_choice/_484_/Y   slot select leaves the copy
+    0.669  7.436 a221oi_1   _241875_/Y         second event, 33 fF
+    0.497  8.261 a221oi_1   _241879_/Y         head option, 17 fF
+    0.214  8.475 nand3_1    _241882_/Y         head_event[7]
+
+The other merge units have at least 0.06 ns to spare, but they moved by up to 0.2 ns between runs 14 and 16 without a change in their own paths.
+
+Run 18: single column head in the first-level choices
+-----------------------------------------------------
+
+A column shows one head, and the tree ties the second valid bit of the first-level nodes low.
+Synthesis keeps the choice module whole and does not carry that constant into it, so run 16's first-level copies still held the logic of a second head.
+A parameter now sets it inside the module, which removes 4,600 cells.
+The equivalence check with matched registers passes against run 16's RTL.
+
+No endpoint is below the target any more, and 39 fail in all::
+
+    worst slack max -0.335
+    tns max -3.780
+
+.. list-table:: Run 18, failing endpoints by unit after the setup repair
+   :header-rows: 1
+
+   * - unit
+     - worst (ns)
+     - endpoints
+     - below -0.43 ns
+   * - tree top node buffers
+     - -0.335
+     - 11
+     - 0
+   * - frame control
+     - -0.292
+     - 1
+     - 0
+   * - tree stages
+     - -0.242
+     - 1
+     - 0
+   * - tree second-level node buffers
+     - -0.238
+     - 9
+     - 0
+   * - tree first-level node buffers
+     - -0.211
+     - 3
+     - 0
+   * - column arbiters
+     - -0.100
+     - 12
+     - 0
+   * - router
+     - -0.071
+     - 2
+     - 0
+
+Repair started from -2.20 ns and 2,287 failing endpoints.
+The worst endpoint is a head of the top node of tree 3 (``head_event[20]``).
+The root pair buffers and the counters have no failing endpoint, and frame control passes without a change of its own, so the margin of about 0.1 ns to the target is within the noise seen between runs 14 and 16.
+
 .. list-table::
    :header-rows: 1
 
@@ -415,6 +688,14 @@ That set drives every column along the edge::
      - not reached
      - not reached
      - 11
+   * - 12
+     - 128,433
+     - 15,435
+     - -0.811
+     - -26.0
+     - -0.654
+     - -13.8
+     - 11
    * - 13
      - 122,392
      - 15,446
@@ -423,17 +704,46 @@ That set drives every column along the edge::
      - -1.109
      - -33.8
      - 11
+   * - 14
+     - 134,713
+     - 15,435
+     - -0.601
+     - -16.7
+     - -0.501
+     - -9.3
+     - 11
+   * - 16
+     - 133,584
+     - 15,435
+     - -0.692
+     - -10.2
+     - -0.676
+     - -7.4
+     - 11
+   * - 18
+     - 128,995
+     - 15,435
+     - -0.335
+     - -3.8
+     - -0.238
+     - -4.3
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
-Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.01% (run 11) and 1.12% (run 13) overflowed tiles.
+Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.01% (run 11), 1.02% (run 12), 1.12% (run 13), 1.15% (run 14), 1.13% (run 16) and 1.16% (run 18) overflowed tiles.
 Every run passed the bench with 2 events per cycle, 2 link events per cycle and a 1,024-cycle readout.
 Hold, the shift mode and timing after the clock tree were not checked in these runs.
+Runs 11 and 13 carry the frame control and counter changes alone, and runs 12 to 18 the merge and column changes alone.
 
 Still open
 ----------
 
-The target of -0.43 ns after the setup repair is not met, with 42 endpoints below it in run 13, all in the merge network and the column arbiters.
-The frame end count, the counters and the seeding AND are done.
-The merged ``window_base`` and ``window_span`` flops need a copy in each column that synthesis keeps, and the first-level pop into the columns is still open.
-The merge choices still feed their own buffer before the pops are formed, which costs about 1.2 ns on the second level in run 9; synthesis merges any copy of the choice logic, so that part needs timing-driven buffering in the flow.
-Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``) and the setup repair is bounded, and many remaining fanout trees are built of the weakest buffer, which both belong to the flow.
+Run 18 meets the target of -0.43 ns after the setup repair with the merge and column changes alone, by about 0.1 ns, and run 13 clears frame control and the counters; both sets together are run 19.
+The margin depends on the bounded repair, which stopped at its move limit in every run and left weak gates on long wires at the ends of the worst merge paths.
+The kept choice modules put 62 submodules into the synthesized netlist, which the flow, the four-state check (run 14's netlist) and the bench take as they are.
+The merge changes add about 6,100 logic cells to run 10 (128,995), against a planned 96,000.
+The mutant draw of the changed lines leaves two more survivors than run 10's RTL (26 of 30).
+Both only let a watermark lag: the stage bound with one period bit of the second head stuck at 0, and the lagging second-level watermark that ignores its third entry.
+Synthesis merges the 32 columns' ``window_base`` and ``window_span`` flops into one set in column 31, which drives every column along the north edge; a ``keep`` on the signal did not stop it in a small trial.
+OpenROAD aborted once in the placement setup repair (run 11) on an ECO journal assertion; the same assertion stops ``repair_timing -setup`` on a routed database.
+Timing-driven global placement is off (``GPL_TIMING_DRIVEN = 0``), and most fanout trees are still built of the weakest buffer.
