@@ -36,7 +36,7 @@ ci-flow: flow-place flow-check flow-early four-state scan-flush
 checks: flow-check four-state scan-flush clock-check trunk-check
 
 # Both halves run even when one fails, and the target fails if either did
-signoff: flow-finish
+signoff: flow-eco
 	status=0; \
 	$(MAKE) -k checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
@@ -46,5 +46,6 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/eco.mk
 -include scripts/clock/clock.mk
 -include model/murphi/murphi.mk

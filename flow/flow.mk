@@ -19,7 +19,7 @@ ROUTE_CORES ?= 8
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: flow-stale flow-synth flow-floorplan flow-place flow-check flow-legal flow-cts flow-grt flow-route flow-finish \
-	flow-handoff flow-early flow-timing flow-image flow-clean
+	flow-early flow-timing flow-image flow-clean
 
 # A stage is redone when its inputs' content changes, not their dates
 comma := ,
@@ -60,17 +60,6 @@ flow-route: flow-grt
 
 flow-finish: flow-route
 	$(ORFS_ROUTE) finish
-
-# HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view
-# gets the slow corner's clock-to-output
-HANDOFF = build/handoff
-flow-handoff: flow-finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
-		$(FLOW_RESULTS)/aer_top.lef $(FLOW_RESULTS)/aer_top_slow.lib $(FLOW_RESULTS)/aer_top_fast.lib $(HANDOFF)/
 
 FLOW_TIMING_STAGE ?= 3_5_place_dp
 flow-timing:

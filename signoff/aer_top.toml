@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/aer_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/aer_top/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
