@@ -27,7 +27,7 @@ scan-flush: flow-place
 
 # LANDING CHECKS
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci-flow: flow-place flow-check flow-early four-state scan-flush
 
