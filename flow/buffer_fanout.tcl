@@ -1,10 +1,14 @@
 # HIGH-FANOUT NETS
 # The reset and scan enable nets reach every flop. repair_design spends most of its time on them, so
 # they get a buffer tree built here by splitting their loads by location into groups of at most eight.
+# Broadcasts along the column edge get the same: repair_design's own fanout buffers took loads from the
+# whole 3 mm edge on one buf_4 each (3.2 ns slew at placement in run 19).
 # Hooks are sourced inside a procedure, so the settings that the procedures read are global.
 set ::fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::fanout_group_size 8
 set ::fanout_threshold 1000
+set ::fanout_spread_count 16
+set ::fanout_spread_microns 1000.0
 
 proc fanout_pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -66,6 +70,22 @@ proc fanout_buffer_net {net} {
     return $level
 }
 
+# Half perimeter of the box around a net's input pins, in microns
+proc fanout_spread {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [fanout_pin_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [ord::dbu_to_microns [expr {$width + $height}]]
+}
+
 set fanout_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -86,6 +106,8 @@ foreach net [[ord::get_db_block] getNets] {
         continue
     }
     if {$count > $::fanout_threshold} {
+        lappend fanout_nets [list $net $count]
+    } elseif {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
         lappend fanout_nets [list $net $count]
     }
 }
