@@ -123,12 +123,12 @@ First review
      - An H-tree puts taps on the macros, where Metal4 is blocked.
      - high
      - A Metal4 spine up the centre with Metal5 ribs.
-     - run R1: the tree as planned, insertion 2.65 ns against 2.7 (``make clock-check``); 27 trunk nets left the trunk layers (``make trunk-check``), fixed in the flow and not yet routed
+     - run R1: the tree as planned, insertion 2.65 ns against 2.7 (``make clock-check``), 27 trunk nets off the trunk layers (``make trunk-check``); run R3: insertion 2.737 ns (open, one gated readout flop), 4 of 969 trunk nets over the check's allowance by 0.1 to 1.7 um (open)
    * - R22
      - Clock gates were left out of the insertion budget.
      - medium
      - Each gate is the last stage and drives about four flops.
-     - run R1: gates in, skew 0.42 ns against 0.6 (``make clock-check``); clock slew 219.55 ps at the typical corner on 16 flops of one readout gate (open)
+     - run R1: gates in, skew 0.42 ns against 0.6 (``make clock-check``); run R3: skew 0.673 ns in the spine region (open), clock slew 322.15 ps at the typical corner on 40 gated readout flops against 150 ps (open)
    * - R23
      - Shift mode gave the register port 10 ns instead of 20 ns.
      - medium
@@ -138,7 +138,7 @@ First review
      - Macro input hold of about 1.0 ns fails against flops on the same leaf.
      - high
      - Macro clocks arrive about 0.7 ns early; delay cells for the rest.
-     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; no hold miss at a macro pin at sign-off (22 misses at the slow corner; the five reported are scan-data paths inside bank queue 6)
+     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; run R3: 0.74 to 0.83 ns ahead, no hold miss at a macro pin at sign-off (29 misses at the slow corner, scan-data paths inside the bank queues)
    * - R25
      - ``reg_`` inputs straight into ``clk`` flops put the 20 ns budget inside the crossing bound.
      - medium

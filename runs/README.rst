@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
-Runs R1 and R2 are routed runs; detailed routing used eight threads.
+Runs R1 to R3 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database, at four threads.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -109,6 +109,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.07% of tiles
      - not run
      - 122,857
+   * - 11
+     - frame end count in six-bit steps, counters split in 16-bit halves with a registered carry
+     - resize; OpenROAD aborted in ``repair_timing`` (ECO journal assertion)
+     - not reached
+     - -
+     - not run
+     - 1.01% of tiles
+     - not run
+     - 123,286
    * - 12
      - merge pops from a kept copy of the choice, free store slots loaded on the registered room
      - detailed placement
@@ -118,6 +127,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.02% of tiles
      - not run
      - 128,433
+   * - 13
+     - run 11 with the column valid AND registered in groups of eight
+     - detailed placement
+     - -1.09 after ``repair_timing``, -1.11 placed
+     - -78, -34 placed
+     - not run
+     - 1.12% of tiles
+     - not run
+     - 122,392
    * - 14
      - separate kept choices for the pops and the buffer, watermark bounds selected by the pops
      - detailed placement
@@ -145,6 +163,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.16% of tiles
      - not run
      - 128,995
+   * - 19
+     - runs 13 and 18 together (RTL freeze, e240521); ``scan_mode`` split by location
+     - detailed placement
+     - -0.30 after ``repair_timing``, -0.17 placed
+     - -5.0, -0.87 placed
+     - not run
+     - 1.10% of tiles
+     - not run
+     - 128,850 (sign-off size count)
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off
@@ -163,5 +190,23 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - none
      - not run
      - 122,857
+   * - R3
+     - run 10's RTL, ``make signoff`` from a clean checkout (d2ff092); macro buffers, clock pins off trunk nets, root fanout split, ``scan_mode`` port buffer
+     - sign-off (DRC unfinished)
+     - -0.81 after the tree, -1.35 at global route, -0.32 routed (flow), -0.72 sign-off
+     - -12.1, -, -18.0, -272
+     - 0.050 after the tree; -0.109 sign-off (slow corner, 29 endpoints)
+     - none
+     - 0 router markers, LVS clean
+     - 122,857
+   * - R1E
+     - routed ECO stage (``flow/eco.tcl``) on R1's final database
+     - GDS; sign-off timing checks only
+     - -1.83 (own extraction), -2.25 sign-off
+     - -164, -531
+     - +0.049 (own extraction); sign-off hold passes
+     - -
+     - 0 router markers
+     - 113,780
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 10 and 12 on), ``first_route.rst`` (runs R1 and R2).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E).

@@ -4,7 +4,9 @@ First route
 Run R1 takes the RTL of run 6 through the clock tree, global and detailed routing, fill and GDS, and then through the full sign-off command.
 It is the first time the design was seen routed, so it was run however far its timing was from closure.
 Run R2 takes the RTL of run 10 from a clean checkout through global routing with the clock fixes that R1 called for.
-Both use four threads and ``OR_SEED = 11``, and eight threads for detailed routing.
+Run R3 is ``make signoff`` from a clean checkout of commit d2ff092 (run 10's RTL with those fixes), through GDS, the project's checks and the full sign-off command.
+Run R1E is the routed ECO stage on R1's final database.
+All use four threads and ``OR_SEED = 11``, and eight threads for detailed routing (R1E four).
 
 Clock tree
 ----------
@@ -106,3 +108,130 @@ On R1, sign-off read 0.11 ns worse than global routing (-2.30 against -2.19), so
 Detailed routing was not started on R2, since its timing is not yet near closure.
 
 Not run: an ECO on the routed database, the trunk check after the clock fixes, and sign-off of R2.
+
+Run R3
+------
+
+R3 ran in a clean clone under ``/var/cache``, and the flow took 2 hours 42 minutes to the final database with other runs on the machine (detailed routing 101 minutes).
+Placement matched run 10 exactly (-1.041 ns, TNS -221.8).
+Timing repair after the tree ended at -0.814 ns (TNS -12.1, hold 0.050, 1,558 hold buffers for 1,679 endpoints).
+Global routing had no overflow and read -1.35 ns on its own parasitics::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          333870        212645           63.69%             0 /  0 /  0
+    Metal3          692349        361934           52.28%             0 /  0 /  0
+    Metal4          838488        221784           26.45%             0 /  0 /  0
+    Metal5         1326629        208042           15.68%             0 /  0 /  0
+    TopMetal1         170047          4312            2.54%             0 /  0 /  0
+
+Detailed routing went from 40,965 markers in the first iteration to none, and two antenna rounds (32 and 1 diodes) each routed clean.
+The flow's own extraction at the end read -0.32 ns (TNS -18.0).
+
+.. image:: ../doc/images/routing_r3.png
+
+The picture is the flow's final routing image of R3, reduced with ImageMagick (``convert final_routing.webp.png -resize 1200x -colors 64``).
+
+The project's checks on R3::
+
+    clk       sinks   regs      max      min     mean     skew
+    north      7241   6985    2.480    2.114    2.386    0.182
+    spine      7217   7066    2.737    2.065    2.393    0.673
+    west        725    661    2.443    2.105    2.349    0.137
+    east        716    652    2.476    2.154    2.354    0.189
+    macros        8      0    1.639    1.537    1.587        -
+    FAIL: clk insertion 2.737 ns exceeds 2.700 ns
+    FAIL: clk register skew 0.673 ns exceeds 0.600 ns
+
+    969 trunk nets from clk reg_clk, 134140 um on Metal4/Metal5, 6540 um on other layers
+    FAIL: clknet_4_10__leaf_clk_tap_spine_east_0 (clk) runs 51.7 um off Metal4/Metal5, over 50 um for 5 pins
+    trunk_check: 4 failures
+
+The floorplan and scan check, the four-state check and the scan flush passed.
+The latest sink is a readout pipeline flop behind a clock gate (``u_readout.g_pipeline_slice[59]``); the balance step evens the taps' means and does not see the gate's delay.
+The macros lead their channel flops by 0.74 to 0.83 ns, against about 0.7.
+The trunk fixes took the off-trunk wire from 17,273 um on 27 failing nets (R1) to 6,540 um, with four leaf-tree nets over the check's allowance of 10 um a pin by 0.1 to 1.7 um.
+
+The first sign-off run was stopped by the kernel's out-of-memory killer 25 minutes in (the command's own process at 12.7 GB, beside the R1E trial and a DRC run of R1), and ``make signoff`` was run again in the same clone with ``SIGNOFF_JOBS=6``.
+Its lines by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - result
+     - cause and next step
+   * - slack, setup
+     - ``setup/func/slow_1p08V_125C: -0.71867 ns ... 1486 of 32014 endpoints miss, by 272.3 ns in all``
+     - the merge paths of run 10's RTL, from a second-level head to the top node's write pointer; runs 11 to 19 rework them (run 19: -0.17 ns placed)
+   * - slack, hold
+     - ``hold/func/slow_1p08V_125C: -0.10931 ns, u_router.g_queue[7].u_queue.entry[39] to entry[38]/SCD; 29 of 32009 endpoints miss``, fast corner -0.0119 ns (3), the same in shift mode
+     - scan-data paths inside the bank queues; ``make signoff`` now runs the routed ECO stage, which cleared hold on R1 (R1E)
+   * - electrical, slew
+     - ``slew/func/slow_1p08V_125C: 695 pins over; worst _390863_/A2 1.672 ns (at most 0.8)``
+     - the ``scan_mode`` loads: repair_design hung them on one ``buf_4`` over a 3.2 mm by 1.1 mm box; they are now split by location first (48ce2e5), with other far-spread nets (f3b1cc3)
+   * - clocks
+     - ``slew/func/typ_1p20V_25C: 322.15 ps (at most 150), u_readout.g_pipeline_slice[59].slice[3]$_DFF_PN0_/CLK; 40 of 15435 pins over``
+     - readout clock gates; open
+   * - size
+     - ``1.2286e+05 cells (at most 96000)``
+     - open, listed
+   * - lock
+     - N/A, ``there is no ../shared/lock, so nothing was compared``
+     - the clone lay outside the project's home; the lock passed in the landing runs
+   * - design, structure, placement, equiv, bench, crossings, coverage, grid, lvs, antenna, rtl, macros, gatesim, power, parasitics, corners, constrained, exceptions, sdc, ir, routing, mutants
+     - passed
+     - fanout and capacitance, which failed in R1, passed
+   * - drc
+     - still running when this record was written (two extra parts)
+     - see below
+
+The worst setup path, in the report's own lines (slow corner)::
+
+    Startpoint: g_tree[0].u_tree.g_second[1].u_node.u_buffer.head_event[47]$_DFF_PN0_
+    Endpoint: g_tree[0].u_tree.u_top.u_buffer.g_store.write_pointer[4]$_DFF_PN0_
+       2.1666 ^ ...head_event[47]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+       4.9052 ^ rebuffer19443/X (sg13g2_buf_1)
+       7.7074 ^ fanout7948/X (sg13g2_buf_1)
+       9.7112 ^ fanout6592/X (sg13g2_buf_2)
+      10.5623 v ...write_pointer[4]$_DFF_PN0_/D
+      -0.7187   slack (VIOLATED)
+
+DRC
+---
+
+A second DRC run of R1's GDS (``signoff run --only drc``, three cores) again finished the front end, back end, wells and extra parts 1, 2, 3 and 5 with no marker.
+Extra part 0 (the large rule set) and part 4 (latch-up) were still running after 3 hours 38 minutes, when the out-of-memory killer ended part 0 and the command; neither has yet given a verdict on this design.
+
+Run R1E
+-------
+
+``make flow-eco`` reads the routed base variant and writes an ``eco`` variant (``flow/eco.tcl``).
+On R1's final database it extracted the design, found hold at -0.070 ns (118 endpoints), 44 slew and 6 fanout misses, and added 23 repair and 120 hold buffers; only new and resized cells moved (at most 38.9 um).
+Routing only the nets that the repair touched did not work.
+The router read its own wires back wrongly, first as ``DRT-1010 Unsupported non-orthogonal wire`` on 78 nets at off-grid macro and port pins, and then, with those nets cleared, as about a million shorts on untouched nets in its first iteration.
+The stage therefore clears every signal wire and routes again on the global routes, which the incremental global route updates for the changed nets.
+That took about 130 minutes on four threads beside other runs, with no marker left after one antenna round (25 diodes).
+``repair_timing -setup`` on the routed database stopped on an ODB journal assertion (``commitEco``), the same one that ended run 11, so the stage repairs slew and hold only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R1E
+   * - hold, own extraction (ns)
+     - -0.070
+     - +0.049
+   * - setup, own extraction (ns)
+     - -1.877
+     - -1.833
+   * - sign-off hold, slow and fast corners, both modes
+     - -0.060 ns, 22 endpoints
+     - passes
+   * - sign-off setup (ns)
+     - -2.30
+     - -2.25
+
+Sign-off was run on R1E for the timing group only (``--only timing``), from a configuration that pointed at the ``eco`` variant.
+Its slew failures stay, since R1 predates the ``scan_mode`` buffering and the ECO's repair_design does not see a net held constant, and the two clock root buffers with 16 loads stay, since the ECO leaves the tree alone.
+The clock slew at the readout gates stays too (216.24 ps on 24 pins, against R1's 219.55 ps).

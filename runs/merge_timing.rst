@@ -629,6 +629,19 @@ Repair started from -2.20 ns and 2,287 failing endpoints.
 The worst endpoint is a head of the top node of tree 3 (``head_event[20]``).
 The root pair buffers and the counters have no failing endpoint, and frame control passes without a change of its own, so the margin of about 0.1 ns to the target is within the noise seen between runs 14 and 16.
 
+Run 19: both sets together, RTL freeze
+--------------------------------------
+
+Run 19 is the merge of runs 13 and 18 (commit e240521, which is the RTL freeze), with ``scan_mode`` split by location ahead of repair in the flow::
+
+    worst slack max -0.299
+    tns max -5.019
+
+After detailed placement the slack is -0.170 ns (TNS -0.87), so the target of -0.43 ns is met with 0.13 ns to spare after the repair.
+The bench passes with all four figures, coverage is 99.74% of lines and 99.14% of branches, and the mutant bar holds at 26 of 30 and 17 of 20.
+The placement still leaves 100 pins over the 0.8 ns slew limit, on nets whose loads repair_design's fanout buffers took from the whole 3 mm column edge on one ``buf_4`` each (3.17 ns at worst); the flow now builds location trees for such nets (run 20).
+The cell count is sign-off's size count of the synthesized netlist.
+
 .. list-table::
    :header-rows: 1
 
@@ -728,6 +741,14 @@ The root pair buffers and the counters have no failing endpoint, and frame contr
      - -0.238
      - -4.3
      - 11
+   * - 19
+     - about 128,850
+     - not read
+     - -0.299
+     - -5.0
+     - -0.170
+     - -0.87
+     - 11
 
 The logic cells are the synthesized cells less the ABC buffers and the eight macros.
 Global placement reported 1.12% (run 7), 1.11% (run 8), 1.14% (run 9), 1.07% (run 10), 1.01% (run 11), 1.02% (run 12), 1.12% (run 13), 1.15% (run 14), 1.13% (run 16) and 1.16% (run 18) overflowed tiles.
@@ -738,7 +759,7 @@ Runs 11 and 13 carry the frame control and counter changes alone, and runs 12 to
 Still open
 ----------
 
-Run 18 meets the target of -0.43 ns after the setup repair with the merge and column changes alone, by about 0.1 ns, and run 13 clears frame control and the counters; both sets together are run 19.
+Run 19 meets the target with both sets of changes (-0.30 ns after the repair, -0.17 ns placed).
 The margin depends on the bounded repair, which stopped at its move limit in every run and left weak gates on long wires at the ends of the worst merge paths.
 The kept choice modules put 62 submodules into the synthesized netlist, which the flow, the four-state check (run 14's netlist) and the bench take as they are.
 The merge changes add about 6,100 logic cells to run 10 (128,995), against a planned 96,000.
