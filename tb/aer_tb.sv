@@ -1549,6 +1549,35 @@ module aer_tb;
     case_pass("R19");
   endtask
 
+  // The long half gets eight hits in period P and four in P+1 on two columns, the short half fewer in P
+  task automatic tail_burst(int long_base, int short_base, int shortfall);
+    int columns [4];
+    int target;
+    int total;
+    longint delivered;
+    int guard;
+    columns = '{long_base, long_base + 2, short_base, short_base + 2};
+    target = highest_next() + 4;
+    foreach (columns[index])
+      if (next_period[columns[index]] + fe_queue[columns[index]].size() > target)
+        target = next_period[columns[index]] + fe_queue[columns[index]].size();
+    delivered = link_events_total;
+    place_snapshot(columns[0], target, 32'h0000_00FF, 320'd0, 0);
+    place_snapshot(columns[0], target + 1, 32'h0000_0F00, 320'd0, 0);
+    place_snapshot(columns[1], target, 32'h0000_00FF, 320'd0, 0);
+    place_snapshot(columns[1], target + 1, 32'h0000_0F00, 320'd0, 0);
+    place_snapshot(columns[2], target, (32'd1 << (8 - (shortfall + 1) / 2)) - 1, 320'd0, 0);
+    place_snapshot(columns[3], target, (32'd1 << (8 - shortfall / 2)) - 1, 320'd0, 0);
+    total = 24 + 16 - shortfall;
+    guard = 0;
+    while (link_events_total < delivered + total) begin
+      step(1);
+      guard++;
+      if (guard > 400) fail($sformatf("the events of the tail burst on columns %0d and %0d did not arrive", long_base, short_base));
+    end
+    step(30);
+  endtask
+
   task automatic test_ordering();
     int pairs [5][2] = '{'{0, 1}, '{8, 9}, '{17, 16}, '{31, 30}, '{7, 8}};
     int hot_pairs [8][2] = '{'{28, 30}, '{24, 25}, '{18, 19}, '{26, 27}, '{0, 2}, '{9, 11}, '{12, 13}, '{20, 23}};
@@ -1644,6 +1673,17 @@ module aer_tb;
       end
       step(30);
     end
+    stop_frames();
+
+    // R6: one half of a tree still holds a period's events after its columns moved on, while the other
+    // half runs out of that period one to six events earlier
+    configure(MODE_EVENT, 3000, 8);
+    enable_for(3000);
+    while (frames[acq_frame].first_cycle < 0) step(1);
+    for (int tree = 0; tree < 4; tree++)
+      for (int side = 0; side < 2; side++)
+        for (int shortfall = 1; shortfall <= 6; shortfall++)
+          tail_burst(8 * tree + 4 * side, 8 * tree + 4 * (1 - side), shortfall);
     stop_frames();
 
     // R6: multi-hit snapshots, some withheld by the front-end for up to 12 cycles
