@@ -172,6 +172,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.10% of tiles
      - not run
      - 128,850 (sign-off size count)
+   * - 20
+     - run 19 with location trees for nets of more than 16 loads spread over 1,000 um
+     - detailed placement
+     - -0.30 after ``repair_timing``, -0.17 placed
+     - -3.6, -0.73 placed
+     - not run
+     - 1.10% of tiles
+     - not run
+     - 128,850 (sign-off size count)
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off

@@ -640,6 +640,9 @@ Run 19 is the merge of runs 13 and 18 (commit e240521, which is the RTL freeze),
 After detailed placement the slack is -0.170 ns (TNS -0.87), so the target of -0.43 ns is met with 0.13 ns to spare after the repair.
 The bench passes with all four figures, coverage is 99.74% of lines and 99.14% of branches, and the mutant bar holds at 26 of 30 and 17 of 20.
 The placement still leaves 100 pins over the 0.8 ns slew limit, on nets whose loads repair_design's fanout buffers took from the whole 3 mm column edge on one ``buf_4`` each (3.17 ns at worst); the flow now builds location trees for such nets (run 20).
+
+Run 20 adds those trees for 67 nets of more than 16 loads spread over more than 1,000 um: -0.299 ns after the repair (TNS -3.6) and -0.174 ns placed (TNS -0.73), with 45 pins over the slew limit instead of 100.
+The worst five are unchanged (3.17 ns): their nets reach the column edge through a driver of only a few loads, so the new trees do not take them, and they stay open.
 The cell count is sign-off's size count of the synthesized netlist.
 
 .. list-table::

@@ -47,7 +47,7 @@ Closed: the specification with its floorplan and clocking, the interface note, t
 Open:
 - Routed setup: R3 carries run 10's RTL and reads -0.719 ns at sign-off; the frozen RTL (run 19, -0.17 ns placed) has not been routed yet.
 - Hold: 29 scan-data endpoints in the bank queues miss by up to 0.109 ns in R3. `make signoff` now runs the ECO stage (`flow/eco.tcl`), which cleared every hold miss of R1 at sign-off (R1E); it has not run on R3 or on the frozen RTL.
-- Slew: the `scan_mode` loads were still hung on one buffer over 3.2 mm in R3 (1.672 ns). The flow now splits them, and other nets spread across the die, by location before repair (run 20), not yet routed.
+- Slew: the `scan_mode` loads were still hung on one buffer over 3.2 mm in R3 (1.672 ns). The flow now splits them, and other nets spread across the die, by location before repair, not yet routed; run 20 still places 45 pins over the limit (3.17 ns) on column-edge broadcasts.
 - Clocks: insertion and skew miss by 37 ps and 73 ps at gated readout flops, whose gate delay the tap balance does not see, and clock slew at those flops is 322.15 ps against 150 ps.
 - Trunk: four small leaf-tree nets exceed the trunk check's allowance of off-trunk wire by under 2 um.
 - Size: about 128,850 logic cells with the frozen RTL, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements.
@@ -78,7 +78,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through placement, `signoff --early` on the placed database, the floorplan and scan check, the four-state check and the scan flush |
+| `bash .ci/run` | the test command (2 passed, 0 failed on commit f3b1cc3, fresh clone, empty HOME): lock, design, bench, mutants and coverage through `signoff`, beside the flow through placement, `signoff --early` on the placed database, the floorplan and scan check, the four-state check and the scan flush |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
 | `make flow-place`, `make flow-legal` | the flow through global placement, and through legalization with setup repair |
 | `make flow-check` | holds the placed design and the settings to the floorplan and scan targets |
