@@ -35,33 +35,23 @@ if {$macro_count != 8} {
 }
 
 # OUTLINE
-# The die is 5:2. The core sits on the site and row grid (0.48 x 3.78 um) with the margin below it
-# and to the west, so that cell pins line up with the tracks.
-set site_width 0.48
-set row_height 3.78
-set track_y 0.42
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-set margin_x [expr {ceil($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]
-
-# (2.5 h - 2 mx) (h - 2 my) = core area, solved for the die height h
-set a 2.5
-set b [expr {-(2.5 * 2 * $margin_y + 2 * $margin_x)}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height_exact [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-
-set rows [expr {int(round(($die_height_exact - 2 * $margin_y) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round(2.5 * $die_height * 200) / 200.0}]
-set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+# The die is 5:2 and fixed, so that it no longer moves with synthesis. It was solved once for 52%
+# starting utilization from the frozen RTL's netlist (run 20: 1,738,347.6 um2 of cells after the ABC
+# buffers are removed, 1,200,819.2 um2 of macros), with the core on the site and row grid
+# (0.48 x 3.78 um) and a margin of 21 sites and 3 rows, so that cell pins line up with the tracks.
+# The specification's floorplan section gives the derivation; the floorplan check holds the starting
+# utilization that these boxes give to 52 +- 1 percent.
+set die_width 3798.900
+set die_height 1519.560
+set core_llx 10.080
+set core_lly 11.340
+set core_urx 3788.640
+set core_ury 1508.220
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury]
 
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 

@@ -6,7 +6,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_MARGIN = 10
 export MACRO_CHANNEL = 115
 export MACRO_HALO = 4
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 130000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,7 @@ max = 1024
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 5772700

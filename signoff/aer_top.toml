@@ -7,6 +7,11 @@ synth = "build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.gds"
 
+[decks]
+# The kit's extra rules are left out, as signoff's --release leaves them out for a design over
+# 10,000 cells; on this die two of their parts ran over 3.5 hours without a verdict (runs R1, R3)
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
