@@ -32,62 +32,75 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move
-set locked {}
+# CHANGES
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
-        continue
-    }
-    lassign [dict get $cells_before $name] master status
-    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES
-# The router reads its own routed wires back wrongly (DRT-1010 non-orthogonal wires at off-grid macro and port
-# pins, and about a million shorts on untouched nets in a trial on run R1), so every signal wire is removed
-# and the design is routed again on the global routes, which the incremental global route updates for the
-# nets that the repair changed.
-set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
         incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
     }
 }
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-puts "eco: $added cells added, $cleared nets to route"
+set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $resized resized, $removed removed"
 
-# ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+# A repair that changed nothing leaves the routed wires as they are, which saves a full detailed route
+if {$added + $resized + $removed == 0} {
+    puts "eco: the repair changed no cell, so the routed wires are kept"
+} else {
+    # LEGALIZATION
+    # Cells that the repair left alone are locked, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            continue
+        }
+        lassign [dict get $cells_before $name] master status
+        if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # WIRES
+    # The router reads its own routed wires back wrongly (DRT-1010 non-orthogonal wires at off-grid macro and port
+    # pins, and about a million shorts on untouched nets in a trial on run R1), so every signal wire is removed
+    # and the design is routed again on the global routes, which the incremental global route updates for the
+    # nets that the repair changed.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $cleared nets to route"
+
+    # ROUTING
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} {
+        lappend route_args -or_seed $::env(OR_SEED)
+    }
     detailed_route {*}$route_args
-    incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    utl::error FLW 30 "the ECO left unrouted nets"
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    if {![design_is_routed]} {
+        utl::error FLW 30 "the ECO left unrouted nets"
+    }
 }
 
 # FILL
