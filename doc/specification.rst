@@ -345,7 +345,7 @@ The kept units add up to 137,800 cells and 15,918 flops, which is 8,954 cells an
 Only the flat synthesis sees across the boundaries between units:
 
 - The 32 arbiters register the same ``window_base`` and ``window_span`` broadcast, and the flat netlist merges them into one set in column 31 (341 flops).
-- A leaf's column number is a constant, so the first-level buffers lose the 98 column bits that both children of a node share.
+- A leaf's column number is a constant, so the first-level buffers lose 98 of the column bits that both children of a node share.
 - 33 more flops are unread, constant or duplicated in another unit (register-port write data, the channels' return flags, four spine bits).
 - The rest is logic behind these flops and logic that the flat run folds or shares across boundaries, most of it in the arbiters and the first tree level.
 
