@@ -253,6 +253,9 @@ module aer_tb;
   bit check_end_timing = 1'b0;
   bit measure_latency = 1'b0;
   int latency_max = 0;
+  bit tie_watch = 1'b0;
+  int tie_order [$];                      // 32 x column + row, in link order
+  int tie_grant_cycle [COLUMNS][ROWS];
 
   // LINK MODEL
   int ready_kind = READY_ALWAYS;
@@ -691,6 +694,7 @@ module aer_tb;
     link_events_total++;
     total_low[COUNT_EVENTS]++;
     if (measure_latency && cycle - 1 - entry.accept_cycle > latency_max) latency_max = cycle - 1 - entry.accept_cycle;
+    if (tie_watch) tie_order.push_back(32 * column + row);
   endfunction
 
   function automatic void close_event_frame();
@@ -781,6 +785,7 @@ module aer_tb;
         held[column][0] = snapshot;
         code_due[column] = 1'b1;
         code_value[column] = snapshot.codes[row*10 +: 10];
+        tie_grant_cycle[column][row] = cycle;
         record_event(column, row, snapshot, snapshot.codes[row*10 +: 10]);
       end
 
@@ -1578,6 +1583,53 @@ module aer_tb;
     step(30);
   endtask
 
+  // Columns 2n and 2n+1 share first-level node n, and with equal hits in one period their heads tie in
+  // three cycles running. The pointer starts at the first input after rst_n and turns at every tie, so
+  // the pairs leave as 2n first, 2n+1 first, 2n first. Each node gets a period of its own, so that no
+  // later node reorders them.
+  task automatic tie_round();
+    int rows [3] = '{2, 9, 20};
+    int base;
+    int first;
+    int second;
+    int position;
+    int expected;
+    longint delivered;
+    int guard;
+    base = highest_next() + 4;
+    for (int column = 0; column < COLUMNS; column++)
+      if (next_period[column] + fe_queue[column].size() > base) base = next_period[column] + fe_queue[column].size();
+    tie_order.delete();
+    tie_watch = 1'b1;
+    delivered = link_events_total;
+    for (int node = 0; node < 16; node++)
+      for (int side = 0; side < 2; side++)
+        place_snapshot(2 * node + side, base + 4 * node, (32'd1 << rows[0]) | (32'd1 << rows[1]) | (32'd1 << rows[2]), 320'd0, 0);
+    guard = 0;
+    while (link_events_total < delivered + 96) begin
+      step(1);
+      guard++;
+      if (guard > 400) fail("the events of the tie case did not arrive");
+    end
+    tie_watch = 1'b0;
+
+    for (int node = 0; node < 16; node++) begin
+      first = 2 * node;
+      second = 2 * node + 1;
+      for (int pair = 0; pair < 3; pair++) begin
+        if (tie_grant_cycle[first][rows[pair]] != tie_grant_cycle[second][rows[pair]])
+          fail($sformatf("bench: columns %0d and %0d granted row %0d in different cycles", first, second, rows[pair]));
+        for (int place = 0; place < 2; place++) begin
+          position = 6 * node + 2 * pair + place;
+          expected = 32 * (((pair + place) % 2 == 0) ? first : second) + rows[pair];
+          if (tie_order[position] != expected)
+            fail($sformatf("tie %0d of columns %0d and %0d after rst_n: column %0d row %0d is event %0d of the pair, expected column %0d row %0d",
+                           pair + 1, first, second, tie_order[position] / 32, tie_order[position] % 32, place + 1, expected / 32, expected % 32));
+        end
+      end
+    end
+  endtask
+
   task automatic test_ordering();
     int pairs [5][2] = '{'{0, 1}, '{8, 9}, '{17, 16}, '{31, 30}, '{7, 8}};
     int hot_pairs [8][2] = '{'{28, 30}, '{24, 25}, '{18, 19}, '{26, 27}, '{0, 2}, '{9, 11}, '{12, 13}, '{20, 23}};
@@ -1592,8 +1644,21 @@ module aer_tb;
     longint delivered;
     int guard;
     int busy;
-    cycle_limit = 30000;
+    cycle_limit = 34000;
     power_on();
+
+    // Round-robin ties from the reset state, then again after rst_n with every pointer left turned
+    traffic(0.0, CODE_UNIFORM);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) pulse_reset(1'b1, 1'b0);
+      wait_seeded();
+      configure(MODE_EVENT, 400, 8);
+      enable_for(400);
+      while (frames[acq_frame].first_cycle < 0) step(1);
+      tie_round();
+      stop_frames();
+    end
+    case_pass("ties");
 
     // R1: back-to-back empty and one-hit snapshots on every column, one per cycle
     traffic(0.0, CODE_UNIFORM);
