@@ -2147,12 +2147,15 @@ module aer_tb;
   endtask
 
   task automatic test_codes();
+    int rotating_loads [3] = '{3, 12, 48};
+    int rotating_periods [3] = '{2400, 1000, 280};
+    int rotating_margins [3] = '{48, 48, 12};
     real rate;
     int window;
     logic [31:0] value;
     longint stalls;
     int start;
-    cycle_limit = 40000;
+    cycle_limit = 46000;
     power_on();
 
     // R16: single-bin and short-lifetime codes under the sustained load
@@ -2175,16 +2178,16 @@ module aer_tb;
     if (rate < 2.0) fail($sformatf("short-lifetime codes sustain only %0.4f events per cycle", rate));
     stop_frames();
 
-    // R3: each period's hits in one tree, 12 and 48 per period on average
-    for (int load = 0; load < 2; load++) begin
-      traffic((load == 0 ? 12.0 : 48.0) / 256.0, CODE_DECAY);
+    // R3: each period's hits in one tree, 3, 12 and 48 per period on average
+    foreach (rotating_loads[load]) begin
+      traffic(real'(rotating_loads[load]) / 256.0, CODE_DECAY);
       rotating_trees = 1'b1;
       decay_tau = 150.0;
       code_offset = 40;
-      configure(MODE_HISTOGRAM, load == 0 ? 1000 : 280, 8);
-      enable_for(load == 0 ? 1000 : 280);
-      root_rate_window(load == 0 ? 48 : 12, rate, window);
-      $display("rotating trees, %0d per period: rate %0.4f over %0d cycles", load == 0 ? 12 : 48, rate, window);
+      configure(MODE_HISTOGRAM, rotating_periods[load], 8);
+      enable_for(rotating_periods[load]);
+      root_rate_window(rotating_margins[load], rate, window);
+      $display("rotating trees, %0d per period: rate %0.4f over %0d cycles", rotating_loads[load], rate, window);
       if (rate < 2.0) fail($sformatf("hits in one tree per period sustain only %0.4f events per cycle", rate));
       stop_frames();
     end
