@@ -81,6 +81,7 @@ Each node has a buffer of ``MERGE_DEPTH`` entries (1 to 4) with two write ports,
 A node counts only its registered free space, so it passes at most ``MERGE_DEPTH/2`` events per cycle in a steady stream.
 ``MERGE_DEPTH`` is therefore 4: in the cycle model, 2 entries give 1.3196 events per cycle when each period's hits lie in one tree (48 events per period), and 3 entries give 1.9031.
 Ties between equal periods are broken round-robin, so that columns running in step do not all feed the same banks.
+The first-level node n takes columns 2n and 2n+1 as its first and second inputs, and every tie pointer is reset to the first input.
 The top node of each tree has a deeper buffer (twelve entries) that keeps two events ready for the root across the admission loop.
 Each tree output then passes a four-entry stage beside the root.
 The stage loads what the tree shows as far as its registered free space allows, with no order decision, so the root's choices never reach the trees in the cycle they are made.

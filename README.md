@@ -25,7 +25,7 @@ Coverage runs in CI from the freeze on.
 | events on the link, event mode | 2.0 per cycle | 2.0 | bench `test=events`, commit e240521 |
 | readout of one frame | 1,024 cycles | 1,024 | bench `test=workload`, commit e240521 |
 | latency, snapshot to link, uncontended | 12 cycles | 11 | bench `test=latency`, commit e240521 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff --only mutants`, commit e240521 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff --only mutants`, commit 4d1cf0a |
 | line and branch coverage | 90% | 99.74% / 99.14% | `signoff --only coverage`, commit e240521 |
 | synthesized size | 96,000 logic cells (1.5 x planned) | about 128,850 | run 19 (open) |
 | size in the requirements | about 32,000 cells | about 128,850 | run 19 (open) |
@@ -52,7 +52,7 @@ Open:
 - Trunk: four small leaf-tree nets exceed the trunk check's allowance of off-trunk wire by under 2 um.
 - Size: about 128,850 logic cells with the frozen RTL, against 96,000 cells allowed by the locked limits and about 32,000 in the requirements.
 - DRC: extra parts 0 and 4 of the kit's rules have run for more than 3.5 hours on each routed design without ending; every other part has no marker.
-- The mutant draw of the frozen RTL leaves four survivors among 30, two more than before the merge changes moved the draw; `tb/README.rst` gives the reason for each.
+- The mutant draw of the frozen RTL leaves three survivors among 30 and two among the 20 control mutants; none of them changes what the ports carry in any bench run, and `tb/README.rst` gives each one's change and the figure it moves.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
 ## Layout of the repository
