@@ -16,13 +16,16 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-# Icarus cannot elaborate some unpacked struct arrays of the RTL, so the check runs on the synthesized netlist
-four-state: flow-synth
-	$(PYTHON) scripts/four_state/four_state.py $(FLOW_RESULTS)/1_2_yosys.v
+# Icarus cannot elaborate some unpacked struct arrays of the RTL, so the check runs on the synthesized netlist.
+# A netlist or database named on the command line is checked as it is, without building the stage.
+FOUR_STATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+four-state: $(if $(filter command line,$(origin FOUR_STATE_NETLIST)),,flow-synth)
+	$(PYTHON) scripts/four_state/four_state.py $(FOUR_STATE_NETLIST)
 
-scan-flush: flow-place
+SCAN_FLUSH_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
 	mkdir -p build/checks
-	openroad -no_init -no_splash -threads 4 -exit scripts/scan_flush/write_netlist.tcl
+	SCAN_FLUSH_DB=$(SCAN_FLUSH_DB) openroad -no_init -no_splash -threads 4 -exit scripts/scan_flush/write_netlist.tcl
 	$(PYTHON) scripts/scan_flush/scan_flush.py build/checks/scan_flush.v
 
 # LANDING CHECKS

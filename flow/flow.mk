@@ -41,10 +41,12 @@ flow-floorplan: flow-stale
 flow-place: flow-stale
 	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Global placement may leave a few cells over a macro edge, so the check reads the legalized database
-flow-check: flow-legal
+# Global placement may leave a few cells over a macro edge, so the check reads the legalized database.
+# A database named on the command line is checked as it is.
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+flow-check: $(if $(filter command line,$(origin CHECK_DB)),,flow-legal)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb
+		CHECK_DB=$(abspath $(CHECK_DB))
 
 flow-legal: flow-place
 	$(ORFS) place

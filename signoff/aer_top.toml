@@ -50,3 +50,41 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 scheme = "qualified"
 from = ["u_reg_if.held_*", "u_reg_if.read_hold*"]
 reason = "write flag, address, write data and read data are held by the handshake while the synchronized request or acknowledge is high"
+
+# FAULTS
+# Each of the project's own checks fails once on a damaged copy of this block's own build. The checks read
+# the database named on make's command line as it is, so no stage is rebuilt in the copy.
+[[fault]]
+name = "clock_sink_cut"
+build = "env BREAK=sink BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb BREAK_OUT=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl"
+command = "make clock-check CLOCK_DB=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb"
+says = "is reached by none of"
+needs = ["build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb"]
+
+[[fault]]
+name = "trunk_rule_removed"
+build = "env BREAK=rule BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/base/5_route.odb BREAK_OUT=build/flow/results/ihp-sg13g2/aer_top/base/5_route.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl"
+command = "make trunk-check TRUNK_DB=build/flow/results/ihp-sg13g2/aer_top/base/5_route.odb"
+says = "carries rule"
+needs = ["build/flow/results/ihp-sg13g2/aer_top/base/5_route.odb"]
+
+[[fault]]
+name = "macro_turned"
+build = "env DAMAGE=macro DAMAGE_DB=build/flow/results/ihp-sg13g2/aer_top/base/3_place.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl"
+command = "make flow-check CHECK_DB=build/flow/results/ihp-sg13g2/aer_top/base/3_place.odb"
+says = "with pins to the"
+needs = ["build/flow/results/ihp-sg13g2/aer_top/base/3_place.odb"]
+
+[[fault]]
+name = "link_valid_without_reset"
+build = "python3 tests/faults/untie_reset.py build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
+command = "make four-state FOUR_STATE_NETLIST=build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
+says = "first link_valid"
+needs = ["build/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "env DAMAGE=scan_enable DAMAGE_DB=build/flow/results/ihp-sg13g2/aer_top/base/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl"
+command = "make scan-flush SCAN_FLUSH_DB=build/flow/results/ihp-sg13g2/aer_top/base/3_3_place_gp.odb"
+says = "bits wrong"
+needs = ["build/flow/results/ihp-sg13g2/aer_top/base/3_3_place_gp.odb"]

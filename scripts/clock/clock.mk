@@ -3,17 +3,14 @@ CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 
-.PHONY: clock-check trunk-check clock-selftest
+.PHONY: clock-check trunk-check
 
-# The stage is built first only when the check reads the flow's own database
-clock-check: $(if $(filter $(FLOW_RESULTS)/4_cts.odb,$(CLOCK_DB)),flow-cts)
+# The stage is built first only when no database is named on the command line
+clock-check: $(if $(filter command line,$(origin CLOCK_DB)),,flow-cts)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_check.tcl RUN_LOG_NAME_STEM=clock_check \
 		CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
 
-trunk-check: $(if $(filter $(FLOW_RESULTS)/5_route.odb,$(TRUNK_DB)),flow-route)
+trunk-check: $(if $(filter command line,$(origin TRUNK_DB)),,flow-route)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/trunk_check.tcl RUN_LOG_NAME_STEM=trunk_check \
 		TRUNK_DB=$(abspath $(TRUNK_DB))
 
-# Both checks on the small gcd design, passing where they should and failing on each damage
-clock-selftest:
-	scripts/clock/selftest.sh

@@ -1,2 +1,2 @@
-read_db build/flow/results/ihp-sg13g2/aer_top/base/3_3_place_gp.odb
+read_db $::env(SCAN_FLUSH_DB)
 write_verilog build/checks/scan_flush.v
