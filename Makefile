@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/aer_top.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff checks clean
+.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff checks handoff clean
 
 all: bench
 
@@ -50,5 +50,6 @@ clean:
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/handoff.mk
 -include scripts/clock/clock.mk
 -include model/murphi/murphi.mk

@@ -5,7 +5,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aer_top/eco
 ECO_INPUTS = flow/eco.tcl flow/eco.mk
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 
-.PHONY: flow-eco flow-eco-run flow-handoff
+.PHONY: flow-eco flow-eco-run
 
 flow-eco: flow-finish
 	@stamp=$$(cat $(FLOW_RESULTS)/finish.inputs.sha1 $(ECO_INPUTS) | sha1sum | cut -d' ' -f1); \
@@ -23,13 +23,3 @@ flow-eco-run:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 
-# HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, because with both corners loaded the fast view
-# gets the slow corner's clock-to-output
-HANDOFF = build/handoff
-flow-handoff: flow-eco
-	$(ORFS_ECO) do-generate_abstract CORNERS=slow
-	$(ORFS_ECO) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
-		$(ECO_RESULTS)/aer_top.lef $(ECO_RESULTS)/aer_top_slow.lib $(ECO_RESULTS)/aer_top_fast.lib $(HANDOFF)/
