@@ -218,4 +218,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 0 router markers
      - 113,780
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``handoff.rst`` (the hand-off views and the own checks' faults).

@@ -20,7 +20,7 @@ switch $::env(DAMAGE) {
         }
     }
     scan_enable {
-        # The chain stays whole, but one flop in the middle of chain 4 stops shifting
+        # The chains stay whole, but one flop halfway down the list by name stops shifting
         set flops {}
         foreach inst [by_name [$block getInsts]] {
             if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {

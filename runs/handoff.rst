@@ -1,0 +1,161 @@
+=====================================
+Hand-off views and the checks' faults
+=====================================
+
+The hand-off views were built with ``make handoff-views`` on two routed databases, because the baseline R4 of the frozen RTL had not reached routing when this was written.
+R1E (the ECO stage on R1's database) was used to develop the scripts, and R3's routed base (run 10's RTL, ``base/6_final.odb``, no ECO stage) gives the figures below.
+The faults of the project's own checks were run with ``signoff run signoff/aer_top.toml --only faults``.
+Every session ran at four threads.
+
+Views on R3
+===========
+
+``make handoff-views HANDOFF_RESULTS=.../base`` wrote every view in 5 minutes: the LEF and the pin order (4 s), the SDC of each mode (about 1 minute each, both corners loaded for the port references), and the two timing models with their check (about 1 minute a corner).
+
+::
+
+    check_lef: passed, 1894 signal pins, 148 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.008 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.004 ns at fast (tolerance 0.01 ns)
+
+The LEF check was seen to fail on two edited copies of the R1E abstract: one with Metal5 renamed TopMetal2 (``check_lef: FAIL TopMetal2 is used``) and one with a Metal4 obstruction over the whole outline (``FAIL pin clk is covered by an obstruction on Metal4``, and 1,796 more pins).
+
+The stock ``write_abstract_lef -bloat_occupied_layers`` obstructs every used layer over the whole outline, the pins and the supply straps included, and extends it 0.36 um beyond the outline where the pins do.
+``scripts/handoff/write_views.tcl`` writes the abstract itself, with each layer's obstruction cut back by the minimum spacing around the pins of that layer.
+
+Timing model
+============
+
+The first models came from ``write_timing_model`` alone, and the model check put them up to 0.515 ns away from the block's own routed timing at the slow corner (R1E):
+
+::
+
+    slow   col_valid[0]       clk      setup           2.712     2.197   -0.515
+    slow   col_ready[0]       clk      max_output      2.723     2.457   -0.266
+    slow   col_ready[0]       clk      min_output      2.251     2.417   +0.166
+    compare_arcs: FAIL, largest difference 0.515 ns at slow (tolerance 0.01 ns)
+
+Every setup arc and every late clock-to-output was short and every early one long, by about the grade's derates.
+A model written from the same session without the grade was the same file (``max_clock_tree_path`` 1.98065 ns in both), so ``write_timing_model`` leaves the derates out.
+Such a model is neither aged nor on-chip-variation aware, and a single Liberty table cannot hold both the late and the early delay of an arc.
+The model session now times every port arc again with the grade: the slack of each port on one clock, and a path search of each clock alone for the two resets.
+``scripts/handoff/grade_model.py`` then puts the graded setup and hold values into the model, scales each clock-to-output table to the graded delay, and writes the late delays in ``aer_top_CORNER.lib`` and the early ones in ``aer_top_CORNER_early.lib``.
+
+The first graded models still missed by up to 0.243 ns on outputs with much wire inside the block (``reg_rdata[0]``, ``link_data[0]``).
+The model's load index counts the output pin's own capacitance (0.042 pF on ``link_data[0]``), which the graded timing at the reference load of 1 fF had beside that load, and the scaling had read the table at 1 fF.
+Reading the table at the reference load plus the pin capacitance brought every arc within 0.008 ns.
+
+The check times 22 ports of the column, link and register interfaces alike in both places: clocks propagated from the pins, no uncertainty, zero delays outside the block, a 20 fF load, and the block read with the constraints that the model was written from.
+The block side is the routed database with its SPEF and the grade of the corner; the model side is a top holding the model alone, with the late file for setup and the early file for hold.
+``build/handoff/model_check.txt`` lists all 88 arcs; a few of each interface on R3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - slow, block (ns)
+     - slow, model (ns)
+     - fast, block (ns)
+     - fast, model (ns)
+   * - ``col_hits[0]``
+     - setup / hold
+     - 2.904 / 0.674
+     - 2.904 / 0.674
+     - 0.975 / 0.363
+     - 0.975 / 0.363
+   * - ``col_code[319]``
+     - setup / hold
+     - -0.133 / 1.015
+     - -0.133 / 1.015
+     - -0.208 / 0.505
+     - -0.208 / 0.505
+   * - ``col_grant_row[0]``
+     - clock-to-output, late / early
+     - 2.625 / 2.177
+     - 2.618 / 2.171
+     - 1.164 / 1.041
+     - 1.161 / 1.038
+   * - ``link_ready``
+     - setup / hold
+     - 2.430 / 0.791
+     - 2.430 / 0.791
+     - 0.775 / 0.429
+     - 0.775 / 0.429
+   * - ``link_last``
+     - clock-to-output, late / early
+     - 2.516 / 2.082
+     - 2.509 / 2.075
+     - 1.123 / 1.001
+     - 1.119 / 0.998
+   * - ``reg_addr[0]``
+     - setup / hold
+     - 0.500 / -0.282
+     - 0.500 / -0.282
+     - 0.165 / -0.100
+     - 0.165 / -0.100
+   * - ``reg_rdata[0]``
+     - clock-to-output, late / early
+     - 1.140 / 0.929
+     - 1.133 / 0.923
+     - 0.466 / 0.405
+     - 0.462 / 0.402
+
+Input arcs agree exactly, since both sides take the same graded slack.
+Clock-to-output is 2 to 8 ps early in the model, because each table is scaled by one ratio taken at its smallest load and the check reads it at 20 fF.
+The clock tree arcs of the R3 model give ``clk`` an insertion of 0.835 to 2.188 ns at the slow corner and 0.439 to 0.952 ns at the fast one, from the earliest sink (an SRAM clock pin) to the latest register.
+
+The set-up script was sourced in a fast-corner session with the model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
+With ideal clocks the same session gave 0.21 ns, because OpenSTA then takes the model's insertion out of its arcs; ``doc/integration.rst`` says to time the model with propagated clocks.
+
+Faults
+======
+
+Each fault damages a copy of the block's own build and runs the check through make with the damaged database named on the command line.
+The build they ran on held R3's stages, except ``4_cts.odb``, which was R1's, because R3's tree fails the clock check itself (insertion 2.737 ns) and a fault must turn a passing check into a failing one.
+The final run (``build/signoff/faults3``) took 471 s:
+
+::
+
+    ERROR faults       4 of 5 items passed, 471 s
+            error trunk_rule_removed: the command fails without the fault
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - damage
+     - clean copy
+     - damaged copy
+   * - ``clock_sink_cut``
+     - ``break_db.tcl`` ``BREAK=sink``: one register clock pin disconnected in ``4_cts.odb``
+     - ``clock_check: passed``
+     - ``FAIL: register clock pin g_tree[1].u_tree.g_first[3].u_node.u_buffer.g_store.slot[27]$_DFFE_PN0P_/CLK is reached by none of clk reg_clk``
+   * - ``trunk_rule_removed``
+     - ``break_db.tcl`` ``BREAK=rule``: the root net loses ``clock_trunk`` in ``5_route.odb``
+     - ``trunk_check: 4 failures`` (R3's four leaf nets)
+     - by hand: ``FAIL: clk (clk) carries rule default, not clock_trunk``, 5 failures
+   * - ``macro_turned``
+     - ``damage_db.tcl`` ``DAMAGE=macro``: the first SRAM turned from MX to R0 in ``3_place.odb``
+     - ``check_floorplan: passed``
+     - ``FAIL: west row 0: g_channel\[0\].u_channel.u_bank_g0.u_sram.u_macro is R0 with pins to the south, expected MX to the north``, 5 failures
+   * - ``link_valid_without_reset``
+     - ``untie_reset.py``: the ``link_valid`` flop's reset tied high in ``1_2_yosys.v``
+     - ``four-state: PASS``
+     - ``four-state: FAIL 1014 violations, first link_valid is x, not low, at assertion, at 2.087 ns``
+   * - ``scan_enable_cut``
+     - ``damage_db.tcl`` ``DAMAGE=scan_enable``: the scan enable of one flop in the middle of the flop list disconnected in ``3_3_place_gp.odb``
+     - ``scan-flush: PASS``
+     - ``scan-flush: FAIL 72 bits wrong``
+
+The scan damage leaves every chain whole, so the structural trace passes and the shift simulation finds the flop that captures instead of shifting.
+The two earlier fault runs failed the floorplan fault on its clean copy, because the development build lacked ``2_floorplan.sdc`` and ``floorplan_size.rpt``, which the check reads beside the database; a build of ``make signoff`` has both.
+
+Not done or not met
+===================
+
+- The trunk fault cannot pass until a database passes the trunk check; R3 fails it on four leaf nets (the ``trunk_layers`` row of the pending list). Its damage was shown by hand on R3's ``5_route.odb``.
+- R4 had not reached routing, so no view was built from the frozen RTL and no recorded figure comes from it.
+- The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
+- The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them; the check does not vary the slew.
+- The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.

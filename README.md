@@ -64,8 +64,9 @@ Open:
 | `model/` | reference model, cycle model, Murphi models (`model/murphi/`) |
 | `constraints/` | SDC of the `func` and `shift` modes and the timing grade |
 | `flow/` | ORFS configuration and the floorplan, pin, grid, scan, buffering, repair, clock tree and routing hooks |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width, timing report, placement picture |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width, timing report, placement picture; the hand-off views (`scripts/handoff/`) |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
+| `tests/faults/` | the damages with which the sign-off configuration's faults show each own check failing |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and run records |
 
@@ -85,7 +86,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make four-state`, `make scan-flush` | the four-state reset check and the scan flush through all nine chains |
 | `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-finish` | the flow through the clock tree, global routing, detailed routing, and fill and GDS |
 | `make flow-eco` | the routed ECO stage: slew and hold repair on the routed database, then a new detailed route, in the `eco` variant |
-| `make flow-handoff` | GDS, netlist, SDC, SPEF, LEF and the Liberty of each corner in `build/handoff`, from the `eco` variant |
+| `make handoff` | the hand-off views in `build/handoff` from the `eco` variant: GDS, netlist, SPEF, abstract LEF, the SDC of each mode, graded timing models at the slow and fast corners, pin order and technology set-up script, with the LEF and model checks (`doc/integration.rst`) |
 | `make clock-check`, `make trunk-check` | insertion, skew and macro lead after the tree; trunk layers and width after routing |
 | `make signoff` | the flow from a clean checkout through the ECO stage to GDS, the project's checks, and the full `signoff` run (hours) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
