@@ -42,7 +42,7 @@ None of them is kept in the repository.
 Abstract
 --------
 
-The abstract holds the outline (3694.95 x 1477.98 um), every signal pin with its layer, the supply straps, and obstructions on Metal1 to TopMetal1 over the whole outline.
+The abstract holds the outline (the fixed 5:2 die of 3694.95 x 1477.98 um that the specification derives), every signal pin with its layer, the supply straps, and obstructions on Metal1 to TopMetal1 over the whole outline.
 Each obstruction leaves a clearance of the layer's minimum spacing around the pins of that layer, so the chip's wires reach a signal pin from outside the edge and its vias land on a supply strap.
 Nothing is on TopMetal2.
 Signal pins are centred on the die edge, so each extends 0.36 um beyond the outline, as in the GDS.
@@ -95,7 +95,8 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
 - ``rst_n`` and ``reg_rst_n`` have recovery arcs (as setup) against their clock pins.
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
-The model was checked once against the block's own routed timing, for a few pins of each interface at both corners; ``runs/handoff.rst`` gives the differences.
+``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
+In R3 the input arcs agreed exactly and clock-to-output was up to 8 ps early at 20 fF and up to 17 ps early at 100 fF; ``runs/handoff.rst`` gives the figures.
 
 Constraints
 -----------

@@ -10,6 +10,7 @@ Every session ran at four threads.
 Views on R3
 ===========
 
+R3 was built before the outline was fixed, so its abstract is 3761.10 x 1504.44 um, against 3694.95 x 1477.98 um for R1E and the current flow.
 ``make handoff-views HANDOFF_RESULTS=.../base`` wrote every view in 5 minutes: the LEF and the pin order (4 s), the SDC of each mode (about 1 minute each, both corners loaded for the port references), and the two timing models with their check (about 1 minute a corner).
 
 ::
@@ -18,6 +19,7 @@ Views on R3
     compare_arcs: passed, largest difference 0.008 ns at slow (tolerance 0.01 ns)
     compare_arcs: passed, largest difference 0.004 ns at fast (tolerance 0.01 ns)
 
+Both SDC files and the LEF were read back in fresh sessions (the SDC against R3's netlist, the LEF after the technology LEF) without an error.
 The LEF check was seen to fail on two edited copies of the R1E abstract: one with Metal5 renamed TopMetal2 (``check_lef: FAIL TopMetal2 is used``) and one with a Metal4 obstruction over the whole outline (``FAIL pin clk is covered by an obstruction on Metal4``, and 1,796 more pins).
 
 The stock ``write_abstract_lef -bloat_occupied_layers`` obstructs every used layer over the whole outline, the pins and the supply straps included, and extends it 0.36 um beyond the outline where the pins do.
@@ -103,6 +105,10 @@ The block side is the routed database with its SPEF and the grade of the corner;
 
 Input arcs agree exactly, since both sides take the same graded slack.
 Clock-to-output is 2 to 8 ps early in the model, because each table is scaled by one ratio taken at its smallest load and the check reads it at 20 fF.
+The same check at 100 fF, run once by hand on R3, put the model's clock-to-output 10 to 17 ps early at the slow corner and up to 11 ps early at the fast one.
+
+Scaling each table by graded delays at several loads was tried and dropped.
+In one session OpenSTA kept the first delay of an output port after ``set_load`` changed it (``link_last`` read 2.417 ns at 0, 20 and 25 fF, also after ``sta::delays_invalid``, against 2.516 ns at 20 fF in a fresh session), so only the load set before the first timing update can be trusted, and each further load would need a session of its own.
 The clock tree arcs of the R3 model give ``clk`` an insertion of 0.835 to 2.188 ns at the slow corner and 0.439 to 0.952 ns at the fast one, from the earliest sink (an SRAM clock pin) to the latest register.
 
 The set-up script was sourced in a fast-corner session with the model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
@@ -158,4 +164,6 @@ Not done or not met
 - R4 had not reached routing, so no view was built from the frozen RTL and no recorded figure comes from it.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
 - The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them; the check does not vary the slew.
+- The clock-to-output tables keep the shape that ``write_timing_model`` gave them and are scaled at one load, so they read early by up to 17 ps at 100 fF. Their transition tables are not graded, since the derates do not change slews.
+- The model check's tolerance of 10 ps is the project's own choice; R3 passed it by 2 ps at the slow corner.
 - The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.
