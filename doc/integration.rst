@@ -96,7 +96,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-In R3 the input arcs agreed exactly and clock-to-output was up to 8 ps early at 20 fF and up to 17 ps early at 100 fF; ``runs/handoff.rst`` gives the figures.
+In R3 the input arcs agreed exactly, and clock-to-output was up to 8 ps early at 20 fF and up to 17 ps early at 100 fF (figures in ``runs/handoff.rst``).
 
 Constraints
 -----------

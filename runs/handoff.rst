@@ -43,13 +43,14 @@ Such a model is neither aged nor on-chip-variation aware, and a single Liberty t
 The model session now times every port arc again with the grade: the slack of each port on one clock, and a path search of each clock alone for the two resets.
 ``scripts/handoff/grade_model.py`` then puts the graded setup and hold values into the model, scales each clock-to-output table to the graded delay, and writes the late delays in ``aer_top_CORNER.lib`` and the early ones in ``aer_top_CORNER_early.lib``.
 
-The first graded models still missed by up to 0.243 ns on outputs with much wire inside the block (``reg_rdata[0]``, ``link_data[0]``).
+The first graded models of R1E still missed by up to 0.243 ns on outputs with much wire inside the block (``reg_rdata[0]``, ``link_data[0]``).
 The model's load index counts the output pin's own capacitance (0.042 pF on ``link_data[0]``), which the graded timing at the reference load of 1 fF had beside that load, and the scaling had read the table at 1 fF.
 Reading the table at the reference load plus the pin capacitance brought every arc within 0.008 ns.
 
 The check times 22 ports of the column, link and register interfaces alike in both places: clocks propagated from the pins, no uncertainty, zero delays outside the block, a 20 fF load, and the block read with the constraints that the model was written from.
-The block side is the routed database with its SPEF and the grade of the corner; the model side is a top holding the model alone, with the late file for setup and the early file for hold.
-``build/handoff/model_check.txt`` lists all 88 arcs; a few of each interface on R3:
+The block side is the routed database with its SPEF and the grade of the corner.
+The model side is a top holding the model alone, with the late file for setup and the early file for hold.
+``build/handoff/model_check.txt`` lists all 88 arcs, and a few of each interface on R3 follow.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,8 @@ In one session OpenSTA kept the first delay of an output port after ``set_load``
 The clock tree arcs of the R3 model give ``clk`` an insertion of 0.835 to 2.188 ns at the slow corner and 0.439 to 0.952 ns at the fast one, from the earliest sink (an SRAM clock pin) to the latest register.
 
 The set-up script was sourced in a fast-corner session with the model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
-With ideal clocks the same session gave 0.21 ns, because OpenSTA then takes the model's insertion out of its arcs; ``doc/integration.rst`` says to time the model with propagated clocks.
+With ideal clocks the same session gave 0.21 ns, because OpenSTA then takes the model's insertion out of its arcs.
+``doc/integration.rst`` says to time the model with propagated clocks.
 
 Faults
 ======
@@ -155,15 +157,15 @@ The final run (``build/signoff/faults3``) took 471 s:
      - ``scan-flush: FAIL 72 bits wrong``
 
 The scan damage leaves every chain whole, so the structural trace passes and the shift simulation finds the flop that captures instead of shifting.
-The two earlier fault runs failed the floorplan fault on its clean copy, because the development build lacked ``2_floorplan.sdc`` and ``floorplan_size.rpt``, which the check reads beside the database; a build of ``make signoff`` has both.
+The two earlier fault runs failed the floorplan fault on its clean copy, because the development build lacked ``2_floorplan.sdc`` and ``floorplan_size.rpt``, which the check reads beside the database. A build of ``make signoff`` has both.
 
 Not done or not met
 ===================
 
-- The trunk fault cannot pass until a database passes the trunk check; R3 fails it on four leaf nets (the ``trunk_layers`` row of the pending list). Its damage was shown by hand on R3's ``5_route.odb``.
+- The trunk fault cannot pass until a database passes the trunk check, and R3 fails it on four leaf nets (the ``trunk_layers`` row of the pending list). Its damage was shown by hand on R3's ``5_route.odb``.
 - R4 had not reached routing, so no view was built from the frozen RTL and no recorded figure comes from it.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
-- The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them; the check does not vary the slew.
+- The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them, and the check does not vary the slew.
 - The clock-to-output tables keep the shape that ``write_timing_model`` gave them and are scaled at one load, so they read early by up to 17 ps at 100 fF. Their transition tables are not graded, since the derates do not change slews.
-- The model check's tolerance of 10 ps is the project's own choice; R3 passed it by 2 ps at the slow corner.
+- The model check's tolerance of 10 ps is the project's own choice, and R3 passed it by 2 ps at the slow corner.
 - The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.
