@@ -75,7 +75,7 @@ Timing model
 
 The models are written with ``write_timing_model`` from the routed database with propagated clocks, one corner loaded in each session, from the functional SDC without a driving cell on ``clk`` and ``reg_clk``.
 Their arcs therefore start at the clock pins and carry the block's own insertion delay.
-``write_timing_model`` leaves the derates out, so each arc is timed again in the same session with the block's grade, and the model is scaled to that timing (``scripts/handoff/grade_model.py``).
+``write_timing_model`` leaves the derates out, so each arc is timed again with the block's grade, outputs at two loads, and the model takes that timing (``scripts/handoff/grade_model.py``).
 One Liberty table cannot hold both the late and the early delay of an arc, so each corner has two files.
 A top reads them as the block was closed, one corner a session:
 
@@ -96,7 +96,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-In R3 the input arcs agreed exactly, and clock-to-output was up to 8 ps early at 20 fF and up to 17 ps early at 100 fF (figures in ``runs/handoff.rst``).
+In R3 the input arcs agreed exactly, and clock-to-output was up to 5 ps early at 20 fF and up to 3 ps early at 100 fF (figures in ``runs/handoff.rst``).
 
 Constraints
 -----------

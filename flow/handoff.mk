@@ -39,17 +39,21 @@ handoff-views:
 	$(MAKE) --no-print-directory handoff-models handoff-model-check
 
 # Each corner in a session of its own, so that the fast model does not take the slow clock-to-output.
-# write_timing_model leaves the derates out, so each model is then scaled to the block's graded timing,
-# with the late clock-to-output in one file and the early one in another.
+# write_timing_model leaves the derates out, so each model then takes the block's graded timing, outputs
+# at two loads, with the late clock-to-output in one file and the early one in another.
 handoff-models:
 	$(call handoff_run,HANDOFF_CORNER=slow HANDOFF_GRADE=slow_1p08V_125C HANDOFF_LIBS="$(HANDOFF_SLOW_LIBS)" \
 		$(HANDOFF_SESSION) scripts/handoff/write_model.tcl,model_slow)
+	$(call handoff_run,HANDOFF_CORNER=slow HANDOFF_GRADE=slow_1p08V_125C HANDOFF_LIBS="$(HANDOFF_SLOW_LIBS)" \
+		HANDOFF_LOAD=0.100 $(HANDOFF_SESSION) scripts/handoff/graded_load.tcl,graded_slow_far)
 	$(call handoff_run,HANDOFF_CORNER=fast HANDOFF_GRADE=fast_1p32V_m40C HANDOFF_LIBS="$(HANDOFF_FAST_LIBS)" \
 		$(HANDOFF_SESSION) scripts/handoff/write_model.tcl,model_fast)
+	$(call handoff_run,HANDOFF_CORNER=fast HANDOFF_GRADE=fast_1p32V_m40C HANDOFF_LIBS="$(HANDOFF_FAST_LIBS)" \
+		HANDOFF_LOAD=0.100 $(HANDOFF_SESSION) scripts/handoff/graded_load.tcl,graded_fast_far)
 	for corner in slow fast; do \
 		$(PYTHON) scripts/handoff/grade_model.py $$corner $(HANDOFF_LOG)/aer_top_$$corner.nominal.lib \
-			$(HANDOFF_LOG)/graded_$$corner.tsv $(HANDOFF)/aer_top_$$corner.lib $(HANDOFF)/aer_top_$${corner}_early.lib \
-			|| exit 1; \
+			$(HANDOFF_LOG)/graded_$$corner.tsv $(HANDOFF_LOG)/graded_$${corner}_far.tsv \
+			$(HANDOFF)/aer_top_$$corner.lib $(HANDOFF)/aer_top_$${corner}_early.lib || exit 1; \
 	done
 
 # The model's arcs against the routed block's own timing, for a few ports of each interface

@@ -11,13 +11,13 @@ Views on R3
 ===========
 
 R3 was built before the outline was fixed, so its abstract is 3761.10 x 1504.44 um, against 3694.95 x 1477.98 um for R1E and the current flow.
-``make handoff-views HANDOFF_RESULTS=.../base`` wrote every view in 5 minutes: the LEF and the pin order (4 s), the SDC of each mode (about 1 minute each, both corners loaded for the port references), and the two timing models with their check (about 1 minute a corner).
+``make handoff-views HANDOFF_RESULTS=.../base`` wrote every view in about 6 minutes: the LEF and the pin order (4 s), the SDC of each mode (about 1 minute each, both corners loaded for the port references), and the two timing models with their check (about 2 minutes a corner).
 
 ::
 
     check_lef: passed, 1894 signal pins, 148 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-    compare_arcs: passed, largest difference 0.008 ns at slow (tolerance 0.01 ns)
-    compare_arcs: passed, largest difference 0.004 ns at fast (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.005 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.003 ns at fast (tolerance 0.01 ns)
 
 Both SDC files and the LEF were read back in fresh sessions (the SDC against R3's netlist, the LEF after the technology LEF) without an error.
 The LEF check was seen to fail on two edited copies of the R1E abstract: one with Metal5 renamed TopMetal2 (``check_lef: FAIL TopMetal2 is used``) and one with a Metal4 obstruction over the whole outline (``FAIL pin clk is covered by an obstruction on Metal4``, and 1,796 more pins).
@@ -41,11 +41,14 @@ Every setup arc and every late clock-to-output was short and every early one lon
 A model written from the same session without the grade was the same file (``max_clock_tree_path`` 1.98065 ns in both), so ``write_timing_model`` leaves the derates out.
 Such a model is neither aged nor on-chip-variation aware, and a single Liberty table cannot hold both the late and the early delay of an arc.
 The model session now times every port arc again with the grade: the slack of each port on one clock, and a path search of each clock alone for the two resets.
-``scripts/handoff/grade_model.py`` then puts the graded setup and hold values into the model, scales each clock-to-output table to the graded delay, and writes the late delays in ``aer_top_CORNER.lib`` and the early ones in ``aer_top_CORNER_early.lib``.
+``scripts/handoff/grade_model.py`` then puts the graded setup and hold values into the model, scales each clock-to-output table to the graded delays, and writes the late delays in ``aer_top_CORNER.lib`` and the early ones in ``aer_top_CORNER_early.lib``.
 
 The first graded models of R1E still missed by up to 0.243 ns on outputs with much wire inside the block (``reg_rdata[0]``, ``link_data[0]``).
 The model's load index counts the output pin's own capacitance (0.042 pF on ``link_data[0]``), which the graded timing at the reference load of 1 fF had beside that load, and the scaling had read the table at 1 fF.
-Reading the table at the reference load plus the pin capacitance brought every arc within 0.008 ns.
+Reading the table at the reference load plus the pin capacitance brought every arc within 0.008 ns at 20 fF (R3), but the same check at 100 fF, run once by hand, still put clock-to-output up to 17 ps early, because one ratio from the smallest load was applied to the whole table.
+Scaling by graded delays at a second load (100 fF) fixed that.
+It needs a session of its own: in one session OpenSTA kept the first delay of an output port after ``set_load`` changed it (``link_last`` read 2.417 ns at 0, 20 and 25 fF, also after ``sta::delays_invalid``, against 2.516 ns at 20 fF in a fresh session).
+With the ratio linear in the load between the two loads, the R3 models are within 5 ps at 20 fF and 3 ps at 100 fF.
 
 The check times 22 ports of the column, link and register interfaces alike in both places: clocks propagated from the pins, no uncertainty, zero delays outside the block, a 20 fF load, and the block read with the constraints that the model was written from.
 The block side is the routed database with its SPEF and the grade of the corner.
@@ -76,9 +79,9 @@ The model side is a top holding the model alone, with the late file for setup an
    * - ``col_grant_row[0]``
      - clock-to-output, late / early
      - 2.625 / 2.177
-     - 2.618 / 2.171
+     - 2.620 / 2.173
      - 1.164 / 1.041
-     - 1.161 / 1.038
+     - 1.162 / 1.039
    * - ``link_ready``
      - setup / hold
      - 2.430 / 0.791
@@ -88,9 +91,9 @@ The model side is a top holding the model alone, with the late file for setup an
    * - ``link_last``
      - clock-to-output, late / early
      - 2.516 / 2.082
-     - 2.509 / 2.075
+     - 2.511 / 2.078
      - 1.123 / 1.001
-     - 1.119 / 0.998
+     - 1.121 / 0.999
    * - ``reg_addr[0]``
      - setup / hold
      - 0.500 / -0.282
@@ -100,16 +103,12 @@ The model side is a top holding the model alone, with the late file for setup an
    * - ``reg_rdata[0]``
      - clock-to-output, late / early
      - 1.140 / 0.929
-     - 1.133 / 0.923
+     - 1.135 / 0.925
      - 0.466 / 0.405
-     - 0.462 / 0.402
+     - 0.464 / 0.403
 
 Input arcs agree exactly, since both sides take the same graded slack.
-Clock-to-output is 2 to 8 ps early in the model, because each table is scaled by one ratio taken at its smallest load and the check reads it at 20 fF.
-The same check at 100 fF, run once by hand on R3, put the model's clock-to-output 10 to 17 ps early at the slow corner and up to 11 ps early at the fast one.
-
-Scaling each table by graded delays at several loads was tried and dropped.
-In one session OpenSTA kept the first delay of an output port after ``set_load`` changed it (``link_last`` read 2.417 ns at 0, 20 and 25 fF, also after ``sta::delays_invalid``, against 2.516 ns at 20 fF in a fresh session), so only the load set before the first timing update can be trusted, and each further load would need a session of its own.
+Clock-to-output is 2 to 5 ps early in the model at 20 fF, and within 3 ps at 100 fF (checked once by hand).
 The clock tree arcs of the R3 model give ``clk`` an insertion of 0.835 to 2.188 ns at the slow corner and 0.439 to 0.952 ns at the fast one, from the earliest sink (an SRAM clock pin) to the latest register.
 
 The set-up script was sourced in a fast-corner session with the model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
@@ -166,6 +165,6 @@ Not done or not met
 - R4 had not reached routing, so no view was built from the frozen RTL and no recorded figure comes from it.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
 - The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them, and the check does not vary the slew.
-- The clock-to-output tables keep the shape that ``write_timing_model`` gave them and are scaled at one load, so they read early by up to 17 ps at 100 fF. Their transition tables are not graded, since the derates do not change slews.
-- The model check's tolerance of 10 ps is the project's own choice, and R3 passed it by 2 ps at the slow corner.
+- The clock-to-output tables keep the shape that ``write_timing_model`` gave them between and beyond the two graded loads, and their transition tables are not graded, since the derates do not change slews. The check reads them at 20 fF only.
+- The model check's tolerance of 10 ps is the project's own choice.
 - The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.

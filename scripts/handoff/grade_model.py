@@ -47,7 +47,9 @@ def interpolate(index, values, load):
     fail("a table has a single entry")
 
 
-def write(nominal, arcs, latency, reference_load, out, name, side, comment):
+def write(nominal, near, far, latency, out, name, side, comment):
+    arcs, near_load = near
+    far_arcs, far_load = far
     pin = related = kind = group = capacitance = index = None
     lines = []
     for line in open(nominal):
@@ -80,11 +82,16 @@ def write(nominal, arcs, latency, reference_load, out, name, side, comment):
                 check_side = "max" if kind.startswith(LATE_CHECKS) else "min"
                 numbers = [graded_value(arcs, (pin, related, kind), edge, check_side)]
             elif group in ("cell_rise", "cell_fall") and kind == "rising_edge":
-                # The table keeps its shape and is scaled to the graded delay. Its index counts the pin's own
-                # capacitance, which the graded timing had beside the reference load.
-                reference = interpolate(index, numbers, reference_load + capacitance)
-                ratio = graded_value(arcs, (pin, related, kind), edge, side) / reference
-                numbers = [value * ratio for value in numbers]
+                # The table keeps its shape and is scaled to the graded delays at two loads, by a ratio that is
+                # linear in the load between them and held beyond. Its index counts the pin's own capacitance,
+                # which the graded timing had beside each load.
+                key = (pin, related, kind)
+                near_total, far_total = near_load + capacitance, far_load + capacitance
+                near_ratio = graded_value(arcs, key, edge, side) / interpolate(index, numbers, near_total)
+                far_ratio = graded_value(far_arcs, key, edge, side) / interpolate(index, numbers, far_total)
+                numbers = [value * (near_ratio + (far_ratio - near_ratio)
+                                    * (min(max(load, near_total), far_total) - near_total) / (far_total - near_total))
+                           for load, value in zip(index, numbers)]
             elif group in ("cell_rise", "cell_fall") and kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 if (pin, edge) not in latency:
                     fail(f"no graded insertion of {pin}")
@@ -102,15 +109,18 @@ def main():
     parser = argparse.ArgumentParser(description="Put the grade into the timing model that write_timing_model wrote")
     parser.add_argument("corner")
     parser.add_argument("nominal")
-    parser.add_argument("graded")
+    parser.add_argument("graded", help="graded arcs, outputs at the first load of the tables")
+    parser.add_argument("far", help="graded outputs at a second load")
     parser.add_argument("late")
     parser.add_argument("early")
     args = parser.parse_args()
 
-    arcs, latency, reference_load = read_graded(args.graded)
-    write(args.nominal, arcs, latency, reference_load, args.late, f"aer_top_{args.corner}", "max",
+    arcs, latency, near_load = read_graded(args.graded)
+    far_arcs, unused, far_load = read_graded(args.far)
+    near, far = (arcs, near_load), (far_arcs, far_load)
+    write(args.nominal, near, far, latency, args.late, f"aer_top_{args.corner}", "max",
           f"aer_top at the {args.corner} corner with the block's timing grade, late clock-to-output")
-    write(args.nominal, arcs, latency, reference_load, args.early, f"aer_top_{args.corner}_early", "min",
+    write(args.nominal, near, far, latency, args.early, f"aer_top_{args.corner}_early", "min",
           f"aer_top at the {args.corner} corner with the block's timing grade, early clock-to-output")
     print(f"grade_model: {args.late} and {args.early}, {len(arcs)} arcs")
 

@@ -36,8 +36,8 @@ set nominal $dir/logs/aer_top_$corner.nominal.lib
 write_timing_model -library_name aer_top_$corner -cell_name aer_top $nominal
 
 # GRADED ARCS
-# write_timing_model leaves the derates out, so every port arc is timed again here with the grade, at the
-# first load of the model's tables, and the model is scaled to it afterwards
+# write_timing_model leaves the derates out, so every port arc is timed again here with the grade, outputs
+# at the first load of the model's tables, and the model takes these values afterwards
 set arcs {}
 set pin ""
 set related ""
