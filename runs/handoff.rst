@@ -50,6 +50,34 @@ Scaling by graded delays at a second load (100 fF) fixed that.
 It needs a session of its own: in one session OpenSTA kept the first delay of an output port after ``set_load`` changed it (``link_last`` read 2.417 ns at 0, 20 and 25 fF, also after ``sta::delays_invalid``, against 2.516 ns at 20 fF in a fresh session).
 With the ratio linear in the load between the two loads, the R3 models are within 5 ps at 20 fF and 3 ps at 100 fF.
 
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - database
+     - largest difference, slow / fast, 20 fF
+     - at 100 fF
+   * - ``write_timing_model`` alone
+     - R1E
+     - 0.515 ns / not run
+     - not run
+   * - graded, tables read at the bare reference load
+     - R1E
+     - 0.243 ns / 0.092 ns
+     - not run
+   * - graded, pin capacitance counted, one load
+     - R1E
+     - 0.007 ns / 0.004 ns
+     - not run
+   * - graded, pin capacitance counted, one load
+     - R3
+     - 0.008 ns / 0.004 ns
+     - 0.017 ns / 0.011 ns
+   * - graded at two loads
+     - R3
+     - 0.005 ns / 0.003 ns
+     - 0.003 ns / 0.002 ns
+
 The check times 22 ports of the column, link and register interfaces alike in both places: clocks propagated from the pins, no uncertainty, zero delays outside the block, a 20 fF load, and the block read with the constraints that the model was written from.
 The block side is the routed database with its SPEF and the grade of the corner.
 The model side is a top holding the model alone, with the late file for setup and the early file for hold.
@@ -111,7 +139,7 @@ Input arcs agree exactly, since both sides take the same graded slack.
 Clock-to-output is 2 to 5 ps early in the model at 20 fF, and within 3 ps at 100 fF (checked once by hand).
 The clock tree arcs of the R3 model give ``clk`` an insertion of 0.835 to 2.188 ns at the slow corner and 0.439 to 0.952 ns at the fast one, from the earliest sink (an SRAM clock pin) to the latest register.
 
-The set-up script was sourced in a fast-corner session with the model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
+The set-up script was sourced in a fast-corner session with R1E's model alone and gave ``link_data[0]`` 1.05 and 1.17 ns, as the check did.
 With ideal clocks the same session gave 0.21 ns, because OpenSTA then takes the model's insertion out of its arcs.
 ``doc/integration.rst`` says to time the model with propagated clocks.
 
