@@ -38,7 +38,7 @@ checks: flow-check four-state scan-flush clock-check trunk-check
 # Both halves run even when one fails, and the target fails if either did
 signoff: flow-eco
 	status=0; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	exit $$status
 

@@ -3,6 +3,11 @@ CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 
+# Sign-off runs both checks on the final database of the ECO stage and its SPEF, which the sign-off
+# command reads too
+SIGNOFF_CLOCK_DATABASES = CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	TRUNK_DB=$(ECO_RESULTS)/6_final.odb
+
 .PHONY: clock-check trunk-check clock-selftest
 
 # The stage is built first only when the check reads the flow's own database
