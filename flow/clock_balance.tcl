@@ -1,6 +1,8 @@
 # CLOCK BALANCE
 # Taps near the spine are early, because the rib wire to them is short. Each early tap gets delay cells
-# at its input until its mean sink arrival is within a step of the latest tap's.
+# at its input until the centre of its sinks' arrival range is within a step of the latest tap's. The
+# arrivals run through the clock gates, and the centre of the range is used rather than the mean, because
+# skew is set by the extreme sinks and a tap's few gated flops form a late tail that a mean hides.
 global balance_block
 set balance_block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,12 +39,9 @@ proc subtree_sinks {net} {
     return $sinks
 }
 
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
+proc centre_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
 }
 
 # TAPS AND THEIR SINKS
@@ -65,15 +64,15 @@ if {![dict size $taps]} {
 set cell_delay [dict create sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.15]
 set added 0
 estimate_parasitics -placement
-set means {}
+set centres {}
 dict for {inst sinks} $taps {
-    dict set means $inst [mean_arrival $sinks]
+    dict set centres $inst [centre_arrival $sinks]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set target [tcl::mathfunc::max {*}[dict values $centres]]
 for {set round 0} {$round < 8} {incr round} {
     set inserted {}
-    dict for {inst mean} $means {
-        set deficit [expr {$target - $mean}]
+    dict for {inst centre} $centres {
+        set deficit [expr {$target - $centre}]
         set cell ""
         foreach candidate $delay_cells {
             if {[dict get $cell_delay [$candidate getName]] <= $deficit + $balance_step / 2} {
@@ -104,13 +103,13 @@ for {set round 0} {$round < 8} {incr round} {
         break
     }
 
-    # Measure what each cell gave; the target stays the latest tap's mean before balancing
+    # Measure what each cell gave; the target stays the latest tap's centre before balancing
     estimate_parasitics -placement
     set gains {}
     dict for {inst cell} $inserted {
-        set mean [mean_arrival [dict get $taps $inst]]
-        dict lappend gains $cell [expr {$mean - [dict get $means $inst]}]
-        dict set means $inst $mean
+        set centre [centre_arrival [dict get $taps $inst]]
+        dict lappend gains $cell [expr {$centre - [dict get $centres $inst]}]
+        dict set centres $inst $centre
     }
     dict for {cell values} $gains {
         dict set cell_delay $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -119,6 +118,6 @@ for {set round 0} {$round < 8} {incr round} {
         $round [dict size $inserted] $target $cell_delay]
 }
 
-set values [dict values $means]
-puts [format "clock balance: tap means %.3f to %.3f ns with %d delay cells" \
+set values [dict values $centres]
+puts [format "clock balance: tap centres %.3f to %.3f ns with %d delay cells" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]

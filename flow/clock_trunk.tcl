@@ -4,14 +4,13 @@
 # tap. Every trunk level is one buffer, so all taps sit four buffers below the port.
 
 # The flow sources hooks inside a procedure, so the procedures below share these as globals
-global block dbu core ribs west_edge east_edge stack_top
+global block dbu core ribs west_edge east_edge stack_top scan_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set trunk_buffer [$db findMaster sg13g2_buf_16]
 set tap_buffer [$db findMaster sg13g2_buf_8]
 set tap_sinks 320
-set tap_span 400
 set rib_taps 6
 
 proc um {value} {
@@ -93,6 +92,157 @@ proc rib_of {x y} {
         }
     }
     return $best
+}
+
+# CLOCK GATES BY LOCATION
+# Data can pull a gate's few flops far apart (a readout slice spans up to 265 um), and the gate's weak
+# output then misses the clock slew limit. Such a gate is copied once for each group of its flops that
+# lie within gate_reach of each other, and every copy is placed among its own flops.
+set gate_reach 40
+set gate_span 80
+set gate_copies 0
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc move_to {inst x y} {
+    set x [expr {[dbu_of $x] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[dbu_of $y] - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*gcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    lassign [centre_of $gate] gate_x gate_y
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre_of [$iterm getInst]] x y
+            lappend loads [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    lappend xs $gate_x
+    lappend ys $gate_y
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $gate_span} {
+        continue
+    }
+
+    # Groups by single linkage
+    set groups {}
+    foreach load $loads {
+        lassign $load - x y
+        set joined [list $load]
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <= $gate_reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        set groups [linsert $rest end $joined]
+    }
+
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+        if {$index == 0} {
+            move_to $gate $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] clk_gate_copy_${gate_copies}_cell]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block clk_gate_copy_$gate_copies]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach member $group {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        move_to $copy $x $y
+        incr gate_copies
+    }
+}
+puts "clock: $gate_copies clock gate copies for spread flops"
+
+# SCAN ORDER
+# Each flop's chain and place in it, followed from scan_in through the SCD pins and any buffers between
+proc next_scan_flop {net} {
+    set pending [list $net]
+    for {set depth 0} {$depth < 12 && [llength $pending]} {incr depth} {
+        set next {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    return [$iterm getInst]
+                }
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set pending $next
+    }
+    return ""
+}
+set scan_place {}
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+    set flop [next_scan_flop [$port getNet]]
+    for {set position 0} {$flop ne "" && ![dict exists $scan_place $flop]} {incr position} {
+        dict set scan_place $flop [list $chain $position]
+        set flop [next_scan_flop [[$flop findITerm Q] getNet]]
+    }
+}
+puts "clock: [dict size $scan_place] flops in $chain scan chains"
+
+proc scan_place_of {inst} {
+    if {[dict exists $::scan_place $inst]} {
+        return [dict get $::scan_place $inst]
+    }
+    set first {1000 0}
+    if {[string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            set flop [$iterm getInst]
+            if {![dict exists $::scan_place $flop]} {
+                continue
+            }
+            lassign [dict get $::scan_place $flop] chain position
+            if {$chain < [lindex $first 0] || ($chain == [lindex $first 0] && $position < [lindex $first 1])} {
+                set first [list $chain $position]
+            }
+        }
+    }
+    return $first
 }
 
 # SINKS
@@ -210,39 +360,54 @@ foreach rib $ribs {
             }
             set macro_loads 1
         }
-        if {![dict exists $sinks $rib_name,$side]} {
-            continue
+
+        # Taps take the half rib's sinks in scan order, so that a chain leaves a tap only where it leaves the
+        # rib or the tap is full. A scan path between taps has the whole rib and tap delay off its common
+        # clock path, and with the aged derates that alone costs it about 0.2 ns of hold slack. A clock gate
+        # takes the place of its first flop, and sinks outside the chains follow by position along the rib.
+        set tap_groups {}
+        if {[dict exists $sinks $rib_name,$side]} {
+            set keyed {}
+            foreach sink [dict get $sinks $rib_name,$side] {
+                set inst [[lindex $sink 0] getInst]
+                set place [scan_place_of $inst]
+                lappend keyed [list {*}$place [lindex $sink 1] $sink]
+            }
+            set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
+            set group [lmap entry $keyed {lindex $entry 3}]
+            set chains [lmap entry $keyed {lindex $entry 0}]
+            set tap_limit [expr {$rib_taps + 2 - $macro_loads}]
+            set by_chain [expr {[llength [lsort -unique $chains]] <= $tap_limit}]
+            set count_limit $tap_sinks
+            while 1 {
+                set groups {}
+                set members {}
+                set last_chain ""
+                foreach sink $group chain $chains {
+                    if {[llength $members] >= $count_limit || ($by_chain && [llength $members] && $chain ne $last_chain)} {
+                        lappend groups $members
+                        set members {}
+                    }
+                    lappend members $sink
+                    set last_chain $chain
+                }
+                lappend groups $members
+                if {[llength $groups] <= $tap_limit} {
+                    break
+                }
+                set count_limit [expr {int($count_limit * 1.15)}]
+            }
+            for {set tap 0} {$tap < [llength $groups]} {incr tap} {
+                lappend tap_groups clk_tap_${rib_name}_${side}_$tap [lindex $groups $tap]
+            }
         }
 
-        # Taps take the half rib's sinks in order along it, each group limited in count and in span
-        set group [lsort -real -index 1 [dict get $sinks $rib_name,$side]]
-        set tap_limit [expr {$rib_taps + 2 - $macro_loads}]
-        set count_limit $tap_sinks
-        set span_limit $tap_span
-        while 1 {
-            set groups {}
-            set members {}
-            foreach sink $group {
-                if {[llength $members] >= $count_limit || ([llength $members] && [lindex $sink 1] - [lindex $members 0 1] > $span_limit)} {
-                    lappend groups $members
-                    set members {}
-                }
-                lappend members $sink
-            }
-            lappend groups $members
-            if {[llength $groups] <= $tap_limit} {
-                break
-            }
-            set count_limit [expr {int($count_limit * 1.15)}]
-            set span_limit [expr {$span_limit * 1.15}]
-        }
-        for {set tap 0} {$tap < [llength $groups]} {incr tap} {
-            set members [lindex $groups $tap]
+        foreach {tap_name members} $tap_groups {
             set xs [lsort -real [lmap member $members {lindex $member 1}]]
             set tap_x [lindex $xs [expr {[llength $xs] / 2}]]
-            set tap_inst [place_buffer clk_tap_${rib_name}_${side}_$tap $tap_buffer $tap_x $rib_y]
+            set tap_inst [place_buffer $tap_name $tap_buffer $tap_x $rib_y]
             drive $tap_inst $rib_net
-            set tap_net [output_net $tap_inst clk_tap_${rib_name}_${side}_$tap]
+            set tap_net [output_net $tap_inst $tap_name]
             foreach member $members {
                 [lindex $member 0] connect $tap_net
             }

@@ -4,7 +4,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired after the tree with 0.1 ns to spare, because a scan path in R3 lost 0.16 ns between the
+# placement estimate after the tree and the routed parasitics
+export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
