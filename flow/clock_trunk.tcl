@@ -12,6 +12,7 @@ set trunk_buffer [$db findMaster sg13g2_buf_16]
 set tap_buffer [$db findMaster sg13g2_buf_8]
 set tap_sinks 320
 set rib_taps 6
+set scan_band 40.0                      ;# band height of flow/scan_stitch.tcl
 
 proc um {value} {
     return [expr {$value / double($::dbu)}]
@@ -20,6 +21,9 @@ proc um {value} {
 proc dbu_of {value} {
     return [expr {round($value * $::dbu)}]
 }
+
+# TRUNK WIRE
+source $::env(FLOW_DIR)/clock_wire.tcl
 
 # FLOORPLAN BY QUERY
 set core [$block getCoreArea]
@@ -98,8 +102,8 @@ proc rib_of {x y} {
 # Data can pull a gate's few flops far apart (a readout slice spans up to 265 um), and the gate's weak
 # output then misses the clock slew limit. Such a gate is copied once for each group of its flops that
 # lie within gate_reach of each other, and every copy is placed among its own flops.
-set gate_reach 40
-set gate_span 80
+set gate_reach 30
+set gate_span 60
 set gate_copies 0
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -262,8 +266,11 @@ foreach iterm [$root_net getITerms] {
         lappend macro_sinks [list $iterm $x $y]
         continue
     }
+    # A sink takes the rib of the middle of its scan stitch band, so that a chain that walks the band
+    # crosses to the next rib once rather than at every flop on either side of the boundary
     set side [expr {$x < $centre ? "west" : "east"}]
-    dict lappend sinks [rib_of $x $y],$side [list $iterm $x $y]
+    set band_y [expr {(floor($y / $scan_band) + 0.5) * $scan_band}]
+    dict lappend sinks [rib_of $x $band_y],$side [list $iterm $x $y]
 }
 puts "clock: [llength [$root_net getITerms]] clk sinks, [llength $macro_sinks] macros, [dict size $sinks] rib halves"
 
