@@ -27,6 +27,7 @@ set trunk_layers [setting TRUNK_LAYERS "Metal4 Metal5"]
 # trunk track, so 10 um for each pin of the net covers it while any real run off the trunk layers shows.
 set stub_per_pin [setting TRUNK_STUB_PER_PIN 10]
 set listed [setting TRUNK_LISTED 12]
+set from_guides [setting TRUNK_FROM_GUIDES 0]
 if {![file exists $database]} {
     stop "$database does not exist"
 }
@@ -40,12 +41,19 @@ set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 set routed 0
+set guided 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         incr routed
     }
+    if {$from_guides && [llength [$net getGuides]]} {
+        incr guided
+    }
 }
-if {!$routed} {
+if {$from_guides && !$guided} {
+    fail "$database carries no global route guides"
+}
+if {!$from_guides && !$routed} {
     fail "$database carries no routed wires"
 }
 
@@ -122,6 +130,68 @@ foreach port $ports {
     if {!$found} {
         fail "no trunk net from $port"
     }
+}
+
+# GUIDES OF EACH TRUNK NET
+# After global routing the guide cells of a net's own pins hold the via stacks down to the cell pins. Guides
+# off Metal4/Metal5 elsewhere get the same allowance as routed wire off those layers.
+proc overlaps {box boxes} {
+    foreach other $boxes {
+        if {[$other xMax] >= [$box xMin] && [$other xMin] <= [$box xMax] && [$other yMax] >= [$box yMin] && [$other yMin] <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+if {$from_guides} {
+    set rows {}
+    foreach entry $trunks {
+        lassign $entry port net
+        set name [$net getName]
+        set net_rule [$net getNonDefaultRule]
+        set rule_label [expr {$net_rule eq "NULL" ? "default" : [$net_rule getName]}]
+        if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name} {
+            fail "$name ($port) carries rule $rule_label, not $rule_name"
+        }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            fail "$name ($port) has no guides"
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend pins [$bpin getBBox]
+            }
+        }
+        set on_trunk 0.0
+        set off_trunk 0.0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) / $dbu}]
+            if {[[$guide getLayer] getName] in $trunk_layers} {
+                set on_trunk [expr {$on_trunk + $length}]
+            } elseif {![overlaps $box $pins]} {
+                set off_trunk [expr {$off_trunk + $length}]
+            }
+        }
+        set allowance [expr {$stub_per_pin * [llength $pins]}]
+        if {$off_trunk > $allowance} {
+            fail [format "%s (%s) has %.1f um of guides off %s away from its pins, over %.0f um for %d pins" \
+                $name $port $off_trunk [join $trunk_layers /] $allowance [llength $pins]]
+        }
+        lappend rows [list $name [llength $pins] $rule_label $on_trunk $off_trunk]
+    }
+    puts ""
+    puts [format "%d trunk nets from %s, %.0f um of guides on %s, %.0f um on other layers away from the pins" [llength $trunks] $ports \
+        [tcl::mathop::+ 0 {*}[lmap row $rows {lindex $row 3}]] [join $trunk_layers /] [tcl::mathop::+ 0 {*}[lmap row $rows {lindex $row 4}]]]
+    puts ""
+    if {[llength $failures]} {
+        puts "trunk_check: [llength $failures] failures"
+        exit 1
+    }
+    puts "trunk_check: passed"
+    exit 0
 }
 
 # WIRES OF EACH TRUNK NET
