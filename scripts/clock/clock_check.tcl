@@ -67,8 +67,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
 } else {
-    # The trunk is estimated as the flow balanced it (run 29: 1.879 ns and 0.336 ns on this estimate,
-    # 1.914 ns and 0.343 ns on the global routes, 2.500 ns and 0.562 ns on the platform's clock wire)
+    # Clock wire as the routed trunk, as the flow balanced it
     source $::env(FLOW_DIR)/clock_wire.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement, clock wire as the trunk"
