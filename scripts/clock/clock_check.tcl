@@ -67,8 +67,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
 } else {
+    # Clock wire as the routed trunk, as the flow balanced it
+    source $::env(FLOW_DIR)/clock_wire.tcl
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wire as the trunk"
 }
 sta::worst_slack_cmd max
 
