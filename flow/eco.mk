@@ -5,6 +5,11 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aer_top/eco
 ECO_INPUTS = flow/eco.tcl flow/eco.mk
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 
+# The tree's hold repair keeps 0.1 ns for the step from placement estimates to routed parasitics. Here the
+# parasitics are extracted from the routed wires, so a smaller margin serves, and a base that meets it
+# keeps its wires.
+ECO_HOLD_MARGIN = 0.03
+
 .PHONY: flow-eco flow-eco-run
 
 flow-eco: flow-finish
@@ -17,7 +22,7 @@ flow-eco: flow-finish
 
 flow-eco-run:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SOURCE_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(FLOW_RESULTS)/6_final.sdc
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
