@@ -7,28 +7,41 @@
 set ::fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::fanout_group_size 8
 set ::fanout_threshold 1000
-set ::fanout_spread_count 16
 set ::fanout_spread_microns 1000.0
+
+# A net over the SDC's fanout limit of 8 is split by repair_design, which groups the loads without regard to
+# distance. Synthesis merges the 32 columns' window registers into one set, and their inverted copies reach
+# 9 to 16 loads along the whole edge, so every spread net over the limit gets a location tree here.
+set ::fanout_spread_count 8
+
+# Leaf groups span at most this half perimeter, and the limit doubles at each level up, so that the
+# levels of a spread net close towards the middle of its loads rather than on one corner
+set ::fanout_group_microns 500.0
 
 proc fanout_pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split a list of {iterm x y} into groups of at most the group size, cutting the longer side at the median
-proc fanout_split {loads} {
-    global fanout_group_size
-    if {[llength $loads] <= $fanout_group_size} {
-        return [list $loads]
-    }
+proc fanout_box {loads} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Split a list of {iterm x y} into groups of at most the group size and span, cutting the longer side at the median
+proc fanout_split {loads span} {
+    global fanout_group_size
+    lassign [fanout_box $loads] width height
+    if {[llength $loads] == 1 || ([llength $loads] <= $fanout_group_size && $width + $height <= $span)} {
+        return [list $loads]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [fanout_split [lrange $sorted 0 [expr {$half - 1}]]] [fanout_split [lrange $sorted $half end]]]
+    return [concat [fanout_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [fanout_split [lrange $sorted $half end] $span]]
 }
 
 proc fanout_buffer_net {net} {
@@ -42,10 +55,25 @@ proc fanout_buffer_net {net} {
         }
     }
     set level 0
-    while {[llength $loads] > $fanout_group_size} {
+    set span [ord::microns_to_dbu $::fanout_group_microns]
+    while {1} {
+        lassign [fanout_box $loads] width height
+        if {[llength $loads] <= $fanout_group_size && $width + $height <= $span} {
+            break
+        }
+        set groups [fanout_split $loads $span]
+        if {[llength $groups] == [llength $loads]} {
+            set span [expr {2 * $span}]
+            continue
+        }
         set next {}
         set index 0
-        foreach group [fanout_split $loads] {
+        foreach group $groups {
+            # A lone load goes up to the next level as it is
+            if {[llength $group] == 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
             set name "fanout_${base}_${level}_${index}"
             set group_net [odb::dbNet_create $block "${name}_net"]
             set buffer [odb::dbInst_create $block $fanout_buffer_master $name]
@@ -65,6 +93,7 @@ proc fanout_buffer_net {net} {
             incr index
         }
         set loads $next
+        set span [expr {2 * $span}]
         incr level
     }
     return $level
@@ -101,8 +130,8 @@ foreach net [[ord::get_db_block] getNets] {
             incr count
         }
     }
-    # Clock nets get their tree from the clock tree step
-    if {$clock} {
+    # Clock nets get their tree from the clock tree step, and scan_mode its own below
+    if {$clock || [$net getName] eq "scan_mode"} {
         continue
     }
     if {$count > $::fanout_threshold} {
@@ -111,11 +140,13 @@ foreach net [[ord::get_db_block] getNets] {
         lappend fanout_nets [list $net $count]
     }
 }
+set fanout_buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach entry $fanout_nets {
     lassign $entry net count
     set levels [fanout_buffer_net $net]
     puts "buffer_fanout: [$net getName] $count loads, $levels levels"
 }
+puts "buffer_fanout: [llength $fanout_nets] nets, [expr {[llength [[ord::get_db_block] getInsts]] - $fanout_buffers_before}] buffers"
 
 # SCAN MODE
 # The flow holds scan_mode at 0 by case analysis, and buffer_ports and repair_design pass over a constant net,
