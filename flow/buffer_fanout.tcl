@@ -14,9 +14,10 @@ set ::fanout_spread_microns 1000.0
 # 9 to 16 loads along the whole edge, so every spread net over the limit gets a location tree here.
 set ::fanout_spread_count 8
 
-# Leaf groups span at most this half perimeter, and the limit doubles at each level up, so that the
-# levels of a spread net close towards the middle of its loads rather than on one corner
+# Leaf groups span at most 500 um of half perimeter and upper groups 1000 um. In run 21 the limit doubled at
+# each level, and one buf_4 then drove 1,856 um to 5 loads at 0.73 ns before routing.
 set ::fanout_group_microns 500.0
+set ::fanout_group_limit_microns 1000.0
 
 proc fanout_pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -56,13 +57,19 @@ proc fanout_buffer_net {net} {
     }
     set level 0
     set span [ord::microns_to_dbu $::fanout_group_microns]
+    set limit [ord::microns_to_dbu $::fanout_group_limit_microns]
     while {1} {
         lassign [fanout_box $loads] width height
         if {[llength $loads] <= $fanout_group_size && $width + $height <= $span} {
             break
         }
         set groups [fanout_split $loads $span]
+        # Loads too far apart to share a buffer stay on the net for repair_design's wire buffers, unless
+        # they are over the fanout limit
         if {[llength $groups] == [llength $loads]} {
+            if {[llength $loads] <= $fanout_group_size} {
+                break
+            }
             set span [expr {2 * $span}]
             continue
         }
@@ -93,7 +100,7 @@ proc fanout_buffer_net {net} {
             incr index
         }
         set loads $next
-        set span [expr {2 * $span}]
+        set span [expr {min(2 * $span, max($span, $limit))}]
         incr level
     }
     return $level
