@@ -122,28 +122,93 @@ proc fanout_spread {net} {
     return [ord::dbu_to_microns [expr {$width + $height}]]
 }
 
-set fanout_nets {}
-foreach net [[ord::get_db_block] getNets] {
+# Number of input loads of a net that needs a tree, or 0
+proc fanout_wanted {net} {
     if {[$net getSigType] ne "SIGNAL"} {
-        continue
+        return 0
     }
     set count 0
-    set clock 0
     foreach iterm [$net getITerms] {
+        # Clock nets get their tree from the clock tree step
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set clock 1
+            return 0
         }
         if {[$iterm isInputSignal]} {
             incr count
         }
     }
-    # Clock nets get their tree from the clock tree step, and scan_mode its own below
-    if {$clock || [$net getName] eq "scan_mode"} {
-        continue
+    # scan_mode gets its own tree below
+    if {[$net getName] eq "scan_mode"} {
+        return 0
     }
     if {$count > $::fanout_threshold} {
-        lappend fanout_nets [list $net $count]
-    } elseif {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
+        return $count
+    }
+    if {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
+        return $count
+    }
+    return 0
+}
+
+# INVERTED BROADCASTS
+# Synthesis merges the columns' inverters of the merged window registers as well, and the single inverter
+# sent its output along the edge again from the end of the register's tree (run 22: 4.1 ns from the window
+# flops to the arbiter logic, two trees in a row). An inverter between two spread nets is therefore
+# copied into each leaf group of its loads, and the copies hang on the register's tree.
+set inverters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [[$inst findITerm A] getNet]
+    set inverted [[$inst findITerm Y] getNet]
+    if {$source eq "NULL" || $inverted eq "NULL" || [llength [$inverted getBTerms]] > 0} {
+        continue
+    }
+    if {[fanout_wanted $source] && [fanout_wanted $inverted]} {
+        lappend inverters $inst
+    }
+}
+set inverter_copies 0
+foreach inst $inverters {
+    set block [ord::get_db_block]
+    set source [[$inst findITerm A] getNet]
+    set inverted [[$inst findITerm Y] getNet]
+    set base [string map {/ _ . _ [ _ ] _ \\ _} [$inst getName]]
+    set loads {}
+    foreach iterm [$inverted getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [list $iterm] [fanout_pin_location $iterm]]
+        }
+    }
+    set index 0
+    foreach group [fanout_split $loads [ord::microns_to_dbu $::fanout_group_microns]] {
+        set name "inverted_${base}_${index}"
+        set group_net [odb::dbNet_create $block "${name}_net"]
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group])}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$copy findITerm Y] connect $group_net
+        [$copy findITerm A] connect $source
+        incr index
+    }
+    puts "buffer_fanout: [$inst getName] on [$source getName] copied to $index groups of its [llength $loads] loads"
+    incr inverter_copies $index
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $inverted
+}
+
+set fanout_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set count [fanout_wanted $net]
+    if {$count} {
         lappend fanout_nets [list $net $count]
     }
 }
