@@ -71,7 +71,7 @@ We therefore fixed the fanout in the flow and left the RTL as frozen:
 
 - Every net of more than 8 loads (the SDC's fanout limit) spread over 1,000 um gets a location tree ahead of ``repair_design``, instead of only those over 16 loads (run 21). The three inverted window copies and ``readout_read`` are among them.
 - Leaf groups span at most 500 um of half perimeter and upper groups at most 1,000 um (run 22). A lone load passes to the next level unbuffered, and loads that cannot share a buffer within the limit stay on the source net for ``repair_design``'s wire buffers, unless they are more than eight.
-- An inverter between two such nets is copied into leaf groups of its own loads, and the copies hang on the source's tree (run 23). This undoes in the layout what synthesis merged across the columns: 25 inverters (the window bits, ``seed_valid``, ``readout_clear``, ``active_mode`` and eleven ``spine_event`` bits) become 305 copies.
+- An inverter between two such nets is copied into leaf groups of its own loads, and the copies hang on the source's tree (run 23). This undoes in the layout what synthesis merged across the columns: 25 inverters (the window bits, ``seed_valid``, ``readout_clear``, ``active_mode``, eleven ``spine_event`` bits and one other net) become 305 copies.
 - ``scan_mode`` keeps its own tree of pairs.
 
 In run 21 the span limit doubled at each level, so the top levels of some trees still drove long wires from one ``buf_4`` (1,856 um to five loads of ``readout_clear``, 0.725 ns).
