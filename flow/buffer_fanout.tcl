@@ -7,28 +7,42 @@
 set ::fanout_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::fanout_group_size 8
 set ::fanout_threshold 1000
-set ::fanout_spread_count 16
 set ::fanout_spread_microns 1000.0
+
+# A net over the SDC's fanout limit of 8 is split by repair_design, which groups the loads without regard to
+# distance. Synthesis merges the 32 columns' window registers into one set, and their inverted copies reach
+# 9 to 16 loads along the whole edge, so every spread net over the limit gets a location tree here.
+set ::fanout_spread_count 8
+
+# Leaf groups span at most 500 um of half perimeter and upper groups 1000 um. In run 21 the limit doubled at
+# each level, and one buf_4 then drove 1,856 um to 5 loads at 0.73 ns before routing.
+set ::fanout_group_microns 500.0
+set ::fanout_group_limit_microns 1000.0
 
 proc fanout_pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split a list of {iterm x y} into groups of at most the group size, cutting the longer side at the median
-proc fanout_split {loads} {
-    global fanout_group_size
-    if {[llength $loads] <= $fanout_group_size} {
-        return [list $loads]
-    }
+proc fanout_box {loads} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Split a list of {iterm x y} into groups of at most the group size and span, cutting the longer side at the median
+proc fanout_split {loads span} {
+    global fanout_group_size
+    lassign [fanout_box $loads] width height
+    if {[llength $loads] == 1 || ([llength $loads] <= $fanout_group_size && $width + $height <= $span)} {
+        return [list $loads]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [fanout_split [lrange $sorted 0 [expr {$half - 1}]]] [fanout_split [lrange $sorted $half end]]]
+    return [concat [fanout_split [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [fanout_split [lrange $sorted $half end] $span]]
 }
 
 proc fanout_buffer_net {net} {
@@ -42,10 +56,31 @@ proc fanout_buffer_net {net} {
         }
     }
     set level 0
-    while {[llength $loads] > $fanout_group_size} {
+    set span [ord::microns_to_dbu $::fanout_group_microns]
+    set limit [ord::microns_to_dbu $::fanout_group_limit_microns]
+    while {1} {
+        lassign [fanout_box $loads] width height
+        if {[llength $loads] <= $fanout_group_size && $width + $height <= $span} {
+            break
+        }
+        set groups [fanout_split $loads $span]
+        # Loads too far apart to share a buffer stay on the net for repair_design's wire buffers, unless
+        # they are over the fanout limit
+        if {[llength $groups] == [llength $loads]} {
+            if {[llength $loads] <= $fanout_group_size} {
+                break
+            }
+            set span [expr {2 * $span}]
+            continue
+        }
         set next {}
         set index 0
-        foreach group [fanout_split $loads] {
+        foreach group $groups {
+            # A lone load goes up to the next level as it is
+            if {[llength $group] == 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
             set name "fanout_${base}_${level}_${index}"
             set group_net [odb::dbNet_create $block "${name}_net"]
             set buffer [odb::dbInst_create $block $fanout_buffer_master $name]
@@ -65,6 +100,7 @@ proc fanout_buffer_net {net} {
             incr index
         }
         set loads $next
+        set span [expr {min(2 * $span, max($span, $limit))}]
         incr level
     }
     return $level
@@ -86,36 +122,103 @@ proc fanout_spread {net} {
     return [ord::dbu_to_microns [expr {$width + $height}]]
 }
 
-set fanout_nets {}
-foreach net [[ord::get_db_block] getNets] {
+# Number of input loads of a net that needs a tree, or 0
+proc fanout_wanted {net} {
     if {[$net getSigType] ne "SIGNAL"} {
-        continue
+        return 0
     }
     set count 0
-    set clock 0
     foreach iterm [$net getITerms] {
+        # Clock nets get their tree from the clock tree step
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set clock 1
+            return 0
         }
         if {[$iterm isInputSignal]} {
             incr count
         }
     }
-    # Clock nets get their tree from the clock tree step
-    if {$clock} {
-        continue
+    # scan_mode gets its own tree below
+    if {[$net getName] eq "scan_mode"} {
+        return 0
     }
     if {$count > $::fanout_threshold} {
-        lappend fanout_nets [list $net $count]
-    } elseif {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
+        return $count
+    }
+    if {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
+        return $count
+    }
+    return 0
+}
+
+# INVERTED BROADCASTS
+# Synthesis merges the columns' inverters of the merged window registers as well, and the single inverter
+# sent its output along the edge again from the end of the register's tree (run 22: 4.1 ns from the window
+# flops to the arbiter logic, two trees in a row). An inverter between two spread nets is therefore
+# copied into each leaf group of its loads, and the copies hang on the register's tree.
+set inverters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [[$inst findITerm A] getNet]
+    set inverted [[$inst findITerm Y] getNet]
+    if {$source eq "NULL" || $inverted eq "NULL" || [llength [$inverted getBTerms]] > 0} {
+        continue
+    }
+    if {[fanout_wanted $source] && [fanout_wanted $inverted]} {
+        lappend inverters $inst
+    }
+}
+set inverter_copies 0
+foreach inst $inverters {
+    set block [ord::get_db_block]
+    set source [[$inst findITerm A] getNet]
+    set inverted [[$inst findITerm Y] getNet]
+    set base [string map {/ _ . _ [ _ ] _ \\ _} [$inst getName]]
+    set loads {}
+    foreach iterm [$inverted getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [list $iterm] [fanout_pin_location $iterm]]
+        }
+    }
+    set index 0
+    foreach group [fanout_split $loads [ord::microns_to_dbu $::fanout_group_microns]] {
+        set name "inverted_${base}_${index}"
+        set group_net [odb::dbNet_create $block "${name}_net"]
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group])}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$copy findITerm Y] connect $group_net
+        [$copy findITerm A] connect $source
+        incr index
+    }
+    puts "buffer_fanout: [$inst getName] on [$source getName] copied to $index groups of its [llength $loads] loads"
+    incr inverter_copies $index
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $inverted
+}
+
+set fanout_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set count [fanout_wanted $net]
+    if {$count} {
         lappend fanout_nets [list $net $count]
     }
 }
+set fanout_buffers_before [llength [[ord::get_db_block] getInsts]]
 foreach entry $fanout_nets {
     lassign $entry net count
     set levels [fanout_buffer_net $net]
     puts "buffer_fanout: [$net getName] $count loads, $levels levels"
 }
+puts "buffer_fanout: [llength $fanout_nets] nets, [expr {[llength [[ord::get_db_block] getInsts]] - $fanout_buffers_before}] buffers"
 
 # SCAN MODE
 # The flow holds scan_mode at 0 by case analysis, and buffer_ports and repair_design pass over a constant net,
