@@ -117,6 +117,12 @@ foreach entry $fanout_nets {
     puts "buffer_fanout: [$net getName] $count loads, $levels levels"
 }
 
+# REPAIR BUFFERS
+# repair_design built most fanout trees of sg13g2_buf_1, which spent up to 4 ns of the worst merge paths in
+# run 20 (0.3 to 0.5 ns a stage at 8 loads). The weakest buffer is kept out of the placement repairs that
+# follow in this session.
+set_dont_use sg13g2_buf_1
+
 # SCAN MODE
 # The flow holds scan_mode at 0 by case analysis, and buffer_ports and repair_design pass over a constant net,
 # so in run R1 the port drove its loads across the die unbuffered (3.1 ns slew at the slow corner). Its few
