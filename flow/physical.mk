@@ -19,6 +19,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The stock port buffer is sg13g2_buf_1, which gave the link outputs 0.7 ns slews on their wires to the south edge
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_fanout.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
