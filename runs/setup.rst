@@ -259,8 +259,8 @@ Run times are wall clock at four threads, on a machine shared with other runs.
    * - G24
      - +0.008, 0.050
      - -0.63, -48.2
-     - not read on its own route
-     - not read on its own route
+     - -0.619, -44.6 (own route)
+     - +17.81 (own route)
      - none
      - 6:24, 15:27
    * - G25
@@ -278,13 +278,13 @@ Neither run reaches global route with margin.
 The merge, root and bank paths that limited runs 19 and 20 now pass, and 142 of the 148 endpoints that fail at G25's global route are column arbiter flops (the rest are three second-level tree nodes, two readout pipeline slices and one root pair).
 They combine the arbiter's logic depth with two clock effects: the port budget counts from the mean clock arrival while the arbiter flops are clocked 0.34 ns earlier, and the ``col_ready`` paths launch from flops behind a clock gate whose delay the tap balance does not see.
 Both clock effects belong to the clock work (the gated groups and the tap balance), and they are worth about 0.3 ns on these paths.
-Raising the margin from 0.1 to 0.4 ns (run 25) cut TNS at global route from -48.2 to -33.7 ns but made the worst path 0.2 ns worse (-0.83 against -0.63), so the larger margin does not buy slack where global route takes it.
+On routes of our own with the sign-off SDC, G24 reads -0.619 ns with TNS -44.6 and 208 failing endpoints (187 column arbiters, 19 tree nodes, two readout slices), and G25 -0.829 ns with TNS -28.1 and 148 (142 column arbiters).
+Raising the margin from 0.1 to 0.4 ns (run 25) cleared most of the tree nodes and cut TNS, but made the worst column path 0.2 ns worse, so the larger margin does not buy slack where global route takes it.
 
 Not checked
 -----------
 
 - Detailed routing and sign-off of these runs; setup at the typical and fast corners.
-- G24's global route in our own session (only the flow's reading and the guide-based one exist).
 - Hold at global route: the guide-based session read -0.142 ns in the functional mode, which was not followed up, and the flow's hold repair inserted 1,694 buffers in G24 but 327 in G25.
 - The clock checks (insertion, skew, clock slew) of G24 and G25.
 - Resistance-aware global routing (``-resistance_aware``) and timing-driven placement with the large nets split before placement were not tried.
