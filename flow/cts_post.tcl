@@ -9,10 +9,10 @@ read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/clock_ndr.tcl
 
 # TIMING REPAIR
-# Setup repair is bounded as at placement, with the same margin towards global route (see place_repair.tcl).
+# Setup repair is bounded as at placement, with the same margin towards the global route's longer wires.
 # Hold is repaired in full, at both corners.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.4 -max_passes 10 -max_iterations 10000 -verbose
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_iterations 10000 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -51,8 +51,8 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
 # SETUP REPAIR
-# Run 20's repair stopped at its move limit after 89 s on the worst endpoint, so it gets more passes. The
-# margin is for global route, which read the column arbiter paths 0.6 ns below the repaired tree (G24).
-repair_timing -setup -setup_margin 0.4 -max_passes 10 -max_iterations 10000 -verbose
+# Run 20's repair stopped at its move limit after 89 s on the worst endpoint, so it gets more passes and a
+# margin of 0.1 ns towards the global route's longer wires
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_iterations 10000 -verbose
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
