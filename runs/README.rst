@@ -181,6 +181,96 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 1.10% of tiles
      - not run
      - 128,850 (sign-off size count)
+   * - 21
+     - location trees for every net of more than 8 loads over 1,000 um, leaf groups of at most 500 um
+     - detailed placement
+     - -0.30 after repair, -0.29 placed
+     - -4.1, -1.12 placed
+     - not run
+     - 1.10% of tiles
+     - not run
+     - 128,850
+   * - 22
+     - upper tree groups held to 1,000 um
+     - detailed placement; tree and global route with run 20's clock scripts
+     - -0.30 after repair, -0.22 placed, -0.16 after the tree, -1.01 at global route
+     - -4.1, -1.05 placed, -255 at global route
+     - 0.050 after the tree
+     - none at global route
+     - not run
+     - 128,850
+   * - 23
+     - an inverter between two spread nets copied into its leaf groups
+     - detailed placement
+     - -0.30 after repair, -0.21 placed
+     - -3.6, -0.98 placed
+     - not run
+     - 1.10% of tiles
+     - not run
+     - 128,850
+   * - 27
+     - run 20's placement, the tree as it stood
+     - clock tree
+     - -0.161 after the tree
+     - -0.235
+     - 0.050 after the tree
+     - -
+     - not run
+     - 128,850
+   * - 28
+     - readout gate copies near their flops, taps in scan order, balance on the middle of each tap's range, hold margin 0.1 ns
+     - global route
+     - -0.140 after the tree, -0.939 at global route
+     - -0.204, -250
+     - 0.100 after the tree; -0.117 at global route (42 endpoints)
+     - none
+     - not run
+     - 128,850
+   * - 29
+     - clock wire estimated as the routed trunk, one rib per scan band, gate copies over 60 um
+     - global route
+     - -0.079 after the tree, -1.048 at global route
+     - -0.116, -226
+     - 0.100 after the tree; +0.000 at global route
+     - none
+     - not run
+     - 128,850
+   * - 24
+     - ``buf_1`` kept out of the placement repairs, ``buf_4`` port buffers, ``_1`` drivers of nets over 150 um sized up, setup repair with 10 passes, 10,000 iterations and a 0.1 ns margin
+     - detailed placement
+     - +0.121 after repair, +0.128 placed
+     - 0, 0 placed
+     - not run
+     - 1.17% of tiles
+     - not run
+     - 128,850
+   * - G24
+     - run 24 through the tree and global route; the repair after the tree as at placement
+     - global route
+     - +0.008 after the tree, -0.63 at global route (flow), -0.619 (sign-off SDC; shift +17.81)
+     - 0, -48.2 (flow), -44.6
+     - 0.050 after the tree
+     - none
+     - not run
+     - 128,850
+   * - 25
+     - run 24 with a 0.4 ns setup repair margin
+     - detailed placement
+     - +0.396 after repair, +0.327 placed
+     - 0, 0 placed
+     - not run
+     - 1.17% of tiles
+     - not run
+     - 128,850
+   * - G25
+     - run 25 through the tree and global route; 0.4 ns margin after the tree
+     - global route
+     - +0.052 after the tree, -0.83 at global route (flow), -0.829 (sign-off SDC; shift +17.77)
+     - 0, -33.7 (flow), -28.1
+     - 0.050 after the tree
+     - none
+     - not run
+     - 128,850
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off
@@ -218,4 +308,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 0 router markers
      - 113,780
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``handoff.rst`` (the hand-off views and the own checks' faults).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``handoff.rst`` (the hand-off views and the own checks' faults).
