@@ -74,7 +74,7 @@ We cut a 20 um square around each marker from the checked GDS of the ECO and fro
    * - spot
      - base clip
      - ECO clip
-     - ECO clip with the run put back on its track
+     - patched copy of the ECO database
    * - 24.8, 820.8
      - clean
      - 2 M2.a
@@ -102,8 +102,9 @@ We cut a 20 um square around each marker from the checked GDS of the ECO and fro
 
 Markers on the cut lines of a clip (width, via and enclosure rules on shapes that the cut leaves short) are left out of the table, since they come from the clip itself.
 A clip does not show density, antenna or any rule that reaches past its 10 um margin, and the base GDS still holds the SRAM layout, which the checked GDS of the sign-off does not.
-The last column adds a 0.2 um Metal2 rectangle on the track over each shifted run (and the missing corner square at the SRAM pin) to the clip alone.
-It shows that the shape is the whole cause, and that the patch makes no new marker within the clip.
+For the last column we copied R4's ``eco/6_final.odb``, added a 0.2 um Metal2 rectangle on the track over each shifted run (and the missing corner square at the SRAM pin) to the net's own wire with ``dbWireEncoder append`` and ``addRect``, wrote the DEF (the patch appears as ``RECT``) and streamed it with the flow's own GDS script.
+The same clips of that GDS are clean away from the cut lines, so the shapes are the whole cause and the patch makes no new marker within 10 um.
+Adding the same rectangles to the clips alone gave the same result.
 
 Fix
 ---
@@ -117,9 +118,8 @@ The same step serves the base route, which has the same kind of jog.
 Not done
 --------
 
-- The patch step is not written into the flow, and it was not tried on a copy of R4's database.
-  The clip test adds the shapes to the GDS only, which the sign-off does not allow for wires, so it shows the cause but is not a fix.
-  A test on the database needs the ECO stage again (80 minutes in R4) or a session of its own on R4's ``eco/6_final.odb`` with a new GDS stream.
-- Whether the GDS stream keeps a patch rectangle in a routed wire was not checked.
+- The patch step is not written into the flow.
+  The rectangles on the copy of R4's database were placed by hand at the seven known spots, so they show the repair, not a step that finds the spots by itself.
+- The patched copy was checked in the seven clips only, not by the full deck over the die, and neither LVS nor the rest of the sign-off was run on it.
 - Run R5 had not reached detailed routing's end when this note was written, so its markers are not known.
 - The kit's extra rules are not run (see the sign-off configuration), so this note covers the main rules only.
