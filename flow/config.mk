@@ -36,6 +36,9 @@ export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 export NUM_CORES = 4
 export OR_SEED = 11
 
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # SYNTHESIS
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695

@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) flow/config.mk constraints/aer_top_func.sdc
-FLOW_FLOORPLAN_INPUTS = flow/physical.mk $(wildcard constraints/*) flow/floorplan_size.tcl flow/floorplan.tcl \
+FLOW_FLOORPLAN_INPUTS = flow/physical.mk flow/set_rc.tcl $(wildcard constraints/*) flow/floorplan_size.tcl flow/floorplan.tcl \
 	flow/place_pins.tcl flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl
 FLOW_MACRO_INPUTS = flow/place_macros.tcl flow/cut_rows.tcl flow/pdn.tcl flow/check_grid.tcl
 FLOW_PLACE_INPUTS = flow/scan_stitch.tcl flow/buffer_fanout.tcl flow/place_repair.tcl

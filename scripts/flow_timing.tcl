@@ -6,7 +6,7 @@ if {![info exists ::env(TIMING_DB)] || ![file exists $::env(TIMING_DB)]} {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TIMING_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Functional mode as signoff reads it, with the test inputs held by case analysis
 unset -nocomplain ::env(SCAN_ENABLES_FREE)

@@ -38,7 +38,7 @@ foreach file [list $database $sdc] {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {[sta::find_scene $scene_name] eq "NULL"} {
     stop "no $scene_name corner among [lmap scene [sta::scenes] {$scene name}]"
 }
