@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
-Runs R1 to R3 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database, at four threads.
+Runs R1 to R5 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database, at four threads. Runs C1 and C2 take run 24's placement through the tree and global route.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -271,6 +271,24 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - none
      - not run
      - 128,850
+   * - C1
+     - run 24's placement; column taps clocked up to 0.25 ns late by their share of column registers, column pins 0.3 ns tighter in the repair after the tree (not merged)
+     - global route
+     - +0.004 after the tree, -0.54 at global route (flow), -0.228 (sign-off SDC on the stage's SPEF; shift +17.08)
+     - 0, -33.0 (flow), -3.05
+     - 0.100 after the tree; -0.061 at global route (2 endpoints)
+     - none
+     - not run
+     - 128,850
+   * - C2
+     - C1 with full lead for taps of at least half column registers and 0.1 ns more hold margin on column pins (undone)
+     - clock tree; global route stopped
+     - -0.260 after the tree
+     - -31.7
+     - 0.100 after the tree, 3,603 hold buffers
+     - -
+     - not run
+     - 128,850
    * - R1
      - run 6's RTL; spine, rib and tap clock tree, balance, trunk rule; routing and GDS
      - sign-off
@@ -307,5 +325,23 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - 0 router markers
      - 113,780
+   * - R4
+     - frozen RTL with the fixed outline, ``make signoff`` from a clean checkout (2d45d26); extra DRC rules left out
+     - sign-off
+     - -0.30 after repair, -0.161 after the tree, -0.84 at global route, -0.202 after the ECO (own extraction), -0.580 sign-off
+     - -3.6, -0.235, -234, -1.65, -118.2
+     - 0.050 after the tree; +0.041 after the ECO; sign-off passes (+0.075 fast)
+     - none
+     - 7 Metal2 markers (main rules); LVS clean
+     - 128,846
+   * - R5
+     - bd13b8b from a clean checkout: location trees, setup sizing and repair, reworked clock tree
+     - running at this record
+     - +0.036 after repair, +0.085 after the tree, -0.55 at global route (flow), -0.257 (sign-off SDC on the stage's SPEF)
+     - 0 after repair, 0 after the tree, -42.5, -7.33
+     - 0.100 after the tree; +0.083 at global route
+     - none
+     - -
+     - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``handoff.rst`` (the hand-off views and the own checks' faults).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 and R5), ``handoff.rst`` (the hand-off views and the own checks' faults).
