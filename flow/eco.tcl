@@ -39,6 +39,8 @@ report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_before_drv.rpt
 
 # SNAPSHOT
+# Fill goes first, so that the count of removed cells sees only the repair's
+remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -47,7 +49,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Setup repair is left to the earlier stages: here repair_timing -setup stopped in an ODB journal assertion
 # (commitEco) after 50 moves that had not moved the worst slack.
-remove_fillers
+# The flow's layer ranges and adjustments, which a new session does not have, so that the touched nets
+# and the trunk nets get the same guides as in the route stage
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
