@@ -95,6 +95,14 @@ With the flow's own extraction read once per corner at those units, the flow's s
 which is sign-off's figure.
 ``flow/set_rc.tcl`` now scales each corner's capacitance in every stage's estimates, and ``flow/eco.tcl`` reads its extraction per corner, so placement, tree and ECO repairs see the load that sign-off sees (80adc23, after R5 had started).
 
+The ECO stage
+-------------
+
+R5's ECO stage printed ``eco: 44 cells added, 13 resized, 553810 removed``: the snapshot of cells was taken with the fillers in place, so a base that needs no repair would still be routed again.
+The fillers now go before the snapshot (8d19c1e).
+The ECO session also never sourced ``flow/fastroute.tcl``, so its incremental global route had none of the route stage's layer ranges (signal Metal2 to TopMetal1, clock Metal4 and Metal5) and adjustments; it now does.
+Whether that caused R4's minimum-area items in the routing check is not yet shown.
+
 Not run or not checked
 ----------------------
 
