@@ -176,7 +176,7 @@ Its lines by class:
      - ``1.2286e+05 cells (at most 96000)``
      - open, listed
    * - lock
-     - N/A, ``there is no ../shared/lock, so nothing was compared``
+     - N/A: the clone lay outside the project's home, so no lock was compared
      - the clone lay outside the project's home; the lock passed in the landing runs
    * - design, structure, placement, equiv, bench, crossings, coverage, grid, lvs, antenna, rtl, macros, gatesim, power, parasitics, corners, constrained, exceptions, sdc, ir, routing, mutants
      - passed
