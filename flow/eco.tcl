@@ -47,13 +47,17 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup repair is left to the earlier stages: here repair_timing -setup stopped in an ODB journal assertion
-# (commitEco) after 50 moves that had not moved the worst slack.
 # The flow's layer ranges and adjustments, which a new session does not have, so that the touched nets
 # and the trunk nets get the same guides as in the route stage
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
+
+# Setup repair only resizes. With buffering on a routed database it stopped in an ODB journal assertion
+# (commitEco), and a resized cell keeps its nets, so the extracted parasitics stay valid.
+repair_timing -setup -setup_margin 0 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # CHANGES
