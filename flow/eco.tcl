@@ -1,4 +1,3 @@
-# Routed ECO: slew and hold repair on the routed database with extracted parasitics, then a new detailed route
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
@@ -28,6 +27,141 @@ proc read_corner_spefs {spef} {
     }
 }
 
+proc net_terms {net} {
+    list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
+}
+
+proc has_extension {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc add_terms {encoder terms} {
+    foreach {opcode term} $terms {
+        if {$opcode == $odb::dbWireDecoder_ITERM} {
+            $encoder addITerm $term
+        } else {
+            $encoder addBTerm $term
+        }
+    }
+}
+
+proc split_wire {net} {
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    set layer NULL
+    set type ROUTED
+    set rule NULL
+    set point {}
+    set pending {}
+    set fresh 1
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+            set layer [$decoder getLayer]
+            if {[$decoder getWireType] ne "NONE"} {
+                set type [$decoder getWireType]
+            }
+            set rule NULL
+            if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                $decoder next
+                set rule [[$decoder getRule] getNonDefaultRule]
+            }
+            set point {}
+            set pending {}
+            set fresh 1
+        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {$point ne {} && $next ne $point} {
+                lappend items [list segment $layer $type $rule $point $next $pending {}]
+                set pending {}
+                set fresh 0
+            }
+            set point $next
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            set bottom [$via getBottomLayer]
+            lappend items [list $opcode $bottom $type $rule $point $via $pending {}]
+            set pending {}
+            set fresh 0
+            set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set id [$decoder getJunctionId]
+            lappend items [list rect $layer $type $rule $point [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] {} {}]
+        } elseif {$opcode == $odb::dbWireDecoder_ITERM || $opcode == $odb::dbWireDecoder_BTERM} {
+            set term [expr {$opcode == $odb::dbWireDecoder_ITERM ? [$decoder getITerm] : [$decoder getBTerm]}]
+            if {$fresh} {
+                lappend pending $opcode $term
+            } else {
+                set last [lindex $items end]
+                lset items end 7 [concat [lindex $last 7] [list $opcode $term]]
+            }
+        } else {
+            return 0
+        }
+    }
+    if {$pending ne {}} {
+        return 0
+    }
+    set net_type [$net getWireType]
+    odb::dbWire_destroy $wire
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach item $items {
+        lassign $item kind layer type rule point value before after
+        set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+        if {$layer_rule eq "NULL"} {
+            $encoder newPath $layer $type
+        } else {
+            $encoder newPath $layer $type $layer_rule
+        }
+        $encoder addPoint {*}$point
+        add_terms $encoder $before
+        if {$kind eq "segment"} {
+            $encoder addPoint {*}$value
+        } elseif {$kind eq "rect"} {
+            $encoder addRect {*}$value
+        } elseif {$kind == $odb::dbWireDecoder_TECH_VIA} {
+            $encoder addTechVia $value
+        } else {
+            $encoder addVia $value
+        }
+        add_terms $encoder $after
+    }
+    $encoder end
+    $net setWireType $net_type
+    return 1
+}
+
+proc route_nets {route_args} {
+    if {[catch {detailed_route {*}$route_args} message]} {
+        return "detailed_route stopped: $message"
+    }
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        if {[catch {detailed_route {*}$route_args} message]} {
+            return "detailed_route stopped: $message"
+        }
+        incr rounds
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        return "$violations violations"
+    }
+    if {![design_is_routed]} {
+        return "unrouted nets"
+    }
+    return ""
+}
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -39,74 +173,129 @@ report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_before_drv.rpt
 
 # SNAPSHOT
-# Fill goes first, so that the count of removed cells sees only the repair's
+# Fill goes first, so that the comparison sees only the repair's cells
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set cells_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set terms_before [$net getName] [net_terms $net]
+    }
 }
 
 # REPAIR
-# Setup repair is left to the earlier stages: here repair_timing -setup stopped in an ODB journal assertion
-# (commitEco) after 50 moves that had not moved the worst slack.
 # The flow's layer ranges and adjustments, which a new session does not have, so that the touched nets
 # and the trunk nets get the same guides as in the route stage
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
+
+# Setup repair only resizes. With buffering on a routed database it stopped in an ODB journal assertion
+# (commitEco), and a resized cell keeps its nets, so the extracted parasitics stay valid.
+repair_timing -setup -setup_margin 0 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
+    lassign [dict get $cells_before $name] master location orient status
+    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # CHANGES
 set added 0
 set resized 0
+set moved 0
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
         incr added
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        incr resized
+    } else {
+        lassign [dict get $cells_before $name] master location orient
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            incr moved
+        } else {
+            continue
+        }
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
     }
 }
 set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
-puts "eco: $added cells added, $resized resized, $removed removed"
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
 
-# A repair that changed nothing leaves the routed wires as they are, which saves a full detailed route
-if {$added + $resized + $removed == 0} {
-    puts "eco: the repair changed no cell, so the routed wires are kept"
+# A repair that changed nothing leaves the routed wires as they are
+if {[dict size $touched] == 0} {
+    puts "eco: the repair changed no net, so the routed wires are kept"
 } else {
-    # LEGALIZATION
-    # Cells that the repair left alone are locked, so that only new and resized cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            continue
-        }
-        lassign [dict get $cells_before $name] master status
-        if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
     # WIRES
-    # The router reads its own routed wires back wrongly (DRT-1010 non-orthogonal wires at off-grid macro and port
-    # pins, and about a million shorts on untouched nets in a trial on run R1), so every signal wire is removed
-    # and the design is routed again on the global routes, which the incremental global route updates for the
-    # nets that the repair changed.
-    set cleared 0
+    # Only the touched nets lose their wires, and the router reads every other wire back and keeps it.
+    # It misreads a wire that ends in an extended point, which its access to an off-grid SRAM pin or port
+    # leaves, as a diagonal segment and stops (DRT-1010), so such wires are routed again too.
+    set extended 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
+            && [has_extension [$net getWire]]} {
+            dict set touched [$net getName] $net
+            incr extended
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: incremental route of [dict size $touched] nets, $extended of them at off-grid pins"
+
+    # The router also takes the layer after a via that steps down inside a path to be the via's top layer,
+    # which drew kept wires on the wrong layer (1.2 million shorts and minimum-area markers in the first
+    # pass on R5). Each kept wire is therefore written again with one path per segment and per via, as DEF
+    # readers give it.
+    set kept 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+            if {![split_wire $net]} {
+                utl::error FLW 32 "the wire of [$net getName] has an opcode that the ECO cannot rewrite"
+            }
+            incr kept
         }
     }
-    puts "eco: $cleared nets to route"
+    puts "eco: $kept routed nets kept"
 
     # ROUTING
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -114,17 +303,32 @@ if {$added + $resized + $removed == 0} {
     if {[env_var_exists_and_non_empty OR_SEED]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
-    detailed_route {*}$route_args
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr antenna_rounds
+    set failure [route_nets $route_args]
+
+    # A full route is the fallback for an incremental route that fails. It takes about 25 minutes of
+    # detailed route at eight threads and redraws every net but the FIXED trunk nets.
+    if {$failure eq ""} {
+        puts "eco: the incremental route is clean"
+    } else {
+        puts "eco: the incremental route ended with $failure, so every net is routed again"
+        set cleared 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: full route of $cleared nets"
+        set failure [route_nets $route_args]
+        if {![design_is_routed]} {
+            utl::error FLW 30 "the ECO left unrouted nets"
+        } elseif {$failure ne ""} {
+            utl::warn FLW 31 "the full route of the ECO ended with $failure"
+        } else {
+            puts "eco: the full route is clean"
+        }
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-    if {![design_is_routed]} {
-        utl::error FLW 30 "the ECO left unrouted nets"
-    }
 }
 
 # FILL
