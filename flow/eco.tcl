@@ -52,13 +52,12 @@ proc add_terms {encoder terms} {
     }
 }
 
-proc split_wire {net} {
+proc split_wire {net type} {
     set wire [$net getWire]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set items {}
     set layer NULL
-    set type ROUTED
     set rule NULL
     set point {}
     set pending {}
@@ -66,9 +65,6 @@ proc split_wire {net} {
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         if {$opcode <= $odb::dbWireDecoder_VWIRE} {
             set layer [$decoder getLayer]
-            if {[$decoder getWireType] ne "NONE"} {
-                set type [$decoder getWireType]
-            }
             set rule NULL
             if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
                 $decoder next
@@ -110,7 +106,6 @@ proc split_wire {net} {
     if {$pending ne {}} {
         return 0
     }
-    set net_type [$net getWireType]
     odb::dbWire_destroy $wire
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
@@ -136,7 +131,7 @@ proc split_wire {net} {
         add_terms $encoder $after
     }
     $encoder end
-    $net setWireType $net_type
+    $net setWireType $type
     return 1
 }
 
@@ -285,17 +280,18 @@ if {[dict size $touched] == 0} {
     # The router also takes the layer after a via that steps down inside a path to be the via's top layer,
     # which drew kept wires on the wrong layer (1.2 million shorts and minimum-area markers in the first
     # pass on R5). Each kept wire is therefore written again with one path per segment and per via, as DEF
-    # readers give it.
-    set kept 0
+    # readers give it. Kept wires are FIXED while the touched nets are routed, because the router reads
+    # 169,000 minimum-area markers at via stacks of R5's own base route and cannot repair them there.
+    set kept {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            if {![split_wire $net]} {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+            if {![split_wire $net FIXED]} {
                 utl::error FLW 32 "the wire of [$net getName] has an opcode that the ECO cannot rewrite"
             }
-            incr kept
+            lappend kept $net
         }
     }
-    puts "eco: $kept routed nets kept"
+    puts "eco: [llength $kept] routed nets kept"
 
     # ROUTING
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -304,6 +300,11 @@ if {[dict size $touched] == 0} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
     set failure [route_nets $route_args]
+    foreach net $kept {
+        if {[$net getWire] ne "NULL"} {
+            split_wire $net ROUTED
+        }
+    }
 
     # A full route is the fallback for an incremental route that fails. It takes about 25 minutes of
     # detailed route at eight threads and redraws every net but the FIXED trunk nets.
