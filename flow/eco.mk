@@ -10,6 +10,10 @@ ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 # keeps its wires.
 ECO_HOLD_MARGIN = 0.03
 
+# The incremental route keeps every wire that the repair did not touch. It is not the default until it has
+# ended clean on a whole design; the full route redraws every signal net.
+ECO_ROUTE = full
+
 .PHONY: flow-eco flow-eco-run
 
 flow-eco: flow-finish
@@ -22,7 +26,7 @@ flow-eco: flow-finish
 
 flow-eco-run:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
 		ECO_SOURCE_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(FLOW_RESULTS)/6_final.sdc
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

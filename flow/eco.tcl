@@ -258,60 +258,81 @@ puts "eco: $added cells added, $resized resized, $moved moved, $removed removed,
 if {[dict size $touched] == 0} {
     puts "eco: the repair changed no net, so the routed wires are kept"
 } else {
-    # WIRES
-    # Only the touched nets lose their wires, and the router reads every other wire back and keeps it.
-    # It misreads a wire that ends in an extended point, which its access to an off-grid SRAM pin or port
-    # leaves, as a diagonal segment and stops (DRT-1010), so such wires are routed again too.
-    set extended 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
-            && [has_extension [$net getWire]]} {
-            dict set touched [$net getName] $net
-            incr extended
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: incremental route of [dict size $touched] nets, $extended of them at off-grid pins"
-
-    # The router also takes the layer after a via that steps down inside a path to be the via's top layer,
-    # which drew kept wires on the wrong layer (1.2 million shorts and minimum-area markers in the first
-    # pass on R5). Each kept wire is therefore written again with one path per segment and per via, as DEF
-    # readers give it. Kept wires are FIXED while the touched nets are routed, because the router reads
-    # 169,000 minimum-area markers at via stacks of R5's own base route and cannot repair them there.
-    set kept {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
-            if {![split_wire $net FIXED]} {
-                utl::error FLW 32 "the wire of [$net getName] has an opcode that the ECO cannot rewrite"
-            }
-            lappend kept $net
-        }
-    }
-    puts "eco: [llength $kept] routed nets kept"
-
-    # ROUTING
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty OR_SEED]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
-    set failure [route_nets $route_args]
-    foreach net $kept {
-        if {[$net getWire] ne "NULL"} {
-            split_wire $net ROUTED
+    set failure "no incremental route"
+    if {$::env(ECO_ROUTE) eq "incremental"} {
+        # INCREMENTAL ROUTE
+        # Only the touched nets lose their wires, and the router reads every other wire back. It misreads a
+        # wire that ends in an extended point, which its access to an off-grid SRAM pin or port leaves, as a
+        # diagonal segment and stops (DRT-1010), so such wires are routed again too.
+        set extended 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
+                && [has_extension [$net getWire]]} {
+                dict set touched [$net getName] $net
+                incr extended
+            }
+        }
+        foreach net [dict values $touched] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: incremental route of [dict size $touched] nets, $extended of them at off-grid pins"
+
+        # The router also takes the layer after a via that steps down inside a path to be the via's top
+        # layer, which drew kept wires on the wrong layer (1.2 million shorts and minimum-area markers in the
+        # first pass on R5). Each kept wire is therefore written again with one path per segment and per via,
+        # as DEF readers give it. Kept wires are FIXED while the touched nets are routed, because the router
+        # read 169,000 minimum-area markers at via stacks of R5's base route and could not repair them.
+        set kept {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+                if {![split_wire $net FIXED]} {
+                    utl::error FLW 32 "the wire of [$net getName] has an opcode that the ECO cannot rewrite"
+                }
+                lappend kept $net
+            }
+        }
+        puts "eco: [llength $kept] routed nets kept"
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+        set failure [route_nets $route_args]
+
+        # A kept wire that blocks a moved or new pin cannot be moved while it is FIXED, so the nets named in
+        # the remaining markers are released and routed once more
+        if {[string match "*violations" $failure]} {
+            set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+            set released 0
+            foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getWireType] eq "FIXED" && $net in $kept} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr released
+                }
+            }
+            close $report
+            puts "eco: the incremental route ended with $failure, so $released kept nets are routed again"
+            set failure [route_nets $route_args]
+        }
+        foreach net $kept {
+            if {[$net getWire] ne "NULL"} {
+                split_wire $net ROUTED
+            }
+        }
+        if {$failure eq ""} {
+            puts "eco: the incremental route is clean"
+        } else {
+            puts "eco: the incremental route ended with $failure"
         }
     }
 
-    # A full route is the fallback for an incremental route that fails. It takes about 25 minutes of
-    # detailed route at eight threads and redraws every net but the FIXED trunk nets.
-    if {$failure eq ""} {
-        puts "eco: the incremental route is clean"
-    } else {
-        puts "eco: the incremental route ended with $failure, so every net is routed again"
+    # FULL ROUTE
+    # The default, and the fallback for an incremental route that fails. It takes about 25 minutes of
+    # detailed route at eight threads and redraws every net but FIXED trunk nets.
+    if {$failure ne ""} {
         set cleared 0
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
@@ -320,6 +341,9 @@ if {[dict size $touched] == 0} {
             }
         }
         puts "eco: full route of $cleared nets"
+        if {$::env(ECO_ROUTE) ne "incremental"} {
+            global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+        }
         set failure [route_nets $route_args]
         if {![design_is_routed]} {
             utl::error FLW 30 "the ECO left unrouted nets"
