@@ -31,110 +31,6 @@ proc net_terms {net} {
     list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
 }
 
-proc has_extension {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc add_terms {encoder terms} {
-    foreach {opcode term} $terms {
-        if {$opcode == $odb::dbWireDecoder_ITERM} {
-            $encoder addITerm $term
-        } else {
-            $encoder addBTerm $term
-        }
-    }
-}
-
-proc split_wire {net type} {
-    set wire [$net getWire]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set items {}
-    set layer NULL
-    set rule NULL
-    set point {}
-    set pending {}
-    set fresh 1
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode <= $odb::dbWireDecoder_VWIRE} {
-            set layer [$decoder getLayer]
-            set rule NULL
-            if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                $decoder next
-                set rule [[$decoder getRule] getNonDefaultRule]
-            }
-            set point {}
-            set pending {}
-            set fresh 1
-        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-            set next [lrange [$decoder getPoint] 0 1]
-            if {$point ne {} && $next ne $point} {
-                lappend items [list segment $layer $type $rule $point $next $pending {}]
-                set pending {}
-                set fresh 0
-            }
-            set point $next
-        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            set bottom [$via getBottomLayer]
-            lappend items [list $opcode $bottom $type $rule $point $via $pending {}]
-            set pending {}
-            set fresh 0
-            set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            set id [$decoder getJunctionId]
-            lappend items [list rect $layer $type $rule $point [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] {} {}]
-        } elseif {$opcode == $odb::dbWireDecoder_ITERM || $opcode == $odb::dbWireDecoder_BTERM} {
-            set term [expr {$opcode == $odb::dbWireDecoder_ITERM ? [$decoder getITerm] : [$decoder getBTerm]}]
-            if {$fresh} {
-                lappend pending $opcode $term
-            } else {
-                set last [lindex $items end]
-                lset items end 7 [concat [lindex $last 7] [list $opcode $term]]
-            }
-        } else {
-            return 0
-        }
-    }
-    if {$pending ne {}} {
-        return 0
-    }
-    odb::dbWire_destroy $wire
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    foreach item $items {
-        lassign $item kind layer type rule point value before after
-        set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
-        if {$layer_rule eq "NULL"} {
-            $encoder newPath $layer $type
-        } else {
-            $encoder newPath $layer $type $layer_rule
-        }
-        $encoder addPoint {*}$point
-        add_terms $encoder $before
-        if {$kind eq "segment"} {
-            $encoder addPoint {*}$value
-        } elseif {$kind eq "rect"} {
-            $encoder addRect {*}$value
-        } elseif {$kind == $odb::dbWireDecoder_TECH_VIA} {
-            $encoder addTechVia $value
-        } else {
-            $encoder addVia $value
-        }
-        add_terms $encoder $after
-    }
-    $encoder end
-    $net setWireType $type
-    return 1
-}
-
 proc route_nets {route_args} {
     if {[catch {detailed_route {*}$route_args} message]} {
         return "detailed_route stopped: $message"
@@ -158,9 +54,12 @@ proc route_nets {route_args} {
 }
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
+# The extractor orders every net's wire again in place, and the router misreads wires so ordered (a via
+# that steps down inside a path is read as stepping up, a point extension at an off-grid pin as a
+# diagonal) and flags their via stacks for minimum area. The base is therefore extracted in a session of
+# its own, and this session reads only the SPEF.
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
+    >& $::env(LOG_DIR)/6_0_eco_extract.log
 read_corner_spefs $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -265,63 +164,16 @@ if {[dict size $touched] == 0} {
     set failure "no incremental route"
     if {$::env(ECO_ROUTE) eq "incremental"} {
         # INCREMENTAL ROUTE
-        # Only the touched nets lose their wires, and the router reads every other wire back. It misreads a
-        # wire that ends in an extended point, which its access to an off-grid SRAM pin or port leaves, as a
-        # diagonal segment and stops (DRT-1010), so such wires are routed again too.
-        set extended 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
-                && [has_extension [$net getWire]]} {
-                dict set touched [$net getName] $net
-                incr extended
-            }
-        }
+        # Only the touched nets lose their wires. The router reads every other wire back and keeps it
+        # unless it meets a violation.
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "eco: incremental route of [dict size $touched] nets, $extended of them at off-grid pins"
-
-        # The router also takes the layer after a via that steps down inside a path to be the via's top
-        # layer, which drew kept wires on the wrong layer (1.2 million shorts and minimum-area markers in the
-        # first pass on R5). Each kept wire is therefore written again with one path per segment and per via,
-        # as DEF readers give it. Kept wires are FIXED while the touched nets are routed, because the router
-        # read 169,000 minimum-area markers at via stacks of R5's base route and could not repair them.
-        set kept {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
-                if {![split_wire $net FIXED]} {
-                    utl::error FLW 32 "the wire of [$net getName] has an opcode that the ECO cannot rewrite"
-                }
-                lappend kept $net
-            }
-        }
-        puts "eco: [llength $kept] routed nets kept"
+        puts "eco: incremental route of [dict size $touched] nets"
         global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
         set failure [route_nets $route_args]
-
-        # A kept wire that blocks a moved or new pin cannot be moved while it is FIXED, so the nets named in
-        # the remaining markers are released and routed once more
-        if {[string match "*violations" $failure]} {
-            set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-            set released 0
-            foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getWireType] eq "FIXED" && $net in $kept} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr released
-                }
-            }
-            close $report
-            puts "eco: the incremental route ended with $failure, so $released kept nets are routed again"
-            set failure [route_nets $route_args]
-        }
-        foreach net $kept {
-            if {[$net getWire] ne "NULL"} {
-                split_wire $net ROUTED
-            }
-        }
         if {$failure eq ""} {
             puts "eco: the incremental route is clean"
         } else {
@@ -330,8 +182,8 @@ if {[dict size $touched] == 0} {
     }
 
     # FULL ROUTE
-    # The default, and the fallback for an incremental route that fails. It takes about 25 minutes of
-    # detailed route at eight threads and redraws every net but FIXED trunk nets.
+    # The fallback for an incremental route that fails. It takes about 25 minutes of detailed route at
+    # eight threads and redraws every net but FIXED trunk nets.
     if {$failure ne ""} {
         set cleared 0
         foreach net [$block getNets] {
@@ -362,6 +214,10 @@ global_connect
 check_placement -verbose
 
 # RESULT
+# The database is written before the extraction, which reorders the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_corner_spefs $::env(RESULTS_DIR)/eco_after.spef
@@ -369,5 +225,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_after_drv.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
