@@ -1,4 +1,3 @@
-# Routed ECO: slew and hold repair on the routed database with extracted parasitics, then a new detailed route
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
@@ -28,10 +27,39 @@ proc read_corner_spefs {spef} {
     }
 }
 
+proc net_terms {net} {
+    list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
+}
+
+proc route_nets {route_args} {
+    if {[catch {detailed_route {*}$route_args} message]} {
+        return "detailed_route stopped: $message"
+    }
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        if {[catch {detailed_route {*}$route_args} message]} {
+            return "detailed_route stopped: $message"
+        }
+        incr rounds
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        return "$violations violations"
+    }
+    if {![design_is_routed]} {
+        return "unrouted nets"
+    }
+    return ""
+}
+
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
+# The extractor orders every net's wire again in place, and the router misreads wires so ordered (a via
+# that steps down inside a path is read as stepping up, a point extension at an off-grid pin as a
+# diagonal) and flags their via stacks for minimum area. The base is therefore extracted in a session of
+# its own, and this session reads only the SPEF.
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
+    >& $::env(LOG_DIR)/6_0_eco_extract.log
 read_corner_spefs $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -39,11 +67,18 @@ report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_before_drv.rpt
 
 # SNAPSHOT
-# Fill goes first, so that the count of removed cells sees only the repair's
+# Fill goes first, so that the comparison sees only the repair's cells
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set cells_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set terms_before [$net getName] [net_terms $net]
+    }
 }
 
 # REPAIR
@@ -60,75 +95,117 @@ repair_timing -setup -setup_margin 0 -sequence sizeup -skip_pin_swap -skip_gate_
     -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
+    lassign [dict get $cells_before $name] master location orient status
+    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # CHANGES
 set added 0
 set resized 0
+set moved 0
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
         incr added
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        incr resized
+    } else {
+        lassign [dict get $cells_before $name] master location orient
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            incr moved
+        } else {
+            continue
+        }
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
     }
 }
 set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
-puts "eco: $added cells added, $resized resized, $removed removed"
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
 
-# A repair that changed nothing leaves the routed wires as they are, which saves a full detailed route
-if {$added + $resized + $removed == 0} {
-    puts "eco: the repair changed no cell, so the routed wires are kept"
+# A repair that changed nothing leaves the routed wires as they are
+if {[dict size $touched] == 0} {
+    puts "eco: the repair changed no net, so the routed wires are kept"
 } else {
-    # LEGALIZATION
-    # Cells that the repair left alone are locked, so that only new and resized cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            continue
-        }
-        lassign [dict get $cells_before $name] master status
-        if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # WIRES
-    # The router reads its own routed wires back wrongly (DRT-1010 non-orthogonal wires at off-grid macro and port
-    # pins, and about a million shorts on untouched nets in a trial on run R1), so every signal wire is removed
-    # and the design is routed again on the global routes, which the incremental global route updates for the
-    # nets that the repair changed.
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "eco: $cleared nets to route"
-
-    # ROUTING
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty OR_SEED]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
-    detailed_route {*}$route_args
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr antenna_rounds
+    set failure "no incremental route"
+    if {$::env(ECO_ROUTE) eq "incremental"} {
+        # INCREMENTAL ROUTE
+        # Only the touched nets lose their wires. The router reads every other wire back and keeps it
+        # unless it meets a violation.
+        foreach net [dict values $touched] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: incremental route of [dict size $touched] nets"
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+        set failure [route_nets $route_args]
+        if {$failure eq ""} {
+            puts "eco: the incremental route is clean"
+        } else {
+            puts "eco: the incremental route ended with $failure"
+        }
+    }
+
+    # FULL ROUTE
+    # The fallback for an incremental route that fails. It takes about 25 minutes of detailed route at
+    # eight threads and redraws every net but FIXED trunk nets.
+    if {$failure ne ""} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: full route of $cleared nets"
+        if {$::env(ECO_ROUTE) ne "incremental"} {
+            global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+        }
+        set failure [route_nets $route_args]
+        if {![design_is_routed]} {
+            utl::error FLW 30 "the ECO left unrouted nets"
+        } elseif {$failure ne ""} {
+            utl::warn FLW 31 "the full route of the ECO ended with $failure"
+        } else {
+            puts "eco: the full route is clean"
+        }
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-    if {![design_is_routed]} {
-        utl::error FLW 30 "the ECO left unrouted nets"
-    }
 }
 
 # FILL
@@ -137,6 +214,10 @@ global_connect
 check_placement -verbose
 
 # RESULT
+# The database is written before the extraction, which reorders the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_corner_spefs $::env(RESULTS_DIR)/eco_after.spef
@@ -144,5 +225,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_after_drv.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
