@@ -38,11 +38,14 @@ ci-flow: flow-place flow-check flow-early four-state scan-flush
 # The command judges the routed design; the project's own checks cover what it does not measure
 checks: flow-check four-state scan-flush clock-check trunk-check
 
-# Both halves run even when one fails, and the target fails if either did
+# Both halves run side by side and to the end, and the target fails if either did
 signoff: flow-eco
+	mkdir -p build/checks
 	status=0; \
-	$(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) || status=1; \
+	$(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) > build/checks/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/checks.log; \
 	exit $$status
 
 clean:
