@@ -2,7 +2,7 @@
 # The ECO reads the routed base variant and writes its own variant, from which the final views and the GDS
 # are made. It is redone when the finished stage's input digest or its own files change.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aer_top/eco
-ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/eco.mk flow/fastroute.tcl flow/global_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_finish.tcl flow/eco_restore.py flow/corner_spef.tcl flow/eco.mk flow/fastroute.tcl flow/global_route.tcl
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 
 # The tree's hold repair keeps 0.1 ns for the step from placement estimates to routed parasitics. Here the
@@ -29,6 +29,8 @@ flow-eco-run:
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
 		ECO_SOURCE_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(FLOW_RESULTS)/6_final.sdc
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
+		ECO_SOURCE_DEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 

@@ -1,31 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/corner_spef.tcl
 read_db $::env(ECO_SOURCE_DB)
 read_sdc $::env(ECO_SOURCE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# Sign-off reads the slow corner with the maximum RC and the fast corner with the minimum, the extracted
-# capacitance times 1.12 and 0.88 (as in set_rc.tcl), so each corner gets a copy with that C_UNIT
-proc read_corner_spefs {spef} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set in [open $spef]
-        set out [open $spef.$corner w]
-        while {[gets $in line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                puts $out "*C_UNIT [expr {$value * $scale}] $unit"
-                break
-            }
-            puts $out $line
-        }
-        fcopy $in $out
-        close $in
-        close $out
-        read_spef -corner $corner $spef.$corner
-    }
-}
 
 proc net_terms {net} {
     list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
@@ -214,14 +195,6 @@ global_connect
 check_placement -verbose
 
 # RESULT
-# The database is written before the extraction, which reorders the wires
+# The extraction reorders the wires in place, so it runs after the database is written, in eco_finish.tcl
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-read_corner_spefs $::env(RESULTS_DIR)/eco_after.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_after_drv.rpt
