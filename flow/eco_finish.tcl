@@ -48,10 +48,18 @@ proc broken_nets {block} {
 # BROKEN WIRES
 # The router reads back the kept wires of nets with a non-default rule and can write some of them with a
 # path of one point in place of a segment; in R6 this left the clk port's Metal4 stub out, and the port
-# open. Such nets get the routed base's wiring again, provided that their cells are the base's.
+# open. It also redrew trunk nets that the repair did not touch (clk_rib_band_north_west in R6, 0.10 ns
+# slower, which broke hold by 0.11 ns). Such nets and every trunk net get the routed base's wiring again,
+# provided that their cells are the base's.
 set orient_names {R0 N R180 S MY FN MX FS R90 W R270 E MYR90 FW MXR90 FE}
 set broken [broken_nets $block]
 puts "eco: [llength $broken] nets with a path of one point"
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $broken $net] < 0} {
+        lappend broken $net
+    }
+}
+puts "eco: [llength $broken] nets to take from the base, trunk nets included"
 if {[llength $broken] > 0} {
     set listing [open $::env(RESULTS_DIR)/eco_broken.txt w]
     foreach net $broken {
