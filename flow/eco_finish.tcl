@@ -73,7 +73,35 @@ if {[llength $broken] > 0} {
     }
     close $listing
     exec python3 $::env(FLOW_DIR)/eco_restore.py $::env(RESULTS_DIR)/eco_broken.txt $::env(ECO_SOURCE_DEF) \
-        $::env(RESULTS_DIR)/eco_restore.def >@ stdout
+        $::env(RESULTS_DIR)/eco_restore.def $::env(RESULTS_DIR)/eco_diodes.txt >@ stdout
+
+    # Diodes that the ECO's antenna repair put on these nets go with their wires, and filler takes their place
+    set fillers [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} \
+        [lmap name $::env(FILL_CELLS) {[ord::get_db] findMaster $name}]]
+    set diodes [open $::env(RESULTS_DIR)/eco_diodes.txt]
+    set count 0
+    while {[gets $diodes name] >= 0} {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set width [[$inst getMaster] getWidth]
+        odb::dbInst_destroy $inst
+        foreach filler $fillers {
+            while {[$filler getWidth] <= $width} {
+                set cell [odb::dbInst_create $block $filler eco_diode_fill_[incr count]]
+                $cell setOrient $orient
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                set x [expr {$x + [$filler getWidth]}]
+                set width [expr {$width - [$filler getWidth]}]
+            }
+        }
+        if {$width != 0} {
+            utl::error FLW 34 "no filler fits the place of $name"
+        }
+    }
+    close $diodes
+    global_connect
     foreach net $broken {
         odb::dbWire_destroy [$net getWire]
     }

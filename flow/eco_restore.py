@@ -2,7 +2,8 @@
 
 Reads the list that flow/eco_finish.tcl writes (one net per line: name, then inst master x y orient
 for each instance on it) and the routed base's DEF. A net is restored only if its terminals and every
-instance on it are the same as in the base; any other listed net is an error.
+instance on it are the same as in the base, apart from antenna diodes that the ECO added, which are
+listed for removal; any other listed net is an error.
 """
 import re
 import sys
@@ -12,7 +13,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def main(listing, base_def, out_def):
+def main(listing, base_def, out_def, out_diodes):
     wanted = {}
     instances = {}
     with open(listing) as handle:
@@ -66,6 +67,7 @@ def main(listing, base_def, out_def):
 
     failed = []
     restored = []
+    diodes = []
     for name, cells in wanted.items():
         if name not in entries:
             failed.append(f"{name}: not in the base DEF")
@@ -73,14 +75,16 @@ def main(listing, base_def, out_def):
         text = " ".join(entries[name])
         pins = set(re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0]))
         base_cells = {unescape(inst) for inst, pin in pins if inst != "PIN"}
-        if base_cells != set(cells):
+        extra = set(cells) - base_cells
+        if not base_cells <= set(cells) or any(not cells[inst][0].startswith("sg13g2_antenna") for inst in extra):
             failed.append(f"{name}: terminals differ from the base")
             continue
-        moved = [inst for inst, place in cells.items() if components.get(inst) != place]
+        moved = [inst for inst, place in cells.items() if inst not in extra and components.get(inst) != place]
         if moved:
             failed.append(f"{name}: {moved[0]} differs from the base")
             continue
         restored.append(name)
+        diodes.extend(sorted(extra))
 
     for reason in failed:
         print(f"eco_restore: cannot restore {reason}")
@@ -90,7 +94,10 @@ def main(listing, base_def, out_def):
         for name in restored:
             handle.writelines(entries[name])
         handle.write("END NETS\nEND DESIGN\n")
-    print(f"eco_restore: {len(restored)} nets restored from the base, {len(failed)} not restored")
+    with open(out_diodes, "w") as handle:
+        handle.writelines(f"{inst}\n" for inst in diodes)
+    print(f"eco_restore: {len(restored)} nets restored from the base, {len(failed)} not restored, "
+          f"{len(diodes)} diodes of the ECO to remove")
     return 1 if failed else 0
 
 
