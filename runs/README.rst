@@ -336,12 +336,21 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 128,846
    * - R5
      - bd13b8b from a clean checkout: location trees, setup sizing and repair, reworked clock tree
-     - running at this record
-     - +0.036 after repair, +0.085 after the tree, -0.55 at global route (flow), -0.257 (sign-off SDC on the stage's SPEF)
-     - 0 after repair, 0 after the tree, -42.5, -7.33
-     - 0.100 after the tree; +0.083 at global route
+     - detailed route; the session ended in the ECO stage
+     - +0.036 after repair, +0.085 after the tree, -0.55 at global route (flow), -0.02 routed (flow, nominal RC), -0.335 routed (own extraction, corner RC)
+     - 0 after repair, 0 after the tree, -42.5, -0.02, -6.3
+     - 0.100 after the tree; +0.083 at global route; +0.062 routed
      - none
-     - -
+     - 0 router markers
+     - 128,846
+   * - R6
+     - f77fff9 from a clean checkout, corner RC in every stage; ECO stage rebuilt on the routed base (sizing for setup, own-session extraction, incremental route, trunk wiring from the base; a44207d)
+     - sign-off running at this record
+     - +0.053 after repair, +0.072 after the tree, -0.99 at global route, +0.224 routed (flow, nominal RC), -0.094 routed base and -0.023 after the ECO (own extraction, corner RC)
+     - 0, 0, -89.1, 0, -0.186, -0.083
+     - +0.100 after the tree; +0.031 after the ECO (fast)
+     - none
+     - 0 router markers; base passes sign-off's routing check
      - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 and R5), ``trunk.rst`` (trunk routing trials on R4), ``handoff.rst`` (the hand-off views and the own checks' faults).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4, R5 and R6), ``trunk.rst`` (trunk routing trials on R4), ``handoff.rst`` (the hand-off views and the own checks' faults).

@@ -3,7 +3,9 @@ Closure of the frozen RTL
 
 Run R4 is the baseline of the closure work: ``make signoff`` from a clean checkout of 2d45d26 (the frozen RTL with the fixed 5:2 outline and the kit's extra DRC rules left out), at four threads to global route and eight for detailed routing and the ECO stage, with ``SIGNOFF_JOBS = 6``.
 It started at 15:12 and the sign-off command ended at 20:33.
-Run R5 is ``make signoff`` from a clean checkout of bd13b8b, which adds the slew, setup and clock fixes of runs 21 to 29 (``electrical.rst``, ``setup.rst``, ``clocks.rst``); it was still running when this record was written.
+Run R5 is ``make signoff`` from a clean checkout of bd13b8b, which adds the slew, setup and clock fixes of runs 21 to 29 (``electrical.rst``, ``setup.rst``, ``clocks.rst``).
+Its flow reached a clean route (80 minutes of detailed routing), and the session ended during its ECO stage, so it has no sign-off; its routed base served the ECO and trunk trials below.
+Run R6 is ``make signoff`` from a clean checkout of f77fff9, the first with sign-off's corner RC in every stage, and its ECO stage was rebuilt three times on its routed base (below).
 
 R4 through the flow
 -------------------
@@ -103,9 +105,82 @@ The fillers now go before the snapshot (8d19c1e).
 The ECO session also never sourced ``flow/fastroute.tcl``, so its incremental global route had none of the route stage's layer ranges (signal Metal2 to TopMetal1, clock Metal4 and Metal5) and adjustments; it now does.
 Whether that caused R4's minimum-area items in the routing check is not yet shown.
 
+R6 through the flow
+-------------------
+
+R6 started at 21:51 at four threads (eight for routing), with the per-corner capacitance of ``flow/set_rc.tcl`` in every estimate.
+The flow's figures, each from the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - time
+   * - placement repair
+     - -0.790 before, +0.053 after
+     - -23.0, 0
+     - -
+     - 13 min
+   * - clock tree
+     - +0.072
+     - 0
+     - +0.100
+     - 10 min
+   * - global route
+     - -0.992
+     - -89.1
+     - +0.019
+     - 20 min
+   * - detailed route, final report (nominal RC)
+     - +0.224
+     - 0
+     - +0.032
+     - 70 min
+   * - routed base, own extraction per corner
+     - -0.094 (3 endpoints)
+     - -0.186
+     - +0.031
+     - -
+
+Global routing had no overflow (Metal2 63.8%, Metal3 53.7%), and detailed routing ended clean after eight passes, with 14 antenna violations mended by diodes.
+The base database (no ECO) passed sign-off's routing check on its own (``signoff run`` with the base's files, ``--only routing``: 6 of 6 items, 1,071 s).
+
+R6's ECO stage
+--------------
+
+The ECO ran three times on the same routed base; the flow's earlier stages were unchanged each time (the stage digests said so).
+
+- f77fff9's ECO was stopped as it started, to add a setup repair limited to sizing (82a3c7f). On R5's base that form ran without the ODB journal assertion and took the repair's own estimate from -0.335 ns to +0.011 ns with 20 upsized cells.
+- The second ECO (82a3c7f) was stopped in its full reroute once the cause of R4's minimum-area items was found: ``extract_parasitics`` reorders each net's wire in place, and a database written after the closing extraction has none of the router's minimum-area patches (0 patch rectangles in R4's ECO database against 308,351 in its base, and 309,453 in R6's base).
+- The third (fdb9938, merged from the ECO branch) extracts the base in a child session, writes the database before its closing extraction, and routes again only the 221 nets of the 66 added and 19 resized cells (2 of them for setup). The incremental route ended clean after five passes and one antenna round.
+
+Its closing extraction then stopped on the SPEF of ``clk``::
+
+    [WARNING ODB-0395] cannot order clk
+    [WARNING RCX-0114] Net 228038 clk does not start from an iterm or a bterm.
+    [ERROR STA-1670] .../eco_after.spef.slow line 5760852, syntax error
+
+The router had read back the kept wires of the nets with the trunk rule and written 88 of them with paths of a single point where the base has segments, which on ``clk`` dropped the Metal4 stub from the port.
+It had also redrawn trunk nets that the repair did not touch, and added diodes to five of them; ``clk_rib_band_north_west`` alone slowed its buffer from 0.133 to 0.238 ns, which broke hold by 0.110 ns on column-port paths (``col_tag[60]`` to ``g_column[15].u_arbiter.tag_error``).
+``flow/eco_finish.tcl`` and ``flow/eco_restore.py`` (7e551c4, 01efc8d, a44207d) now give every such net and every trunk net the base's wiring from the base DEF, provided its cells are the base's, remove the ECO's diodes from those nets with filler in their place, and extract afterwards.
+On R6 the step restored 905 nets and removed 25 diodes, and the closing extraction read::
+
+    worst slack max -0.023
+    worst slack min 0.031
+    tns max -0.083
+
+The remaining step of ``flow-eco-run`` (this step, the SDC copy, the final report and the GDS) and the input stamp were run by hand with the recipe's commands at a44207d, because the ECO session had already ended; the sign-off command then started at 02:21 at ``-j 8`` from the ``signoff`` recipe itself (a ``make -n signoff`` runs the recipe, whose single line holds ``$(MAKE)``), and the own checks were started by hand at 02:50 with the recipe's database variables.
+After the ECO, 11 pins stay over the 0.8 ns slew limit in the ECO's own report (worst 1.05 ns on the inputs of ``fanout_net3257_1_*`` and ``fanout22136``), against 212 violations before it.
+
 Not run or not checked
 ----------------------
 
-- R5 had not finished when this record was written.
+- R5 has no sign-off: the session ended in its ECO stage.
+- The restored trunk wiring was not checked against the rerouted nets before sign-off; a clash would show in sign-off's routing and DRC checks.
+- ``make -n signoff`` runs the sign-off, because the recipe is one shell line that holds ``$(MAKE)``.
+- A restart of ``make signoff`` after the finish stage runs the base's final report again (about 10 minutes), because the stage stamps leave its database newer than the report.
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as at a release of a design over 10,000 cells.
-- The per-corner RC has been checked on R4's final database only; no placement or route has run with it.
+- The per-corner RC ran through a whole flow in R6 only.
