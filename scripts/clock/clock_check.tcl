@@ -198,6 +198,7 @@ foreach clock $clocks {
     }
     set pending [list [$bterm getNet]]
     set dummies 0
+    set diodes 0
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -229,6 +230,10 @@ foreach clock $clocks {
                 }
             } elseif {[get_property $pin is_register_clock]} {
                 set kind register
+            } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                # Diodes from antenna repair load the net but take no clock
+                incr diodes
+                continue
             } else {
                 fail "$clock reaches [$iterm getName], which is no clock pin"
                 continue
@@ -247,6 +252,7 @@ foreach clock $clocks {
         stop "$clock reaches no sink"
     }
     set dummy_loads($clock) $dummies
+    set diode_loads($clock) $diodes
 }
 
 # Registers that no checked clock reaches
@@ -296,7 +302,7 @@ foreach clock $clocks {
     set total [summary $entries]
     row all $total
     set latest [lindex [lsort -real -decreasing -index 3 $entries] 0]
-    puts "  $gates gate pins, $dummy_loads($clock) dummy loads, latest sink [lindex $latest 2]"
+    puts "  $gates gate pins, $dummy_loads($clock) dummy loads, $diode_loads($clock) antenna diodes, latest sink [lindex $latest 2]"
 
     if {$clock eq $limited_clock} {
         lassign $total count registers latest earliest mean skew
