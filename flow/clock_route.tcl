@@ -1,7 +1,9 @@
 # The detailed router treats guides as a preference, and on short trunk nets it ran Metal2 and Metal3 between
 # nearby buffer inputs instead of the Metal4/Metal5 guides (R4, six nets over the trunk check). The trunk
 # nets are therefore routed first in a session of their own, limited to Metal4 and Metal5, and their wires
-# are copied back as FIXED so that the full route keeps them.
+# are copied back with FIXED paths so that the full route keeps them.
+# The nets themselves stay ROUTED. The antenna checker rebuilds the wire of every net that is not ROUTED from
+# its guides, and on a net that already has a wire it stops with ANT-0016.
 set block [ord::get_db_block]
 set trunk_names {}
 foreach net [$block getNets] {
@@ -23,11 +25,39 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $
     >& $::env(LOG_DIR)/5_2_trunk_route.log
 file delete $::env(TRUNK_ROUTE_INPUT)
 
-# COPY THE WIRES
 set trunk_db [odb::dbDatabase_create]
 odb::read_db $trunk_db $::env(TRUNK_ROUTE_OUTPUT)
 set trunk_block [[$trunk_db getChip] getBlock]
 set tech [[ord::get_db] getTech]
+
+# COPY THE DIODES
+# The diode placement may shift a neighbouring cell, which then moves here too
+set diodes 0
+set moved 0
+foreach source_inst [$trunk_block getInsts] {
+    set inst [$block findInst [$source_inst getName]]
+    if {$inst ne "NULL"} {
+        if {[$inst getLocation] ne [$source_inst getLocation] || [$inst getOrient] ne [$source_inst getOrient]} {
+            $inst setOrient [$source_inst getOrient]
+            $inst setLocation {*}[$source_inst getLocation]
+            incr moved
+        }
+        continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$source_inst getMaster] getName]] [$source_inst getName]]
+    $inst setOrient [$source_inst getOrient]
+    $inst setLocation {*}[$source_inst getLocation]
+    $inst setPlacementStatus [$source_inst getPlacementStatus]
+    foreach source_iterm [$source_inst getITerms] {
+        set source_net [$source_iterm getNet]
+        if {$source_net eq "NULL" || [$source_net isSpecial]} continue
+        [$inst findITerm [[$source_iterm getMTerm] getName]] connect [$block findNet [$source_net getName]]
+    }
+    incr diodes
+}
+global_connect
+
+# COPY THE WIRES
 set decoder [odb::dbWireDecoder]
 set encoder [odb::dbWireEncoder]
 set copied 0
@@ -102,11 +132,10 @@ foreach name $trunk_names {
         }
     }
     $encoder end
-    $net setWireType FIXED
     incr copied
 }
 odb::dbDatabase_destroy $trunk_db
-puts "clock: $copied trunk nets routed on Metal4/Metal5 and fixed, left to the full route: $left"
+puts "clock: $copied trunk nets routed on Metal4/Metal5 and fixed, $diodes diodes added, $moved cells moved, left to the full route: $left"
 if {[llength $left] > 1} {
     utl::error FLW 34 "[llength $left] trunk nets have no wire from the trunk route"
 }

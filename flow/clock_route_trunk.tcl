@@ -1,3 +1,5 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRUNK_ROUTE_INPUT)
 set block [ord::get_db_block]
 
@@ -35,6 +37,18 @@ if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+
+# ANTENNAS
+# Diodes on trunk nets are placed and routed here, because the full route's own repair would reroute a
+# trunk net on every layer to reach its diode
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+puts "trunk route: $rounds antenna rounds, [check_antennas] nets still over the antenna ratio"
+
 if {[detailed_route_num_drvs] > 0} {
     utl::error FLW 31 "the trunk route left [detailed_route_num_drvs] violations"
 }
