@@ -164,14 +164,17 @@ if {[dict size $touched] == 0} {
 
     # FULL ROUTE
     # The fallback for an incremental route that fails. It takes about 25 minutes of detailed route at
-    # eight threads and redraws every net but FIXED trunk nets.
+    # eight threads and redraws every net but the trunk nets, whose paths the route stage left FIXED.
     if {$failure ne ""} {
         set cleared 0
+        set decoder [odb::dbWireDecoder]
         foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            $decoder begin [$net getWire]
+            $decoder next
+            if {[$decoder getWireType] eq "FIXED"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
         puts "eco: full route of $cleared nets"
         if {$::env(ECO_ROUTE) ne "incremental"} {
