@@ -343,6 +343,15 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - none
      - 0 router markers
      - 128,846
+   * - R5T
+     - R5's global route, detailed route with the trunk hook (Metal4/Metal5 trunk route, fixed paths, its own antenna diodes) at four threads
+     - route stage
+     - not run
+     - -
+     - not run
+     - none (R5's global route)
+     - 0 router markers; trunk check passes (R5: 2 nets over)
+     - 128,846
    * - R6
      - f77fff9 from a clean checkout, corner RC in every stage; ECO stage rebuilt on the routed base (sizing for setup, own-session extraction, incremental route, trunk wiring from the base; a44207d)
      - sign-off running at this record
@@ -353,4 +362,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 0 router markers; base passes sign-off's routing check
      - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4, R5 and R6), ``trunk.rst`` (trunk routing trials on R4), ``handoff.rst`` (the hand-off views and the own checks' faults).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4, R5 and R6), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults).
