@@ -175,6 +175,61 @@ On R6 the step restored 905 nets and removed 25 diodes, and the closing extracti
 The remaining step of ``flow-eco-run`` (this step, the SDC copy, the final report and the GDS) and the input stamp were run by hand with the recipe's commands at a44207d, because the ECO session had already ended; the sign-off command then started at 02:21 at ``-j 8`` from the ``signoff`` recipe itself (a ``make -n signoff`` runs the recipe, whose single line holds ``$(MAKE)``), and the own checks were started by hand at 02:50 with the recipe's database variables.
 After the ECO, 11 pins stay over the 0.8 ns slew limit in the ECO's own report (worst 1.05 ns on the inputs of ``fanout_net3257_1_*`` and ``fanout22136``), against 212 violations before it.
 
+R6 sign-off
+-----------
+
+The sign-off command ran from 02:21 to 03:31 at ``-j 8`` on the ECO's database (``build/signoff/full``)::
+
+    SIGNOFF FAIL; failed: slack, clocks (their pending rows had nothing left to hold), lvs, faults, record; open: routing, drc, electrical
+
+.. list-table:: R6 slack by mode and corner (ns), from the sign-off reports
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.064
+     - +2.156
+     - +3.133
+     - +0.232
+     - +0.169
+     - +0.093
+   * - shift
+     - +17.109
+     - +18.196
+     - +18.742
+     - +0.233
+     - +0.187
+     - +0.093
+
+Setup passes in both modes at every corner with the aged derates, for the first time on the frozen RTL. The worst path stays inside bank 0 of channel 1 (``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+    1.8862 ^ g_channel[1].u_channel.u_bank_g0.forward_hit$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    9.6148 ^ g_channel[1].u_channel.u_bank_g0.lost_held[7]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.6783   data required time
+    0.0635   slack (MET)
+
+The worst hold path is ``g_column[16].u_arbiter.entry_valid[2]`` to ``flight_valid`` at the fast corner (+0.093 ns).
+Clock latency is 1.777 ns, skew 0.351 ns, port skew 0.128 ns and the worst clock slew 107.5 ps, so the gate copies of runs 28 and 29 hold on the routed design.
+Power is 190.3 mW (clock 82.2 mW, macros 17.0 mW) and the worst static drop 0.11% (1.31 mV).
+Antennas, size, placement, macros, grid, corners, parasitics, sdc, constrained and exceptions pass, as do the function checks.
+
+Misses:
+
+- Slew: 11 pins at the slow corner, worst 1.047 ns on the net of ``fanout22136``.
+- Routing and LVS: two shorts, ``net19542`` with ``clk_rib_band_north_east`` on Metal5 and ``_033090_`` with ``clk_rib_band_north_west`` on Metal3, and 8 Metal5 and 1 Metal2 spacing items. No minimum-area item is left.
+- DRC: 5 M5.b and 4 M5.e at the same Metal5 run (y 1370.2 to 1370.8 um, x 2390 to 2825 um) and one M2.b notch at 1871.04, 1382.01 um beside ``clk_tap_band_north_west_5_buffer_delay0_net``.
+  All of these lie on trunk nets that ``flow/eco_finish.tcl`` gave their base wiring back after the ECO's router had redrawn them and routed touched nets into the freed tracks. The trunk hook (82239d6) keeps trunk wire paths FIXED, which the router respects (``trunk.rst``, R5T), so the ECO's router no longer redraws them; the restore then changes nothing. Not yet run.
+- Faults: the command was started from ``make -n signoff``, whose ``MAKEFLAGS`` made every ``make`` in the faults' copies a dry run, so each command printed only its recipe and exited 0.
+- Record: not written, as the run did not pass.
+
+The own checks on the same database: floorplan, four-state and scan flush pass; the clock check passes (2.026 ns, skew 0.379 ns, macros 0.675 to 0.778 ns ahead of their channel flops) once antenna diodes on clock nets count as loads (17fa0a0); the trunk check fails on 3 of 905 nets.
+
 Not run or not checked
 ----------------------
 

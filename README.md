@@ -5,11 +5,11 @@ It takes one hit snapshot per column per laser period from the column front-end,
 At the end of a frame it reads and clears the histograms and sends one lifetime record (early sum, late sum, first moment) per pixel.
 The block is one flat level, `aer_top`, in IHP SG13G2 at 115 MHz (8.695 ns), long-life grade.
 
-![Routed aer_top, run R4](doc/images/routing_r4.png)
+![Routed aer_top, run R6](doc/images/routing_r6.png)
 
-The routed design of run R4, the frozen RTL: two stacks of four SRAMs at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
+The routed design of run R6, the frozen RTL after its ECO stage: two stacks of four SRAMs at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
 
-**The design is not signed off.** Run R4 built the frozen RTL with `make signoff` from a clean checkout (2d45d26) to GDS, through the routed ECO stage, and ran the project's checks and the full sign-off command. It fails on setup at the slow corner, slew, clock slew at gated readout flops, seven Metal2 DRC markers and the routing check, all left by or after the ECO stage's reroute (`runs/closure.rst`); hold, LVS, antennas, power and IR drop pass. The open items are listed below and in `signoff/pending`.
+**The design is not signed off.** Run R6 built the frozen RTL with `make signoff` from a clean checkout (f77fff9) through routing, and its ECO stage was rebuilt on that routed base (a44207d) before the sign-off command ran (`runs/closure.rst`). Setup and hold now pass at sign-off (+0.064 ns and +0.093 ns), and so do the clock insertion and skew; 11 slew pins, 10 DRC markers and shorts in the routing check remain, all where the ECO's route meets trunk nets that were given their base wiring back afterwards, or its repair. The open items are listed below and in `signoff/pending`.
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
@@ -32,27 +32,29 @@ Coverage runs in CI from the freeze on.
 | synthesized size (locked) | 130,000 logic cells | 128,846 logic cells, 15,446 flops | R4 sign-off |
 | size in the requirements | about 32,000 cells | 128,846 (derivation by unit in the specification, Size) | R4 sign-off |
 | die area, 5:2 at 52% starting utilization | 5,772,700 um2 | 5,772,656 um2 (3798.90 x 1519.56 um) | R4 sign-off |
-| setup, routed, sign-off, slow corner, aged derates | 0 ns | -0.580 ns, 794 endpoints (func); +16.90 ns (shift) | R4 (open) |
-| hold, routed, sign-off, both modes | 0 ns | +0.075 ns (fast), +0.198 ns (slow, aged) | R4 |
-| maximum transition / fanout / capacitance | 0.8 ns / 8 / Liberty | 574 pins over at the slow corner (worst 1.821 ns) / pass / pass | R4 (slew open) |
-| clock slew at the registers, typical corner | 150 ps | 380.26 ps on 36 gated readout flops | R4 (open) |
-| clock insertion delay / skew | 2.7 ns / 0.6 ns | 2.715 ns / 0.552 ns; 1.907 ns / 0.341 ns on R5's tree at global route | R4, `make clock-check` (open) |
-| macro clock ahead of its channel flops | about 0.7 ns | 0.71 to 0.83 ns | R4, `make clock-check` |
-| clock trunk on Metal4/Metal5 at twice the width | every trunk net | 6 of 960 nets 0.6 to 8.3 um over the allowance | R4, `make trunk-check` (open) |
-| DRC, the kit's main rules | no marker | 7 Metal2 markers from the ECO stage's reroute | R4 (open) |
-| routing check, LVS, antennas | clean | routing fails (minimum-area items after the ECO reroute); LVS and antennas clean | R4 (routing open) |
-| power, sustained workload | - | 189.4 mW (clock 83.0 mW, macros 17.0 mW) | R4 sign-off |
-| static IR drop, each rail | 3% | 0.04% on VDD and on VSS | R4 sign-off |
+| setup, routed, sign-off, slow corner, aged derates | 0 ns | +0.064 ns (func); +17.11 ns (shift) | R6 sign-off |
+| hold, routed, sign-off, both modes | 0 ns | +0.093 ns (fast), +0.232 ns (slow, aged) | R6 sign-off |
+| maximum transition / fanout / capacitance | 0.8 ns / 8 / Liberty | 11 pins over at the slow corner (worst 1.047 ns); 574 in R4 | R6 sign-off (slew open) |
+| clock slew at the registers, typical corner | 150 ps | 107.5 ps (sign-off clock latency 1.777 ns, skew 0.351 ns, port skew 0.128 ns) | R6 sign-off |
+| clock insertion delay / skew | 2.7 ns / 0.6 ns | 2.026 ns / 0.379 ns | R6, `make clock-check` |
+| macro clock ahead of its channel flops | about 0.7 ns | 0.675 to 0.778 ns | R6, `make clock-check` |
+| clock trunk on Metal4/Metal5 at twice the width | every trunk net | 3 of 905 nets over the allowance; 0 with the trunk hook on R5's global route (R5T) | R6, `make trunk-check` (open) |
+| DRC, the kit's main rules | no marker | 10 markers (9 Metal5, 1 Metal2) where the ECO's route meets restored trunk wiring | R6 sign-off (open) |
+| routing check | clean | shorts of two ECO-routed nets with restored trunk nets; the base alone passes | R6 (open) |
+| LVS, antennas | clean | LVS: the same two shorts; antennas clean | R6 sign-off (LVS open) |
+| power, sustained workload | - | 190.3 mW (clock 82.2 mW, macros 17.0 mW) | R6 sign-off |
+| static IR drop, each rail | 3% | 0.11% (1.31 mV) worst rail | R6 sign-off |
 
 ## Status
 
 Closed: the specification with its floorplan, size derivation and clocking, the interface note, the review table, the Murphi models, the reference and cycle models, the full-size RTL (frozen), the self-checking bench, mutants and coverage in CI, the constraints of both modes, the flow from a clean checkout through routing, a routed ECO stage and GDS with the planned clock tree, the hand-off views (`make handoff`, built and checked on R3 so far), and the project's own checks (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width), each listed as a `[[fault]]` on a damaged copy of the block's own build; four of the five passed as faults on R3's build, and the trunk fault's clean half fails while the trunk check is open (`runs/handoff.rst`).
 
 Open:
-- Setup at the slow corner: -0.580 ns in R4. The flow timed the slow corner on nominal capacitance while sign-off reads the maximum RC (1.12 times); 80adc23 makes the flow's estimates and ECO match sign-off (the flow's session on R4's database then reads -0.580 ns too), and has not yet run through placement and routing. R5 (setup sizing and repair, reworked tree) was still running at landing.
-- Slew: 574 pins in R4, which had neither the location trees of runs 21 to 23 nor sign-off's RC in its ECO repair.
-- Clocks: clock slew 380.26 ps at gated readout flops, insertion 2.715 ns and six trunk nets over the allowance in R4; the reworked tree (runs 28, 29, in R5) gives 123.3 ps, 1.907 ns and 0.341 ns before routing.
-- DRC and routing: seven Metal2 markers and the routing check's minimum-area items come from the ECO stage's second detailed route (`runs/drc.rst`); R3, without that stage, was clean.
+- Slew: 11 pins at the slow corner in R6 (worst 1.047 ns), left after the ECO's repair.
+- DRC and routing: in R6 the ECO's incremental route redrew trunk nets that its repair did not touch; the step that gives them their base wiring back (`flow/eco_finish.tcl`) then left two shorts and nine Metal5 spacing markers against nets that the ECO had routed meanwhile. The trunk hook (82239d6), merged after R6 started, keeps trunk wires FIXED through routing and the ECO; it has not run in `make signoff`.
+- LVS: the same two shorts in R6.
+- Faults: R6's sign-off command was started from a dry run (`make -n signoff`), so its fault commands ran as dry runs and printed nothing; they need a run of their own.
+- Trunk layers: 3 of 905 trunk nets in R6; the hook passes the check on R5's global route (R5T, `runs/trunk.rst`).
 - The mutant draw of the frozen RTL leaves three survivors among 30 and two among the 20 control mutants; none of them changes what the ports carry in any bench run, and `tb/README.rst` gives each one's change and the figure it moves.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
