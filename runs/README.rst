@@ -354,12 +354,12 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 128,846
    * - R6
      - f77fff9 from a clean checkout, corner RC in every stage; ECO stage rebuilt on the routed base (sizing for setup, own-session extraction, incremental route, trunk wiring from the base; a44207d)
-     - sign-off running at this record
-     - +0.053 after repair, +0.072 after the tree, -0.99 at global route, +0.224 routed (flow, nominal RC), -0.094 routed base and -0.023 after the ECO (own extraction, corner RC)
-     - 0, 0, -89.1, 0, -0.186, -0.083
-     - +0.100 after the tree; +0.031 after the ECO (fast)
+     - sign-off
+     - +0.053 after repair, +0.072 after the tree, -0.99 at global route, +0.224 routed (flow, nominal RC), -0.094 routed base and -0.023 after the ECO (own extraction, corner RC), +0.064 sign-off
+     - 0, 0, -89.1, 0, -0.186, -0.083, 0
+     - +0.100 after the tree; +0.031 after the ECO (fast); sign-off passes (+0.093 fast)
      - none
-     - 0 router markers; base passes sign-off's routing check
+     - base passes sign-off's routing check; after the ECO 2 shorts and 10 DRC markers (main rules) at restored trunk nets
      - 128,846
 
 Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4, R5 and R6), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults).
