@@ -31,6 +31,17 @@ proc net_terms {net} {
     list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
 }
 
+proc has_extension {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc route_nets {route_args} {
     if {[catch {detailed_route {*}$route_args} message]} {
         return "detailed_route stopped: $message"
@@ -165,13 +176,23 @@ if {[dict size $touched] == 0} {
     if {$::env(ECO_ROUTE) eq "incremental"} {
         # INCREMENTAL ROUTE
         # Only the touched nets lose their wires. The router reads every other wire back and keeps it
-        # unless it meets a violation.
+        # unless it meets a violation. It misreads a path of extended points, which its access to an
+        # off-grid SRAM pin or port leaves, and wrote the clk port's wire back without its Metal4 run from
+        # the pin, so every wire with an extended point is routed again too.
+        set extended 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
+                && [has_extension [$net getWire]]} {
+                dict set touched [$net getName] $net
+                incr extended
+            }
+        }
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "eco: incremental route of [dict size $touched] nets"
+        puts "eco: incremental route of [dict size $touched] nets, $extended of them with extended points"
         global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
         set failure [route_nets $route_args]
         if {$failure eq ""} {
