@@ -203,8 +203,8 @@ if {[dict size $touched] == 0} {
     }
 
     # FULL ROUTE
-    # The fallback for an incremental route that fails. It takes about 25 minutes of detailed route at
-    # eight threads and redraws every net but FIXED trunk nets.
+    # The default, and the fallback for an incremental route that fails. It redraws every net but FIXED
+    # trunk nets, which took 47 minutes of detailed route at eight threads on R4 before antenna repair.
     if {$failure ne ""} {
         set cleared 0
         foreach net [$block getNets] {
