@@ -10,9 +10,9 @@ ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 # keeps its wires.
 ECO_HOLD_MARGIN = 0.03
 
-# The incremental route keeps every wire that the repair did not touch. It is not the default until it has
-# ended clean on a whole design; the full route redraws every signal net.
-ECO_ROUTE = full
+# The incremental route keeps every wire that the repair did not touch and falls back to the full route,
+# which redraws every signal net, if it ends with violations
+ECO_ROUTE = incremental
 
 .PHONY: flow-eco flow-eco-run
 

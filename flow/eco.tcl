@@ -203,8 +203,9 @@ if {[dict size $touched] == 0} {
     }
 
     # FULL ROUTE
-    # The default, and the fallback for an incremental route that fails. It redraws every net but FIXED
-    # trunk nets, which took 47 minutes of detailed route at eight threads on R4 before antenna repair.
+    # The fallback for an incremental route that fails, or the route itself with ECO_ROUTE = full. It
+    # redraws every net but FIXED trunk nets, which took 47 minutes of detailed route at eight threads on
+    # R4 before antenna repair.
     if {$failure ne ""} {
         set cleared 0
         foreach net [$block getNets] {

@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
-Runs R1 to R5 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database, at four threads. Runs C1 and C2 take run 24's placement through the tree and global route.
+Runs R1 to R5 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database and R5I the incremental ECO route on R5's, both at four threads. Runs C1 and C2 take run 24's placement through the tree and global route.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -343,5 +343,14 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - none
      - -
      - 128,846
+   * - R5I
+     - routed ECO with the incremental route (``ECO_ROUTE = incremental``) on copies of R5's base, four threads
+     - GDS; sign-off routing, antenna and timing checks
+     - -0.335 before, -0.051 after (own extraction)
+     - -6.34, -0.34
+     - +0.062 before, +0.041 after
+     - -
+     - 0 router markers
+     - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 and R5), ``trunk.rst`` (trunk routing trials on R4), ``handoff.rst`` (the hand-off views and the own checks' faults).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 and R5), ``trunk.rst`` (trunk routing trials on R4), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault).

@@ -101,7 +101,7 @@ The ECO stage
 R5's ECO stage printed ``eco: 44 cells added, 13 resized, 553810 removed``: the snapshot of cells was taken with the fillers in place, so a base that needs no repair would still be routed again.
 The fillers now go before the snapshot (8d19c1e).
 The ECO session also never sourced ``flow/fastroute.tcl``, so its incremental global route had none of the route stage's layer ranges (signal Metal2 to TopMetal1, clock Metal4 and Metal5) and adjustments; it now does.
-Whether that caused R4's minimum-area items in the routing check is not yet shown.
+R4's minimum-area items came from elsewhere: the ECO wrote its database after its closing extraction, which reorders the wires (``eco_incremental.rst``).
 
 Not run or not checked
 ----------------------
