@@ -162,18 +162,21 @@ Sign-off's routing, antenna and timing checks read the result as ``[files]`` nam
    * - electrical
      - 574 slow-corner slew pins
      - 5 slow-corner slew pins (worst 0.948 ns at ``g_channel[1].u_channel.channel_data[63]``)
+   * - drc, main rules (``--only drc --out build/signoff/eco-drc``)
+     - 7 Metal2 markers (2 M2.a, 5 M2.b)
+     - 0 markers of 590 rules; GDS and database agree
    * - wire length, vias
      - 7,580,264 um, 1,177,355
      - 7,596,036 um, 1,181,071
 
-Routing, slack and clocks still print FAIL, each on one item only: their rows in ``signoff/pending`` no longer have a miss under them.
+Routing, slack, clocks and drc still print FAIL, each on one item only: their rows in ``signoff/pending`` no longer have a miss under them.
 The pending rows were left as they are, because this is not a run of the main line.
 
 Not checked
 -----------
 
 - The trials ran through a wrapper that saved the database before the detailed route and reported every pass; ``make flow-eco`` itself was not run, and the full-route fallback was not run after the extraction fix.
-- The DRC deck (``--only drc --out build/signoff/eco-drc``) was still running when this record was written.
+- The kit's extra DRC rules and density were not run (``[decks] extra_rules = false``).
 - The router's misreading of extended points is worked around, not cured. Those 5,431 nets (SRAM pins, ports and clock nets with the wide rule) are routed again in every ECO, so the clock trunk nets among them do not keep their base wires. The trunk check was not run on the result.
 - The slack figures compare one ECO on R5's base with R4's sign-off; R5's own base was not signed off.
 - The five slow-corner slew pins are left to the electrical work.
