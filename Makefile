@@ -38,12 +38,15 @@ ci-flow: flow-place flow-check flow-early four-state scan-flush
 # The command judges the routed design; the project's own checks cover what it does not measure
 checks: flow-check four-state scan-flush clock-check trunk-check
 
-# Both halves run side by side and to the end, and the target fails if either did
+# Both halves run side by side and to the end, and the target fails if either did. The checks' make is
+# named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
+# command runs without this make's flags, so that its faults' make commands get none of them.
+CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES)
 signoff: flow-eco
 	mkdir -p build/checks
 	status=0; \
-	$(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) > build/checks/checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(CHECKS_MAKE) > build/checks/checks.log 2>&1 & checks=$$!; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/checks.log; \
 	exit $$status

@@ -12,6 +12,25 @@ proc net_terms {net} {
     list [lsort -integer [lmap term [$net getITerms] {$term getId}]] [llength [$net getBTerms]]
 }
 
+proc has_extension {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The trunk route of the route stage leaves its nets' paths FIXED, and the ECO keeps them
+proc is_fixed {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    $decoder next
+    expr {[$decoder getWireType] eq "FIXED"}
+}
+
 proc route_nets {route_args} {
     if {[catch {detailed_route {*}$route_args} message]} {
         return "detailed_route stopped: $message"
@@ -146,13 +165,24 @@ if {[dict size $touched] == 0} {
     if {$::env(ECO_ROUTE) eq "incremental"} {
         # INCREMENTAL ROUTE
         # Only the touched nets lose their wires. The router reads every other wire back and keeps it
-        # unless it meets a violation.
+        # unless it meets a violation. It misreads a path of extended points, which its access to an
+        # off-grid SRAM pin or port leaves, and wrote the clk port's wire back without its Metal4 run from
+        # the pin, so every wire with an extended point is routed again too, but for the FIXED trunk
+        # wires, which the router does not redraw; eco_finish.tcl checks them for paths of one point.
+        set extended 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
+                && ![is_fixed [$net getWire]] && [has_extension [$net getWire]]} {
+                dict set touched [$net getName] $net
+                incr extended
+            }
+        }
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "eco: incremental route of [dict size $touched] nets"
+        puts "eco: incremental route of [dict size $touched] nets, $extended of them with extended points"
         global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
         set failure [route_nets $route_args]
         if {$failure eq ""} {
@@ -163,16 +193,13 @@ if {[dict size $touched] == 0} {
     }
 
     # FULL ROUTE
-    # The fallback for an incremental route that fails. It takes about 25 minutes of detailed route at
-    # eight threads and redraws every net but the trunk nets, whose paths the route stage left FIXED.
+    # The fallback for an incremental route that fails, or the route itself with ECO_ROUTE = full. It
+    # redraws every net but the trunk nets, whose paths the route stage left FIXED; it took 47 minutes of
+    # detailed route at eight threads on R4 before antenna repair.
     if {$failure ne ""} {
         set cleared 0
-        set decoder [odb::dbWireDecoder]
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            $decoder begin [$net getWire]
-            $decoder next
-            if {[$decoder getWireType] eq "FIXED"} continue
+            if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_fixed [$net getWire]]} continue
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
