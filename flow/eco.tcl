@@ -60,6 +60,11 @@ proc route_nets {route_args} {
 # its own, and this session reads only the SPEF.
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
     >& $::env(LOG_DIR)/6_0_eco_extract.log
+# The resizer estimates from placement the nets that it adds or changes, and the SPEF gives every other
+# net its extracted parasitics. The SPEF holds no net that the repair adds, and with the SPEF alone R6's
+# ECO drove about 700 um to four buffers from a new sg13g2_buf_1 (fanout22136): 1.05 ns of slew against
+# 0.8 when extracted.
+estimate_parasitics -placement
 read_corner_spefs $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
