@@ -60,12 +60,15 @@ proc route_nets {route_args} {
 # its own, and this session reads only the SPEF.
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/eco_extract.tcl \
     >& $::env(LOG_DIR)/6_0_eco_extract.log
-# The resizer estimates from placement the nets that it adds or changes, and the SPEF gives every other
-# net its extracted parasitics. The SPEF holds no net that the repair adds, and with the SPEF alone R6's
-# ECO drove about 700 um to four buffers from a new sg13g2_buf_1 (fanout22136): 1.05 ns of slew against
-# 0.8 when extracted.
-estimate_parasitics -placement
 read_corner_spefs $::env(RESULTS_DIR)/eco_before.spef
+
+# The SPEF holds no net that the repair adds, so the resizer saw none of their wire: R6's ECO drove about
+# 700 um to four buffers from a new sg13g2_buf_1 (fanout22136) that it timed at 19 fF, 1.05 ns of slew
+# against 0.8 when extracted. With placement as the resizer's source it estimates the nets that it adds or
+# changes and keeps the SPEF of every other net: on R6's base it chose a sg13g2_buf_2 there, timed at
+# 199 fF and 0.64 ns, and the worst slack stayed -0.094 / +0.031 ns. Estimating every net before reading
+# the SPEF stopped the resizer with EST-0104 (inconsistent parasitics state).
+est::set_parasitics_src placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
