@@ -186,11 +186,35 @@ The final run (``build/signoff/faults3``) took 471 s:
 The scan damage leaves every chain whole, so the structural trace passes and the shift simulation finds the flop that captures instead of shifting.
 The two earlier fault runs failed the floorplan fault on its clean copy, because the development build lacked ``2_floorplan.sdc`` and ``floorplan_size.rpt``, which the check reads beside the database. A build of ``make signoff`` has both.
 
+Views and faults on R6
+======================
+
+``make handoff-views HANDOFF_RESULTS=build/flow/results/ihp-sg13g2/aer_top/eco_r6`` wrote every view from R6's ECO database (the frozen RTL, flow f77fff9, ECO a44207d, moved aside as ``eco_r6``) at 3efbf3b in about 9 minutes at four threads:
+
+::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.002 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+The models' clock tree arcs give ``clk`` 0.891 to 1.968 ns at the slow corner and 0.495 to 0.938 ns at the fast one, and ``reg_clk`` 0.247 to 0.310 ns and 0.126 to 0.153 ns.
+R6's database is not signed off (two shorts and ten DRC markers, ``closure.rst``), so these views stand for the scripts, not for a release.
+
+``signoff run signoff/aer_top.toml --only faults -j 2 --out build/signoff/faults`` on R6's build at adfb0e5 took 399 s:
+
+::
+
+    OPEN  faults       4 of 5 items passed, 399 s
+            error trunk_rule_removed: the command fails without the fault
+
+The clock, floorplan, four-state and scan faults each failed their check on the damaged copy and passed on the clean one.
+The trunk fault's clean copy fails, because R6's ``5_route.odb`` fails the trunk check itself (three nets, ``closure.rst``); it needs a base routed with the trunk hook.
+
 Not done or not met
 ===================
 
 - The trunk fault cannot pass until a database passes the trunk check, and R3 fails it on four leaf nets (the ``trunk_layers`` row of the pending list). Its damage was shown by hand on R3's ``5_route.odb``.
-- R4 had not reached routing, so no view was built from the frozen RTL and no recorded figure comes from it.
+- R4 had not reached routing; the first views of the frozen RTL are R6's, above.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
 - The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them, and the check does not vary the slew.
 - The clock-to-output tables keep the shape that ``write_timing_model`` gave them between and beyond the two graded loads, and their transition tables are not graded, since the derates do not change slews. The check reads them at 20 fF only.
