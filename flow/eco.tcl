@@ -95,7 +95,11 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
+
+# The resizer's placement estimate of a routed net runs below its extraction: on R6's base it left the
+# input of wire14575 at 0.81 ns, and two more pins, for 0.8 ns allowed. A margin of 10% (0.72 ns) brings in
+# the routed nets between 0.72 and 0.8 ns as well, 384 pins more than the 175 over the limit on R6's base.
+repair_design -slew_margin 10 -verbose
 
 # Setup repair only resizes. With buffering on a routed database it stopped in an ODB journal assertion
 # (commitEco), and a resized cell keeps its nets, so the extracted parasitics stay valid.
