@@ -230,6 +230,68 @@ Misses:
 
 The own checks on the same database: floorplan, four-state and scan flush pass; the clock check passes (2.026 ns, skew 0.379 ns, macros 0.675 to 0.778 ns ahead of their channel flops) once antenna diodes on clock nets count as loads (17fa0a0); the trunk check fails on 3 of 905 nets.
 
+R6E: the merged ECO on R6's base
+--------------------------------
+
+R6E ran ``make flow-eco-run ROUTE_CORES=4`` at 1279cfd on R6's routed base, with R6's own ECO result moved aside: the ECO branch's re-route of every wire with extended points (R5I, ``eco_incremental.rst``), merged with FIXED trunk wires kept out of it (3efbf3b), ``flow/eco_finish.tcl`` restoring only nets left with a path of one point, and placement as the resizer's parasitics source beside the base's SPEF (1279cfd).
+R6's base has no FIXED trunk paths (the trunk hook came after it), so its trunk nets with extended points were routed again as well.
+
+The resizer timed the new ``fanout22136`` at 199 fF instead of 19 fF and gave it a ``sg13g2_buf_2``. The repair found 42 slew and 35 fanout violations, inserted 66 buffers, resized 19 cells (2 for setup), and the incremental route of 5,666 nets (5,445 for extended points) ended clean in five passes, about 25 minutes at four threads, with no path of one point left. The closing extraction read::
+
+    worst slack max 0.082
+    worst slack min 0.028
+    tns max 0.000
+
+``signoff run signoff/aer_top.toml -j 6 --out build/signoff/r6e`` (3,622 s)::
+
+    SIGNOFF FAIL aer_top (not signed off): 25 passed; failed: routing, drc, lvs, record; open: electrical, faults
+
+Routing, DRC and LVS fail only because their pending rows hold nothing: the routing check has 0 opens, shorts and rule items, the main DRC rules 0 markers, and LVS compares 709,381 instances, 162,277 nets and 1,896 ports clean.
+Setup is +0.075 ns (func, slow, aged; ``col_hits[1007]`` to ``g_column[31].u_arbiter.out_watermark[2]``), hold +0.103 ns (fast, ``col_code[129]`` to ``g_column[12].u_arbiter.out_event[9]``) and +0.231 ns at the slow corner; shift mode +17.11 ns.
+Clock latency 1.747 ns, skew 0.341 ns, port skew 0.123 ns, clock slew 107.5 ps; power 190.3 mW; worst drop 0.11% (1.31 mV on VSS).
+Electrical: 5 pins over at the slow corner, ``_358863_/Y`` (a ``sg13g2_nor4_1`` 102 um from the ``col_ready`` flop of column 0 that it drives) at 0.858 ns, and ``wire14575/A``, ``wire11431/A`` and ``_235948_/Y`` at 0.81 ns, all three violators before the ECO that the resizer left over the limit.
+Faults: four of five pass; the trunk fault's clean copy fails, as R6's base fails the trunk check.
+
+R7: make signoff with the trunk hook and the merged ECO
+-------------------------------------------------------
+
+R7 is ``make signoff SIGNOFF_JOBS=8`` from a clean checkout of 3efbf3b, started at 05:10, with the ECO scripts taken up to 8095e9f before the ECO stage began (the checkout was brought to 8095e9f while the route ran; only ``flow/eco.tcl`` and a record changed, so the earlier stages' digests held).
+It is the first ``make signoff`` with the trunk hook.
+
+Placement, tree and global route repeated R6 exactly (-0.790 to +0.053 ns at placement, +0.072 / +0.100 ns after the tree, -0.99 ns at global route with no overflow, Metal2 63.8%).
+The trunk hook took 534 s::
+
+    clock: 904 trunk nets routed on Metal4/Metal5 and fixed, 5 diodes added, 0 cells moved, left to the full route: reg_clk
+
+The route stage took 70 minutes at eight threads and ended with 0 router violations.
+The base's final report read +0.238 ns setup and +0.053 ns hold on nominal RC; the ECO's own extraction of the base read -0.056 ns (TNS -0.074 ns) and +0.054 ns, against -0.094 ns and +0.031 ns on R6's base.
+
+The ECO (8095e9f: the merged re-route of wires with extended points, placement as the resizer's source, a 10% slew margin) found 121 slew and 36 fanout violations, inserted 119 buffers, resized 49 cells, and routed 5,113 nets again (4,664 for extended points), clean, in about 37 minutes in all. No net was left with a path of one point. Its closing extraction read::
+
+    worst slack max -0.030
+    worst slack min 0.054
+    tns max -0.030
+
+with six pins at 0.80 to 0.81 ns of slew, among them the output of ``u_registers.setting_frame_length[17]`` and the scan input of ``setting_frame_length[18]``.
+
+The sign-off command then ran from the recipe at ``-j 8`` (``build/signoff/full``)::
+
+    SIGNOFF FAIL aer_top (not signed off): 24 passed; failed: lvs, slack, faults, record; open: routing, drc, electrical
+
+- LVS and faults fail only on their pending rows: LVS is clean, and all five faults pass, the trunk fault too, since R7's base passes the trunk check.
+- Setup: -0.0296 ns at the slow corner on one endpoint, ``g_channel[1].u_channel.u_bank_g0.forward_hit`` to ``lost_held[7]``, as in R6; +2.181 ns typical, +3.160 ns fast, shift +17.10 ns.
+- Hold: +0.105 ns fast (``g_column[16].u_arbiter.entry_valid[2]`` to ``flight_valid``), +0.236 ns slow.
+- Electrical: 6 pins at the slow corner, worst ``_439267_/B1`` 0.806 ns.
+- Clocks pass: latency 1.698 ns, skew 0.336 ns, port skew 0.129 ns, clock slew 114.7 ps. Power 190.3 mW (clock 82.1 mW, macros 17.0 mW); worst drop 0.11% (1.31 mV on VSS).
+- Routing: 3 Metal4 and 10 Metal5 spacing items; DRC, main rules: 2 M4.b and 6 M5.b markers. Every one lies between a wire of a trunk net and a signal wire at 0.12 to 0.18 um.
+
+The eight DRC places are the same in R7's base DEF and in its ECO's (a script comparing the wires within 1.5 um of each marker found no difference), so the route stage made them.
+At (363.96, 1117.04) um, for one, the Metal5 wire of ``clknet_3_3_0_clk_tap_band_south_west_1`` is drawn 0.4 um wide by its rule (top edge at 1116.98 um) and ends at 364.04 um, and a jog of ``g_tree[0].u_tree.first_event[157]``, 0.2 um wide, has its lower edge at 1117.10 um: 0.12 um apart.
+At the default width of 0.2 um that trunk edge would be at 1116.88 um, 0.22 um from the jog, which is legal; the full route after the trunk hook read the FIXED trunk wires at the layer's default width.
+Without the hook (R6E) the router drew the trunk nets itself and left no such place.
+
+The own checks on R7's final database all pass (``build/checks/checks.log``): floorplan and scan targets, four-state reset, scan flush through all nine chains (72 of 72 bits each), the clock check (latest register 1.944 ns, skew 0.368 ns, macros 0.675 to 0.780 ns ahead of their channel flops) and the trunk check (905 trunk nets, 143,994 um on Metal4/Metal5 and 5 um on other layers, all of it ``reg_clk``, which the hook leaves to the full route).
+
 Not run or not checked
 ----------------------
 
