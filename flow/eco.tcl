@@ -165,6 +165,29 @@ foreach net [$block getNets] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
 
+# TRUNK SPACING
+# The router reads a FIXED trunk wire at the layer's default width, not at its rule's 0.4 um, and in R7 it
+# left eight signal wires 0.12 to 0.18 um from trunk wires (M4.b and M5.b at sign-off). Such nets are routed
+# again with the trunk wire's drawn rectangle, grown by the spacing, blocked on that layer near the place.
+write_def $::env(RESULTS_DIR)/eco_trunk.def
+exec python3 $::env(FLOW_DIR)/trunk_spacing.py $::env(RESULTS_DIR)/eco_trunk.def \
+    $::env(RESULTS_DIR)/eco_trunk_spacing.txt >@ stdout
+file delete $::env(RESULTS_DIR)/eco_trunk.def
+set blockages {}
+set places [open $::env(RESULTS_DIR)/eco_trunk_spacing.txt]
+while {[gets $places line] >= 0} {
+    lassign [split $line " "] name trunk_name layer_name x1 y1 x2 y2
+    set net [$block findNet $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL"} {
+        utl::error FLW 35 "trunk_spacing.py named an unknown net or layer: $line"
+    }
+    dict set touched $name $net
+    lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+}
+close $places
+puts "eco: [llength $blockages] places by trunk wires blocked for the route"
+
 # A repair that changed nothing leaves the routed wires as they are
 if {[dict size $touched] == 0} {
     puts "eco: the repair changed no net, so the routed wires are kept"
@@ -229,6 +252,9 @@ if {[dict size $touched] == 0} {
         }
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 
 # FILL

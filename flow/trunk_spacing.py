@@ -1,0 +1,174 @@
+"""Find signal wires closer to a trunk wire than the layer's minimum spacing.
+
+usage: trunk_spacing.py DESIGN.def OUT.txt [--fail]
+
+The trunk nets are the nets whose routing starts FIXED (the trunk route of flow/clock_route.tcl). Their
+wires are drawn at the width of their non-default rule, but the detailed router reads FIXED wires at the
+layer's default width, so it can leave a signal wire at the default spacing from an edge that lies
+further out (R7: 0.12 to 0.18 um from 0.4 um Metal4 and Metal5 trunk wires, eight DRC markers).
+
+Each line of OUT.txt names a signal net and a box on one layer around the place: the trunk wire's drawn
+rectangle grown by the spacing, cut to 1 um around the signal wire. The ECO routes such nets again with
+that box blocked. With --fail the script exits with 1 if it found a place, as a check.
+"""
+import re
+import sys
+from collections import defaultdict
+
+# Minimum spacing of the layers that the trunk uses, in DEF units at 1000 per micron (M4.b, M5.b)
+SPACING_UM = {"Metal4": 0.21, "Metal5": 0.21}
+WINDOW_UM = 1.0
+BIN_UM = 20.0
+
+POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+([-\d]+))?\s*\)")
+STATEMENT = re.compile(r"\b(ROUTED|FIXED|COVER|NEW)\s+(\S+)(.*?)(?=\bROUTED\b|\bFIXED\b|\bCOVER\b|\bNEW\b|;|$)",
+                       re.S)
+
+
+def read_def(path):
+    units = None
+    layer_width = {}
+    rules = defaultdict(dict)
+    nets = []
+    section = None
+    rule = None
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = int(stripped.split()[3])
+            elif stripped.startswith("NONDEFAULTRULES"):
+                section = "rules"
+            elif stripped.startswith("END NONDEFAULTRULES"):
+                section = None
+            elif re.match(r"^NETS\s+\d+", stripped):
+                section = "nets"
+            elif stripped.startswith("END NETS"):
+                section = None
+            elif section == "rules":
+                if stripped.startswith("- "):
+                    rule = stripped.split()[1]
+                match = re.search(r"\+ LAYER (\S+) WIDTH (\d+)", stripped)
+                if match:
+                    rules[rule][match.group(1)] = int(match.group(2))
+            elif section == "nets":
+                if stripped.startswith("- ") and text:
+                    raise SystemExit(f"trunk_spacing: unterminated net before: {stripped[:80]}")
+                text.append(stripped)
+                if stripped.endswith(";"):
+                    nets.append(" ".join(text))
+                    text = []
+    if units is None or not nets:
+        raise SystemExit(f"trunk_spacing: no units or no nets in {path}")
+    return units, rules, nets
+
+
+def net_rects(statement_text, width_of, units):
+    """Rectangles of a net's wire segments and patches, as (kind, layer, x1, y1, x2, y2)."""
+    rects = []
+    for kind, layer, rest in STATEMENT.findall(statement_text):
+        if layer not in SPACING_UM:
+            continue
+        width = width_of(layer)
+        rect = re.search(r"RECT\s*\(\s*([-\d]+)\s+([-\d]+)\s+([-\d]+)\s+([-\d]+)\s*\)", rest)
+        points = POINT.findall(rest.split("RECT")[0])
+        if not points:
+            raise SystemExit(f"trunk_spacing: unparsed route statement: {kind} {layer} {rest[:80]}")
+        coordinates = []
+        last_x = last_y = None
+        for x, y, extension in points:
+            x = last_x if x == "*" else int(x)
+            y = last_y if y == "*" else int(y)
+            coordinates.append((x, y, int(extension) if extension else width // 2))
+            last_x, last_y = x, y
+        if rect:
+            x, y, _ = coordinates[0]
+            dx1, dy1, dx2, dy2 = (int(value) for value in rect.groups())
+            rects.append((kind, layer, x + dx1, y + dy1, x + dx2, y + dy2))
+            continue
+        half = width // 2
+        for (x1, y1, e1), (x2, y2, e2) in zip(coordinates, coordinates[1:]):
+            if y1 == y2:
+                low, high = (x1, e1), (x2, e2)
+                if x1 > x2:
+                    low, high = high, low
+                rects.append((kind, layer, low[0] - low[1], y1 - half, high[0] + high[1], y1 + half))
+            elif x1 == x2:
+                low, high = (y1, e1), (y2, e2)
+                if y1 > y2:
+                    low, high = high, low
+                rects.append((kind, layer, x1 - half, low[0] - low[1], x1 + half, high[0] + high[1]))
+            else:
+                raise SystemExit(f"trunk_spacing: diagonal segment on {layer}: {rest[:80]}")
+    return rects
+
+
+def gap(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def main():
+    args = [arg for arg in sys.argv[1:] if arg != "--fail"]
+    if len(args) != 2:
+        raise SystemExit(__doc__)
+    units, rules, nets = read_def(args[0])
+    trunk = defaultdict(list)
+    signal = []
+    for text in nets:
+        name = text.split()[1]
+        routed = re.search(r"\+\s+(ROUTED|FIXED|COVER)\s", text)
+        if routed is None:
+            continue
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+        widths = rules.get(rule.group(1), {}) if rule else {}
+        width_of = lambda layer, widths=widths: widths.get(layer, int(0.2 * units))
+        rects = net_rects(text[routed.start():], width_of, units)
+        if routed.group(1) == "FIXED":
+            for _, layer, *box in rects:
+                trunk[layer].append((name, box))
+        else:
+            signal.append((name, rects))
+    if not trunk:
+        raise SystemExit("trunk_spacing: no FIXED trunk wire found")
+    bin_size = int(BIN_UM * units)
+    bins = defaultdict(list)
+    for layer, items in trunk.items():
+        for name, box in items:
+            for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
+                for by in range(box[1] // bin_size, box[3] // bin_size + 1):
+                    bins[(layer, bx, by)].append((name, box))
+    window = int(WINDOW_UM * units)
+    places = set()
+    for name, rects in signal:
+        for _, layer, *box in rects:
+            spacing = int(round(SPACING_UM[layer] * units))
+            seen = set()
+            for bx in range((box[0] - spacing) // bin_size, (box[2] + spacing) // bin_size + 1):
+                for by in range((box[1] - spacing) // bin_size, (box[3] + spacing) // bin_size + 1):
+                    for trunk_name, trunk_box in bins.get((layer, bx, by), ()):
+                        key = (trunk_name, tuple(trunk_box))
+                        if key in seen:
+                            continue
+                        seen.add(key)
+                        if gap(box, trunk_box) < spacing:
+                            grown = (trunk_box[0] - spacing, trunk_box[1] - spacing,
+                                     trunk_box[2] + spacing, trunk_box[3] + spacing)
+                            cut = (max(grown[0], box[0] - window), max(grown[1], box[1] - window),
+                                   min(grown[2], box[2] + window), min(grown[3], box[3] + window))
+                            places.add((name, trunk_name, layer) + cut)
+    with open(args[1], "w") as out:
+        for place in sorted(places):
+            out.write(" ".join(str(value) for value in place) + "\n")
+    print(f"trunk_spacing: {len(places)} places where a signal wire is closer than the spacing to a trunk wire, "
+          f"{sum(len(items) for items in trunk.values())} trunk segments, {len(signal)} signal nets")
+    for place in sorted(places)[:20]:
+        name, trunk_name, layer, x1, y1, x2, y2 = place
+        print(f"  {name} by {trunk_name} on {layer} at {x1 / units:.3f} {y1 / units:.3f} {x2 / units:.3f} {y2 / units:.3f}")
+    if "--fail" in sys.argv and places:
+        sys.exit(1)
+
+
+main()
