@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
-Runs R1 to R5 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database and R5I the incremental ECO route on R5's, both at four threads. Runs C1 and C2 take run 24's placement through the tree and global route.
+Runs R1 to R7 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database and R5I the incremental ECO route on R5's, both at four threads; R6E, R7B and R7C are ECO passes on copies of R6's and R7's databases. Runs C1 and C2 take run 24's placement through the tree and global route.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -370,5 +370,41 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - 0 router markers
      - 128,846
+   * - R6E
+     - the merged ECO (re-route of wires with extended points, resizer on placement estimates; 1279cfd) on R6's base, four threads
+     - sign-off
+     - -0.094 before, +0.082 after (own extraction), +0.075 sign-off
+     - -0.186, 0, 0
+     - +0.031 before, +0.028 after; +0.103 sign-off (fast)
+     - -
+     - routing, DRC (main rules) and LVS clean; 5 slew pins
+     - 128,846
+   * - R7
+     - 3efbf3b from a clean checkout with the trunk hook, ECO scripts at 8095e9f (10% slew margin); ``make signoff``
+     - sign-off
+     - +0.053 after repair, +0.072 after the tree, -0.99 at global route, -0.056 routed base and -0.030 after the ECO (own extraction), -0.030 sign-off
+     - 0, 0, -89.1, -0.074, -0.030, -0.030
+     - +0.100 after the tree; +0.054 after the ECO; +0.105 sign-off (fast)
+     - none
+     - 8 DRC markers (2 M4.b, 6 M5.b) and 13 routing spacing items at trunk wires; LVS clean; trunk check passes
+     - 128,846
+   * - R7B
+     - second ECO pass (5c2df2c) on R7's ECO database, six threads
+     - sign-off
+     - +0.018 (own extraction)
+     - 0
+     - +0.054 (own extraction)
+     - -
+     - R7's 8 DRC markers
+     - 128,846
+   * - R7C
+     - third ECO pass (4544c18's trunk spacing step) on R7B's database, six threads
+     - sign-off: SIGNOFF PASS
+     - +0.018 (own extraction), +0.018 sign-off
+     - 0
+     - +0.054 (own extraction); +0.105 sign-off (fast)
+     - -
+     - 0 DRC markers, routing and LVS clean
+     - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4, R5 and R6), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault).

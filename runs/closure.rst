@@ -292,12 +292,71 @@ Without the hook (R6E) the router drew the trunk nets itself and left no such pl
 
 The own checks on R7's final database all pass (``build/checks/checks.log``): floorplan and scan targets, four-state reset, scan flush through all nine chains (72 of 72 bits each), the clock check (latest register 1.944 ns, skew 0.368 ns, macros 0.675 to 0.780 ns ahead of their channel flops) and the trunk check (905 trunk nets, 143,994 um on Metal4/Metal5 and 5 um on other layers, all of it ``reg_clk``, which the hook leaves to the full route).
 
+R7B and R7C: two more ECO passes on R7's database
+-------------------------------------------------
+
+Both ran in clean clones with R7's base and ECO results copied in, one ECO pass each (``make flow-eco-pass`` then ``make flow-eco-final``) at six threads.
+
+- R7B (5c2df2c, the second pass of ``flow/eco.mk``) read R7's ECO database and its own extraction of it (-0.030 / +0.054 ns). The repair found 5 slew violations (with the 10% margin) and one setup endpoint, inserted 2 buffers and resized 3 cells; 18 nets were touched and 4,683 routed again, clean, with no path of one point. Closing extraction: +0.018 ns setup, +0.054 ns hold, TNS 0, no slew or capacitance violation.
+- R7C (4544c18's ``flow/eco.tcl``, as a third pass on R7B's database) changed no cell. ``flow/trunk_spacing.py`` found the 8 places of R7's DRC markers, the ECO blocked them and routed the 8 nets again with the 4,665 nets with extended points, clean. Closing extraction: +0.018 / +0.054 ns, no slew violation; ``trunk_spacing.py --fail`` on R7C's final DEF finds 0 places (exit 0), against 8 on R7's (exit 1).
+
+A first form of R7C made the trunk nets special, with copies of their segments as special wires, so that the router would read them at their drawn width. Its incremental route stopped on DRT-0218 (guide not connected to design) for ``clk`` and four more trunk nets, whose guides the router still read, and the run was stopped in the full-route fallback; that form is kept on branch ``s6-shadow`` and not merged.
+
+R7C's database is R7's base with three ECO passes (8095e9f, 5c2df2c and 4544c18's scripts). ``make signoff`` at 4544c18 runs two passes, both with the trunk spacing step, so its result is not this database; it has not been run.
+
+R7C sign-off
+------------
+
+``signoff run signoff/aer_top.toml --record -j 7 --out build/signoff/full`` in the R7C clone at 38d7125, with the pending list empty, took about an hour::
+
+    SIGNOFF PASS aer_top: 30 passed; not applicable: frozen, rebuilt, levels, record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+.. list-table:: R7C slack by mode and corner (ns), from the sign-off reports
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.018
+     - +2.181
+     - +3.160
+     - +0.236
+     - +0.171
+     - +0.105
+   * - shift
+     - +17.103
+     - +18.194
+     - +18.741
+     - +0.258
+     - +0.200
+     - +0.105
+
+- Worst setup: ``g_tree[1].u_tree.g_second[1].u_node.u_buffer.head_event[49]`` to ``g_tree[1].u_tree.u_top.u_buffer.g_store.slot[250]`` (+0.018 ns, func, slow, aged). Worst hold: ``g_column[16].u_arbiter.entry_valid[2]`` to ``flight_valid`` (scan data input, +0.105 ns, fast).
+- Electrical: 0 pins over; the worst slew is 0.774 ns at ``g_column[0].u_arbiter.col_ready``'s input (slow corner, limit 0.8 ns).
+- Clocks: latency 1.698 ns, skew 0.336 ns, port skew 0.129 ns, clock slew 114.7 ps; mean register arrival 1.698 ns slow, 0.759 ns fast.
+- Routing: 0 opens in 161,499 signal nets, 0 shorts, 0 rule items. DRC, main rules: 0 markers (590 rules). LVS: 709,266 instances, 162,332 nets and 1,896 ports compared clean. Antennas clean.
+- Power 190.3 mW (clock 82.1 mW, macros 17.0 mW, leakage 0.04 mW); static drop 1.06 mV on VDD (0.088%) and 1.31 mV on VSS (0.109%).
+- Faults: all five pass. The run read R7's base reports, which were copied into the clone first; in R7B's sign-off, run before they were copied, the floorplan fault's clean copy failed on the missing ``floorplan_size.rpt``.
+
+R7B's own sign-off (the second pass alone) gave setup +0.018 ns and no slew pin, with R7's 8 DRC markers and 13 routing spacing items still in place.
+The own clock and trunk checks on R7C's final database pass (1.944 ns latest register, skew 0.368 ns, macros 0.675 to 0.780 ns ahead; 905 trunk nets, 5 um off Metal4/Metal5, all ``reg_clk``).
+
 Not run or not checked
 ----------------------
 
 - R5 has no sign-off: the session ended in its ECO stage.
-- The restored trunk wiring was not checked against the rerouted nets before sign-off; a clash would show in sign-off's routing and DRC checks.
-- ``make -n signoff`` runs the sign-off, because the recipe is one shell line that holds ``$(MAKE)``.
+- R7C's database comes from R7's ``make signoff`` and three ECO passes run by hand in clones (8095e9f, 5c2df2c and 4544c18's scripts). ``make signoff`` at 4544c18 or later runs two passes, both with the trunk spacing step, and has not been run from a clean checkout; its result will differ from R7C's.
+- The route stage still reads the trunk wires at the default width, so every base needs the ECO's trunk spacing step; the cause is not mended in the route stage.
+- Each ECO pass routes again every wire with extended points (about 4,700 nets on R7), which moves their parasitics a little each time.
+- The ECO sets the resizer's parasitics source with ``est::set_parasitics_src``, a command of the estimator's namespace that OpenROAD does not document.
+- 33 nets of the base's fanout trees reach 9 to 14 loads (R6's base, counted without antenna diodes), over the limit of 8, and the ECO buffers them; why the location trees of ``flow/buffer_fanout.tcl`` end over their group size was not traced.
+- The own checks on R7C ran for the clock and trunk checks only; the floorplan, four-state and scan flush checks read the base's stages, which R7C shares with R7, where they passed.
+- ``make -n signoff`` no longer runs the sign-off (3efbf3b); ``make -n`` of a target whose recipe names ``$(MAKE)`` directly still runs that line, as make does.
 - A restart of ``make signoff`` after the finish stage runs the base's final report again (about 10 minutes), because the stage stamps leave its database newer than the report.
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as at a release of a design over 10,000 cells.
-- The per-corner RC ran through a whole flow in R6 only.

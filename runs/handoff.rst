@@ -210,10 +210,76 @@ R6's database is not signed off (two shorts and ten DRC markers, ``closure.rst``
 The clock, floorplan, four-state and scan faults each failed their check on the damaged copy and passed on the clean one.
 The trunk fault's clean copy fails, because R6's ``5_route.odb`` fails the trunk check itself (three nets, ``closure.rst``); it needs a base routed with the trunk hook.
 
+Views on R7C
+============
+
+``make handoff-views`` wrote every view from R7C's database (the ``eco`` variant of a clone at 38d7125 holding R7's base and R7C's ECO result) in about 12 minutes at four threads:
+
+::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.002 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+.. list-table:: R7C, a few arcs of each interface at 20 fF (``build/handoff/model_check.txt``)
+   :header-rows: 1
+
+   * - port
+     - arc
+     - slow, block (ns)
+     - slow, model (ns)
+     - fast, block (ns)
+     - fast, model (ns)
+   * - ``col_hits[0]``
+     - setup / hold
+     - 2.729 / 0.709
+     - 2.729 / 0.709
+     - 0.898 / 0.382
+     - 0.898 / 0.382
+   * - ``col_code[319]``
+     - setup / hold
+     - 0.498 / 0.437
+     - 0.498 / 0.437
+     - 0.028 / 0.274
+     - 0.028 / 0.274
+   * - ``col_grant_row[0]``
+     - clock-to-output, late / early
+     - 2.701 / 2.199
+     - 2.699 / 2.198
+     - 1.188 / 1.045
+     - 1.188 / 1.044
+   * - ``link_ready``
+     - setup / hold
+     - 2.025 / 0.982
+     - 2.025 / 0.982
+     - 0.613 / 0.504
+     - 0.613 / 0.504
+   * - ``link_last``
+     - clock-to-output, late / early
+     - 2.291 / 1.893
+     - 2.289 / 1.892
+     - 1.032 / 0.921
+     - 1.032 / 0.920
+   * - ``reg_addr[0]``
+     - setup / hold
+     - 0.493 / -0.276
+     - 0.493 / -0.276
+     - 0.159 / -0.092
+     - 0.159 / -0.092
+   * - ``reg_rdata[0]``
+     - clock-to-output, late / early
+     - 1.066 / 0.856
+     - 1.065 / 0.855
+     - 0.452 / 0.386
+     - 0.451 / 0.385
+
+The models' clock tree arcs give ``clk`` 0.825 to 1.887 ns at the slow corner and 0.432 to 0.859 ns at the fast one, and ``reg_clk`` 0.246 to 0.309 ns and 0.125 to 0.153 ns.
+The faults ran in R7's sign-off on R7's build, whose base R7C shares: all five pass, the trunk fault included (``closure.rst``).
+
 Not done or not met
 ===================
 
-- The trunk fault cannot pass until a database passes the trunk check, and R3 fails it on four leaf nets (the ``trunk_layers`` row of the pending list). Its damage was shown by hand on R3's ``5_route.odb``.
+- The views on R7C were built from a clone with R7C's ECO result copied in, not by ``make handoff`` after ``make signoff`` from a clean checkout.
 - R4 had not reached routing; the first views of the frozen RTL are R6's, above.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
 - The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them, and the check does not vary the slew.

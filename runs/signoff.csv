@@ -1,0 +1,18 @@
+name,figure,value
+aer_top,bench_events_per_cycle,2
+aer_top,bench_latency_cycles,11
+aer_top,bench_link_events_per_cycle,2
+aer_top,bench_readout_cycles,1024
+aer_top,cell_area_um2,2.47829e+06
+aer_top,core_area_um2,5.65605e+06
+aer_top,die_area_um2,5.77266e+06
+aer_top,excepted_endpoints,31196
+aer_top,exceptions,12
+aer_top,hold_slack_ns,0.104826
+aer_top,max_delays_ns,48.695
+aer_top,period_ns,8.695
+aer_top,power_mw,190.291
+aer_top,setup_slack_ns,0.017947
+aer_top,synth_cells,261842
+aer_top,timed_endpoints,95068
+aer_top,wire_length_um,7.5913e+06
