@@ -11,6 +11,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final routed database (the ``eco`` variant) into ``build/handoff``.
+The figures below come from run R7C, whose database passes sign-off; it was not built by one ``make signoff`` (the README says how it was made).
 None of them is kept in the repository.
 
 .. list-table::
@@ -96,7 +97,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-In R3 the input arcs agreed exactly, and clock-to-output was up to 5 ps early at 20 fF and up to 3 ps early at 100 fF (figures in ``runs/handoff.rst``).
+On R7C the input arcs agreed exactly, and clock-to-output was up to 2 ps early at 20 fF at either corner (figures in ``runs/handoff.rst``).
 
 Constraints
 -----------
@@ -143,41 +144,39 @@ The block takes up to 2.7 ns of insertion from its pin, with a skew of at most 0
      - run
    * - insertion, latest register, slow corner, aged
      - 2.7 ns
-     - 2.737 ns
-     - R3, ``make clock-check``, placement parasitics
+     - 1.944 ns
+     - R7C, ``make clock-check``, routed parasitics (the flow's SPEF)
    * - insertion in the timing model, earliest to latest sink, slow corner, aged
      - 2.7 ns
-     - 0.835 to 2.188 ns
-     - R3, ``make handoff``, routed parasitics
+     - 0.825 to 1.887 ns
+     - R7C, ``make handoff-views``, routed parasitics
    * - insertion in the timing model, earliest to latest sink, fast corner
      - -
-     - 0.439 to 0.952 ns
-     - R3, ``make handoff``, routed parasitics
+     - 0.432 to 0.859 ns
+     - R7C, ``make handoff-views``, routed parasitics
    * - mean register arrival, slow corner, aged
      - -
-     - 2.386 ns
-     - R3, ``make clock-check``
+     - 1.787 ns
+     - R7C, ``make clock-check``
    * - skew over the registers
      - 0.6 ns
-     - 0.673 ns
-     - R3, ``make clock-check``
+     - 0.368 ns
+     - R7C, ``make clock-check``
    * - SRAM clock ahead of its channel registers
      - about 0.7 ns
-     - 0.74 to 0.83 ns
-     - R3, ``make clock-check``
+     - 0.675 to 0.780 ns
+     - R7C, ``make clock-check``
    * - mean register arrival at sign-off, slow / fast
      - -
-     - 1.80 ns / 0.79 ns
-     - R3, ``signoff``, extracted parasitics
+     - 1.698 ns / 0.759 ns
+     - R7C, ``signoff``, extracted parasitics
    * - port registers from the mean, slow corner
      - 0.5 ns
-     - 0.205 ns
-     - R3, ``signoff``
+     - 0.129 ns
+     - R7C, ``signoff``
 
-R3's clock check, on placement parasitics right after the tree, is over both limits, and that stands as an open item of the block.
-On routed parasitics the latest register of R3 is at 2.19 ns.
 The chip's tree must allow for the latency that the model of the delivered database gives.
-``reg_clk`` has its own small tree on the west side, with about 0.48 ns of insertion and 0.02 ns of skew (R3, ``make clock-check``).
+``reg_clk`` has its own small tree on the west side, with 0.447 ns of mean insertion and 0.014 ns of skew over its 71 registers (R7C, ``make clock-check``).
 
 Supply
 ======
@@ -192,7 +191,7 @@ Static IR drop
 --------------
 
 The limit is 3% on each rail for the chip as a whole, and the drops of the levels add.
-The block's own share was measured with an ideal supply at each of its TopMetal1 straps, at 186.2 mW (typical corner, sustained workload):
+The block's own share was measured with an ideal supply at each of its TopMetal1 straps, at 190.3 mW (typical corner, sustained workload):
 
 .. list-table::
    :header-rows: 1
@@ -202,15 +201,15 @@ The block's own share was measured with an ideal supply at each of its TopMetal1
      - share of 1.2 V
      - run
    * - ``VDD``
-     - 0.542 mV
-     - 0.045%
-     - R3, ``signoff``
+     - 1.06 mV
+     - 0.088%
+     - R7C, ``signoff``
    * - ``VSS``
-     - 0.597 mV
-     - 0.050%
-     - R3, ``signoff``
+     - 1.31 mV
+     - 0.109%
+     - R7C, ``signoff``
 
-The chip's grid, from the pads to the block's straps, may therefore take up to 2.95% on each rail.
+The chip's grid, from the pads to the block's straps, may therefore take up to 2.89% on each rail.
 
 Resets
 ======
