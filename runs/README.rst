@@ -407,4 +407,4 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 0 DRC markers, routing and LVS clean
      - 128,846
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R7C), ``release.rst`` (the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault).

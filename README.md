@@ -9,7 +9,7 @@ The block is one flat level, `aer_top`, in IHP SG13G2 at 115 MHz (8.695 ns), lon
 
 The routed design of run R7C: the frozen RTL through `make signoff` with the trunk route (R7, 3efbf3b), and three ECO passes on its routed base (`runs/closure.rst`). Two stacks of four SRAMs lie at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
 
-**The sign-off command gives SIGNOFF PASS for `aer_top` on the database of run R7C** (`signoff run signoff/aer_top.toml --record`, 30 checks passed, nothing pending; `runs/closure.rst`), and the project's own checks pass on it. That database is R7's `make signoff` base (3efbf3b, clean checkout) with three ECO passes run by hand in clones at 8095e9f, 5c2df2c and 4544c18; `make signoff` at the current commit runs two passes and has not yet been run from a clean checkout, so it is not yet shown to reproduce the pass. Release 1.0 is not made: its `--release` run on R7C had not ended when this was written (see Release).
+**The sign-off command gives SIGNOFF PASS for `aer_top` on the database of run R7C** (`signoff run signoff/aer_top.toml --record`, 30 checks passed, nothing pending; `runs/closure.rst`), and the project's own checks pass on it. That database is R7's `make signoff` base (3efbf3b, clean checkout) with three ECO passes run by hand in clones at 8095e9f, 5c2df2c and 4544c18; `make signoff` at the current commit runs two passes and has not yet been run from a clean checkout, so it is not yet shown to reproduce the pass. Release 1.0 is not declared, though the release bars pass on R7C's database (see Release).
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
@@ -52,13 +52,13 @@ Closed: the specification with its floorplan, size derivation and clocking, the 
 Open:
 - Reproduction: `make signoff` from a clean checkout at the current commit (two ECO passes, each with the trunk spacing step) has not been run; R7C's passes were run by hand in clones (`runs/closure.rst`, Not run or not checked).
 - The route stage reads the FIXED trunk wires at the layer's default width and leaves signal wires too close to them (8 places in R7); the ECO finds and re-routes them (`flow/trunk_spacing.py`), but the cause stays in the route stage.
-- Release 1.0: not recorded (see Release).
+- Release 1.0: not declared until `make signoff` from a clean checkout reproduces the pass (see Release).
 - The mutant draw of the frozen RTL leaves three survivors among 30 and two among the 20 control mutants; none of them changes what the ports carry in any bench run, and `tb/README.rst` gives each one's change and the figure it moves.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
 ## Release
 
-Release 1.0 is not made. Its command, `make signoff` from a clean checkout and then `signoff run signoff/aer_top.toml --release --out build/signoff/release`, has not been run in that order; a `--release` run on R7C's database was started after its recorded run and had not ended when this was written. The hand-off views (`make handoff`) of R7C's database pass their LEF and model checks (`runs/handoff.rst`).
+Release 1.0 is not declared. The release bars pass on R7C's database: `signoff run signoff/aer_top.toml --release` gave SIGNOFF PASS (31 checks, commit 38d7125 with the record of 19a37f4; `runs/release.rst`). The release's own command, `make signoff` from a clean checkout and then `signoff run signoff/aer_top.toml --release --out build/signoff/release`, has not been run, and R7C's database was not built by one `make signoff`. The hand-off views (`make handoff`) of R7C's database pass their LEF and model checks (`runs/handoff.rst`).
 
 ## Layout of the repository
 
