@@ -36,7 +36,7 @@ ci-flow: flow-place flow-check flow-early four-state scan-flush
 
 # SIGN-OFF
 # The command judges the routed design; the project's own checks cover what it does not measure
-checks: flow-check four-state scan-flush clock-check trunk-check
+checks: flow-check four-state scan-flush clock-check trunk-check trunk-spacing
 
 # Both halves run side by side and to the end, and the target fails if either did. The checks' make is
 # named through a variable, so that make -n prints the recipe instead of running it, and the sign-off

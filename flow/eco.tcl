@@ -166,27 +166,45 @@ foreach net [$block getNets] {
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets touched"
 
 # TRUNK SPACING
-# The router reads a FIXED trunk wire at the layer's default width, not at its rule's 0.4 um, and in R7 it
-# left eight signal wires 0.12 to 0.18 um from trunk wires (M4.b and M5.b at sign-off). Such nets are routed
-# again with the trunk wire's drawn rectangle, grown by the spacing, blocked on that layer near the place.
-write_def $::env(RESULTS_DIR)/eco_trunk.def
-exec python3 $::env(FLOW_DIR)/trunk_spacing.py $::env(RESULTS_DIR)/eco_trunk.def \
-    $::env(RESULTS_DIR)/eco_trunk_spacing.txt >@ stdout
-file delete $::env(RESULTS_DIR)/eco_trunk.def
-set blockages {}
-set places [open $::env(RESULTS_DIR)/eco_trunk_spacing.txt]
-while {[gets $places line] >= 0} {
-    lassign [split $line " "] name trunk_name layer_name x1 y1 x2 y2
-    set net [$block findNet $name]
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {$net eq "NULL" || $layer eq "NULL"} {
-        utl::error FLW 35 "trunk_spacing.py named an unknown net or layer: $line"
+# The router reads every wire of a normal net at the layer's default width and holds only the layer's
+# minimum spacing to it, so in R7 it left eight signal wires 0.12 to 0.18 um from 0.4 um trunk wires (M4.b
+# and M5.b at sign-off) and 30 under the rule's 0.42 um. Such nets are routed again, and every trunk wire
+# on the trunk layers is blocked for the route, grown by the rule's spacing less the minimum, so that the
+# nets that the route draws keep the rule's spacing too.
+proc trunk_places {stem} {
+    set def $::env(RESULTS_DIR)/eco_trunk.def
+    write_def $def
+    exec python3 $::env(FLOW_DIR)/trunk_spacing.py $def $::env(REPORTS_DIR)/$stem.txt \
+        --blocks $::env(RESULTS_DIR)/eco_trunk_blocks.txt >@ stdout
+    file delete $def
+    set nets [dict create]
+    set places [open $::env(REPORTS_DIR)/$stem.txt]
+    while {[gets $places line] >= 0} {
+        set name [lindex [split $line " "] 0]
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 35 "trunk_spacing.py named an unknown net: $line"
+        }
+        dict set nets $name $net
     }
-    dict set touched $name $net
+    close $places
+    return $nets
+}
+
+set near_trunk [trunk_places eco_trunk_spacing]
+set touched [dict merge $touched $near_trunk]
+set blockages {}
+set blocks [open $::env(RESULTS_DIR)/eco_trunk_blocks.txt]
+while {[gets $blocks line] >= 0} {
+    lassign [split $line " "] layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        utl::error FLW 36 "trunk_spacing.py named an unknown layer: $line"
+    }
     lappend blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
 }
-close $places
-puts "eco: [llength $blockages] places by trunk wires blocked for the route"
+close $blocks
+puts "eco: [dict size $near_trunk] nets by trunk wires routed again, [llength $blockages] trunk wires blocked"
 
 # A repair that changed nothing leaves the routed wires as they are
 if {[dict size $touched] == 0} {
@@ -255,6 +273,10 @@ if {[dict size $touched] == 0} {
 }
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
+}
+set left [trunk_places eco_trunk_spacing_after]
+if {[dict size $left] > 0} {
+    utl::warn FLW 37 "[dict size $left] nets still pass trunk wires closer than the rule's spacing"
 }
 
 # FILL

@@ -1,21 +1,26 @@
-"""Find signal wires closer to a trunk wire than the layer's minimum spacing.
+"""Find signal wires closer to a trunk wire than the trunk's rule spacing.
 
-usage: trunk_spacing.py DESIGN.def OUT.txt [--fail]
+usage: trunk_spacing.py DESIGN.def OUT.txt [--blocks BLOCKS.txt] [--fail]
 
 The trunk nets are the nets whose routing starts FIXED (the trunk route of flow/clock_route.tcl). Their
-wires are drawn at the width of their non-default rule, but the detailed router reads FIXED wires at the
-layer's default width, so it can leave a signal wire at the default spacing from an edge that lies
-further out (R7: 0.12 to 0.18 um from 0.4 um Metal4 and Metal5 trunk wires, eight DRC markers).
+wires are drawn at the width of their non-default rule, but the detailed router reads every wire of a
+normal net at the layer's default width and holds only the layer's minimum spacing to it. It can
+therefore leave a signal wire closer to a trunk wire than the rule's spacing (twice the minimum), and
+even closer than the minimum (R7: 0.12 to 0.18 um from 0.4 um Metal4 and Metal5 trunk wires, eight DRC
+markers, and 30 places under the rule's 0.42 um).
 
-Each line of OUT.txt names a signal net and a box on one layer around the place: the trunk wire's drawn
-rectangle grown by the spacing, cut to 1 um around the signal wire. The ECO routes such nets again with
-that box blocked. With --fail the script exits with 1 if it found a place, as a check.
+Each line of OUT.txt names a signal net, the trunk net and a box on one layer around the place: the
+trunk wire's drawn rectangle grown by the rule's spacing less the layer's minimum, cut to 1 um around the
+signal wire. BLOCKS.txt gets that grown rectangle of every trunk wire on the trunk layers, one
+'layer x1 y1 x2 y2' a line. The router holds the layer's minimum spacing to a blockage, so a route with
+those rectangles blocked keeps the rule's spacing. With --fail the script exits with 1 if it found a
+place, as a check.
 """
 import re
 import sys
 from collections import defaultdict
 
-# Minimum spacing of the layers that the trunk uses, in DEF units at 1000 per micron (M4.b, M5.b)
+# Minimum spacing of the layers that the trunk uses (M4.b, M5.b)
 SPACING_UM = {"Metal4": 0.21, "Metal5": 0.21}
 WINDOW_UM = 1.0
 BIN_UM = 20.0
@@ -49,9 +54,10 @@ def read_def(path):
             elif section == "rules":
                 if stripped.startswith("- "):
                     rule = stripped.split()[1]
-                match = re.search(r"\+ LAYER (\S+) WIDTH (\d+)", stripped)
+                match = re.search(r"\+ LAYER (\S+) WIDTH (\d+)(?: SPACING (\d+))?", stripped)
                 if match:
-                    rules[rule][match.group(1)] = int(match.group(2))
+                    spacing = match.group(3)
+                    rules[rule][match.group(1)] = (int(match.group(2)), int(spacing) if spacing else None)
             elif section == "nets":
                 if stripped.startswith("- ") and text:
                     raise SystemExit(f"trunk_spacing: unterminated net before: {stripped[:80]}")
@@ -111,7 +117,16 @@ def gap(a, b):
 
 
 def main():
-    args = [arg for arg in sys.argv[1:] if arg != "--fail"]
+    args = sys.argv[1:]
+    fail = "--fail" in args
+    args = [arg for arg in args if arg != "--fail"]
+    blocks_path = None
+    if "--blocks" in args:
+        index = args.index("--blocks")
+        if index + 1 >= len(args):
+            raise SystemExit(__doc__)
+        blocks_path = args[index + 1]
+        del args[index:index + 2]
     if len(args) != 2:
         raise SystemExit(__doc__)
     units, rules, nets = read_def(args[0])
@@ -123,51 +138,66 @@ def main():
         if routed is None:
             continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
-        widths = rules.get(rule.group(1), {}) if rule else {}
-        width_of = lambda layer, widths=widths: widths.get(layer, int(0.2 * units))
+        layers = rules.get(rule.group(1), {}) if rule else {}
+        width_of = lambda layer, layers=layers: layers.get(layer, (int(0.2 * units), None))[0]
         rects = net_rects(text[routed.start():], width_of, units)
         if routed.group(1) == "FIXED":
             for _, layer, *box in rects:
-                trunk[layer].append((name, box))
+                spacing = layers.get(layer, (0, None))[1]
+                if spacing is None:
+                    raise SystemExit(f"trunk_spacing: trunk net {name} has no rule spacing on {layer}")
+                trunk[layer].append((name, box, spacing))
         else:
             signal.append((name, rects))
     if not trunk:
         raise SystemExit("trunk_spacing: no FIXED trunk wire found")
     bin_size = int(BIN_UM * units)
     bins = defaultdict(list)
+    widest = 0
     for layer, items in trunk.items():
-        for name, box in items:
+        for item in items:
+            box = item[1]
+            widest = max(widest, item[2])
             for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
                 for by in range(box[1] // bin_size, box[3] // bin_size + 1):
-                    bins[(layer, bx, by)].append((name, box))
+                    bins[(layer, bx, by)].append(item)
+
+    # Growth of a trunk wire's blocked rectangle
+    def grown(layer, box, spacing):
+        margin = spacing - int(round(SPACING_UM[layer] * units))
+        return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
     window = int(WINDOW_UM * units)
     places = set()
     for name, rects in signal:
         for _, layer, *box in rects:
-            spacing = int(round(SPACING_UM[layer] * units))
             seen = set()
-            for bx in range((box[0] - spacing) // bin_size, (box[2] + spacing) // bin_size + 1):
-                for by in range((box[1] - spacing) // bin_size, (box[3] + spacing) // bin_size + 1):
-                    for trunk_name, trunk_box in bins.get((layer, bx, by), ()):
+            for bx in range((box[0] - widest) // bin_size, (box[2] + widest) // bin_size + 1):
+                for by in range((box[1] - widest) // bin_size, (box[3] + widest) // bin_size + 1):
+                    for trunk_name, trunk_box, spacing in bins.get((layer, bx, by), ()):
                         key = (trunk_name, tuple(trunk_box))
                         if key in seen:
                             continue
                         seen.add(key)
                         if gap(box, trunk_box) < spacing:
-                            grown = (trunk_box[0] - spacing, trunk_box[1] - spacing,
-                                     trunk_box[2] + spacing, trunk_box[3] + spacing)
-                            cut = (max(grown[0], box[0] - window), max(grown[1], box[1] - window),
-                                   min(grown[2], box[2] + window), min(grown[3], box[3] + window))
+                            blocked = grown(layer, trunk_box, spacing)
+                            cut = (max(blocked[0], box[0] - window), max(blocked[1], box[1] - window),
+                                   min(blocked[2], box[2] + window), min(blocked[3], box[3] + window))
                             places.add((name, trunk_name, layer) + cut)
     with open(args[1], "w") as out:
         for place in sorted(places):
             out.write(" ".join(str(value) for value in place) + "\n")
-    print(f"trunk_spacing: {len(places)} places where a signal wire is closer than the spacing to a trunk wire, "
-          f"{sum(len(items) for items in trunk.values())} trunk segments, {len(signal)} signal nets")
+    if blocks_path:
+        with open(blocks_path, "w") as out:
+            for layer, items in sorted(trunk.items()):
+                for _, box, spacing in items:
+                    out.write(" ".join(str(value) for value in (layer,) + grown(layer, box, spacing)) + "\n")
+    print(f"trunk_spacing: {len(places)} places where a signal wire is closer than the rule spacing to a trunk "
+          f"wire, {sum(len(items) for items in trunk.values())} trunk segments, {len(signal)} signal nets")
     for place in sorted(places)[:20]:
         name, trunk_name, layer, x1, y1, x2, y2 = place
         print(f"  {name} by {trunk_name} on {layer} at {x1 / units:.3f} {y1 / units:.3f} {x2 / units:.3f} {y2 / units:.3f}")
-    if "--fail" in sys.argv and places:
+    if fail and places:
         sys.exit(1)
 
 
