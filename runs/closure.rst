@@ -347,15 +347,58 @@ R7C sign-off
 R7B's own sign-off (the second pass alone) gave setup +0.018 ns and no slew pin, with R7's 8 DRC markers and 13 routing spacing items still in place.
 The own clock and trunk checks on R7C's final database pass (1.944 ns latest register, skew 0.368 ns, macros 0.675 to 0.780 ns ahead; 905 trunk nets, 5 um off Metal4/Metal5, all ``reg_clk``).
 
+Trunk spacing at the rule
+-------------------------
+
+The trunk rule ``clock_trunk`` sets 0.4 um width and 0.42 um spacing on Metal4 and Metal5, twice the minimum, as the requirements ask.
+R7C's DRC is clean, but the main rules hold only the minimum of 0.21 um, and no check read the drawn gap between a signal wire and a trunk wire.
+``flow/trunk_spacing.py`` with the rule's spacing as its threshold finds 30 places under 0.42 um in R7's base (8 of them under 0.21 um, R7's DRC markers) and 22 in R7C's final database, 20 of them the base's and 2 left by the ECO's own routes.
+
+We traced the cause in the route stage on copies of R7's ``5_2_trunk.odb`` and ``5_2_route.odb``, and on small test layouts built on the kit's technology LEF:
+
+- The trunk wires are stored as intended. All 904 trunk nets carry ``clock_trunk``, every Metal4 and Metal5 segment path carries the rule (width 400), and ``clock_route.tcl`` leaves the paths FIXED. ``6_final.def`` writes them with ``NONDEFAULTRULE clock_trunk`` and the rule as ``WIDTH 400 SPACING 420``.
+- The detailed router reads every segment of a regular net at the layer's default width of 0.2 um, whatever the net's or the path's rule, and its checker holds only 0.21 um to that shape. On a test layout with a 0.2 um signal wire beside a Metal4 trunk, ``drt::check_drc`` marked the gap only below 0.21 um from a 0.2 um shape, for the trunk as FIXED, ROUTED or TAPER, with or without the rule. Only a special wire, a same-net patch or an obstruction was read at its drawn size, and only an obstruction grown by 0.21 um held the rule's 0.42 um.
+- The path search treats the rule as a cost: with room on both sides a test signal moved one track further from a trunk with the rule, and stayed on the next track by a trunk without it. Where the next track is the only one left, the router takes it, which gives 0.18 um on Metal4 (0.48 um pitch) and 0.12 um on Metal5 (0.42 um pitch), the range of R7's eight markers. R7's route ended with ``Number of violations = 0``.
+- ``drt::check_drc`` on R7's routed database finds nothing at two of the eight places, and reports both as Metal Spacing once a patch of the drawn size is added to the two trunk nets.
+
+The route stage is left as it is, since a change there reruns the flow from routing.
+The ECO now holds the rule instead (c9bbf0f): ``trunk_spacing.py`` takes each trunk net's rule spacing from the DEF, the nets at the places found are routed again, and every trunk segment on Metal4 and Metal5 is blocked for the whole ECO route, grown by the rule's spacing less the minimum, so that the router's 0.21 um to the blockage gives 0.42 um to the trunk.
+The blockages are removed before the database is written, and the places are counted again after the route.
+``make trunk-spacing`` runs the script with ``--fail`` on a routed DEF, and ``make signoff`` runs it on the ECO's final DEF among the project's own checks. It exits with 1 on R7's base DEF (30 places) and on R7C's final DEF (22 places).
+
+A trial pass on R7's base (``make flow-eco-pass`` with 6 route threads, in a scratch clone)::
+
+    trunk_spacing: 30 places where a signal wire is closer than the rule spacing to a trunk wire, 9588 trunk segments, 160466 signal nets
+    eco: 28 nets by trunk wires routed again, 9588 trunk wires blocked
+    eco: incremental route of 5140 nets, 4663 of them with extended points
+    eco: the incremental route is clean
+    trunk_spacing: 0 places where a signal wire is closer than the rule spacing to a trunk wire, 9588 trunk segments, 160585 signal nets
+    eco: 0 nets with a path of one point
+
+The first route of the pass started at 2,505 violations, against 248 in R7C's third pass, and ended clean. The closing extraction gave -0.100 / +0.054 ns, against -0.030 / +0.054 ns for R7's first pass without the blockages. The worst path runs from ``g_channel[1].u_channel.u_bank_g0.forward_hit`` through a ``sg13g2_nor3_2`` at 0.46 ns of slew to ``lost_held[7]``.
+
+Fanout of the tree leaves
+-------------------------
+
+33 nets of the placement stage's fanout trees reach 9 to 14 loads in R6's and R7's bases, over the SDC's limit of 8, and the ECO's ``repair_design`` buffers them.
+A count of every tree net over 8 loads in each of R7's stage databases shows 0 at ``3_4_place_resized`` and ``3_5_place_dp`` and 33 at ``4_1_cts``, and the same 33 through to ``6_final``.
+The loads come from the step CLOCK GATES BY LOCATION in ``flow/clock_trunk.tcl``, which copies a clock gate for each distant group of its flops and connects each input of the copy to the net of the same pin on the gate (``clock: 57 clock gate copies for spread flops``).
+Each copy puts its SCE pin on a leaf of the ``scan_en`` tree and its GATE pin on a leaf of the ``u_readout.active`` tree, and most of those leaves already drove 8 loads.
+For each of the 33 nets the gain from ``3_5_place_dp`` to ``4_1_cts`` equals its number of ``clk_gate_copy_*`` pins (81 pins, 28 ``scan_en`` leaves and 5 ``u_readout.active`` leaves), for example ``fanout_net3257_0_132_net`` from 8 to 14 loads.
+Nothing after the tree stage checks the fanout of signal nets (``SKIP_CTS_REPAIR_TIMING = 1``, ``SKIP_INCREMENTAL_REPAIR = 1``).
+
+The fix would split each overloaded leaf after the copies, moving the loads from the eighth on to a new ``sg13g2_buf_4`` on the same net. Tried in memory on ``4_1_cts.odb``, it left no tree net over 8 with 33 buffers, and the worst slack at the copies' SCE pins went from 0.767 to 0.746 ns on placement parasitics.
+It is not applied, because it reruns the flow from the clock tree; the routed ECO buffers these nets, and the sign-off fanout check passes.
+
 Not run or not checked
 ----------------------
 
 - R5 has no sign-off: the session ended in its ECO stage.
 - R7C's database comes from R7's ``make signoff`` and three ECO passes run by hand in clones (8095e9f, 5c2df2c and 4544c18's scripts). ``make signoff`` at 4544c18 or later runs two passes, both with the trunk spacing step, and has not been run from a clean checkout; its result will differ from R7C's.
-- The route stage still reads the trunk wires at the default width, so every base needs the ECO's trunk spacing step; the cause is not mended in the route stage.
+- The route stage still reads the trunk wires at the default width, so every base needs the ECO's trunk spacing step; the cause is not mended in the route stage. ``flow/trunk_spacing.py`` reads wire segments and patches only, not the via pads of signal nets.
 - Each ECO pass routes again every wire with extended points (about 4,700 nets on R7), which moves their parasitics a little each time.
 - The ECO sets the resizer's parasitics source with ``est::set_parasitics_src``, a command of the estimator's namespace that OpenROAD does not document.
-- 33 nets of the base's fanout trees reach 9 to 14 loads (R6's base, counted without antenna diodes), over the limit of 8, and the ECO buffers them; why the location trees of ``flow/buffer_fanout.tcl`` end over their group size was not traced.
+- 33 nets of the base's fanout trees reach 9 to 14 loads, over the limit of 8, from the clock gate copies of the tree stage (Fanout of the tree leaves), and the ECO buffers them; the fix in the tree stage is not applied. The route stage's antenna diodes put two more tree nets over 8 as timed, which was not followed up.
 - The own checks on R7C ran for the clock and trunk checks only; the floorplan, four-state and scan flush checks read the base's stages, which R7C shares with R7, where they passed.
 - ``make -n signoff`` no longer runs the sign-off (3efbf3b); ``make -n`` of a target whose recipe names ``$(MAKE)`` directly still runs that line, as make does.
 - A restart of ``make signoff`` after the finish stage runs the base's final report again (about 10 minutes), because the stage stamps leave its database newer than the report.
