@@ -390,6 +390,23 @@ Nothing after the tree stage checks the fanout of signal nets (``SKIP_CTS_REPAIR
 The fix would split each overloaded leaf after the copies, moving the loads from the eighth on to a new ``sg13g2_buf_4`` on the same net. Tried in memory on ``4_1_cts.odb``, it left no tree net over 8 with 33 buffers, and the worst slack at the copies' SCE pins went from 0.767 to 0.746 ns on placement parasitics.
 It is not applied, because it reruns the flow from the clock tree; the routed ECO buffers these nets, and the sign-off fanout check passes.
 
+R8: make signoff with the trunk spacing step
+--------------------------------------------
+
+R8 is ``make signoff SIGNOFF_JOBS=8`` from a clean checkout of 6dfe57a, started at 10:51 on 2026-12-25.
+Its route stage was stopped twice and taken up again; at the ECO stage the checkout was brought to c9bbf0f, whose changes to the flow are in the ECO's own files (``flow/eco.tcl``, ``flow/trunk_spacing.py``), so the base stages' input digests held and their stamps read unchanged.
+R8's base ``6_final.def`` is byte for byte R7's (``cmp``), and its ``6_final.v`` has the same digest: the base stages repeat at their pinned thread counts.
+
+The ECO's first pass found 30 places under the rule's spacing, routed 28 nets again with every trunk wire blocked, and routed 5,140 nets in all (2,505, 538, 347 and 0 violations), clean, with 0 places after and no path of one point. It inserted 119 buffers and resized 47 cells; closing extraction -0.100 / +0.054 ns, the worst path the bank channel's ``forward_hit`` to ``lost_held[7]`` through a ``sg13g2_nor3_2`` at 0.46 ns of slew.
+The second pass found 6 slew violations and the setup endpoint, inserted 2 buffers and resized 4 cells, and routed 4,688 nets again (1,249, 258, 124, 3 and 0 violations), clean, with 0 places; closing extraction +0.018 / +0.054 ns, TNS 0.
+The trial pass T8 (six route threads, R7's base, in a scratch clone) gave the same figures for the first pass.
+The GDS was written at 15:18.
+
+The own checks on R8's final database passed (``build/checks/checks.log``): floorplan and scan targets, four-state reset, scan flush through the nine chains (15,446 flops), the clock check (latest register 1.944 ns, skew 0.369 ns, macros 0.675 to 0.779 ns ahead of their channel flops), the trunk check (905 nets, 143,998 um on Metal4/Metal5, 5 um elsewhere, all ``reg_clk``) and the trunk spacing check (0 places).
+``make handoff-views`` wrote every view from R8's ECO database while the sign-off ran; the LEF check passed (1,894 signal pins, 150 supply straps) and the model check read 0.002 ns (slow) and 0.001 ns (fast) at most between the model's arcs and the block's own timing.
+
+The sign-off command had reported every group it had finished as passing, 27 of them, with routing, faults and record still running, when the machine was replaced and the build folder with it. R8's verdict, its release run (started at 16:11 beside it) and its reports were lost; R8 has no sign-off.
+
 Not run or not checked
 ----------------------
 
