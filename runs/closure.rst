@@ -407,12 +407,52 @@ The own checks on R8's final database passed (``build/checks/checks.log``): floo
 
 The sign-off command had reported every group it had finished as passing, 27 of them, with routing, faults and record still running, when the machine was replaced and the build folder with it. R8's verdict, its release run (started at 16:11 beside it) and its reports were lost; R8 has no sign-off.
 
+RT9: trunk blockages in the route stage (trial)
+-----------------------------------------------
+
+The route stage is where the signal wires come too close to the trunk, so we tried the ECO's blockages there too, on branch ``route-trunk-block`` (36c76fe, not on ``main``).
+``flow/clock_route.tcl`` writes a DEF once the trunk wires are copied back, runs ``trunk_spacing.py --blocks`` on it and blocks each of the 9,588 trunk segments on Metal4 and Metal5, grown by the rule's spacing less the minimum.
+A new ``POST_DETAIL_ROUTE_TCL`` hook removes the blockages after the antenna rounds and counts the places again.
+
+The trial ran the detailed-route step alone on a copy of R9's ``5_1_grt.odb`` (``cmp`` equal to R9's, with its guides), at six threads beside R9's own route at eight::
+
+    clock: 9588 trunk wires blocked for the full route
+    [INFO DRT-0199]   Number of violations = 0.
+    clock: 9588 trunk blockages removed, 0 obstructions left
+    trunk_spacing: 0 places where a signal wire is closer than the rule spacing to a trunk wire, 9588 trunk segments, 160466 signal nets
+
+.. list-table:: Route stage of R9 and RT9
+   :header-rows: 1
+
+   * - figure
+     - R9 (8 threads)
+     - RT9 (6 threads)
+   * - violations, iterations 0 to 4
+     - 42,129, 9,724, 8,006, 192, 2
+     - 40,243, 9,699, 7,833, 156, 3
+   * - final violations, antenna round
+     - 0, 20 diodes
+     - 0, 20 diodes
+   * - places under 0.42 um
+     - 30 (8 under 0.21 um, closest 0.120 um)
+     - 0
+   * - wire length, vias
+     - 7,589,640 um, 1,179,326
+     - 7,590,273 um, 1,178,825
+   * - stage time, CPU user time
+     - 1:01:22, 27,207 s
+     - 1:19:42, 26,952 s
+
+The blockages cost the router no measurable CPU time, and the trunk nets are written identically in both DEFs; 29,689 other nets took different wires.
+The change is not merged, because ``flow/route.mk`` is an input of the tree stage, so it reruns the flow from the clock tree, and its result has not been through the finish stage, the ECO or the sign-off (the kit's DRC has not read it, and no timing was extracted).
+The ECO's own blockages would stay, since the ECO routes the nets of the buffers that it adds.
+
 Not run or not checked
 ----------------------
 
 - R5 has no sign-off: the session ended in its ECO stage.
 - R7C's database comes from R7's ``make signoff`` and three ECO passes run by hand in clones (8095e9f, 5c2df2c and 4544c18's scripts). ``make signoff`` at 4544c18 or later runs two passes, both with the trunk spacing step, and has not been run from a clean checkout; its result will differ from R7C's.
-- The route stage still reads the trunk wires at the default width, so every base needs the ECO's trunk spacing step; the cause is not mended in the route stage. ``flow/trunk_spacing.py`` reads wire segments and patches only, not the via pads of signal nets.
+- The route stage still reads the trunk wires at the default width, so every base needs the ECO's trunk spacing step. The cause is mended on branch ``route-trunk-block`` (trial RT9, detailed route only), which has not been run through the sign-off. ``flow/trunk_spacing.py`` reads wire segments and patches only, not the via pads of signal nets.
 - Each ECO pass routes again every wire with extended points (about 4,700 nets on R7), which moves their parasitics a little each time.
 - The ECO sets the resizer's parasitics source with ``est::set_parasitics_src``, a command of the estimator's namespace that OpenROAD does not document.
 - 33 nets of the base's fanout trees reach 9 to 14 loads, over the limit of 8, from the clock gate copies of the tree stage (Fanout of the tree leaves), and the ECO buffers them; the fix in the tree stage is not applied. The route stage's antenna diodes put two more tree nets over 8 as timed, which was not followed up.
