@@ -11,7 +11,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final routed database (the ``eco`` variant) into ``build/handoff``.
-The figures below come from run R7C, whose database passes sign-off; it was not built by one ``make signoff`` (the README says how it was made).
+The figures below come from run R9, ``make signoff`` from a clean checkout, whose database passes sign-off and is release 1.0.
 None of them is kept in the repository.
 
 .. list-table::
@@ -97,7 +97,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-On R7C the input arcs agreed exactly, and clock-to-output was up to 2 ps early at 20 fF at either corner (figures in ``runs/handoff.rst``).
+On R9 the input arcs agreed exactly, and clock-to-output was up to 2 ps early at 20 fF at either corner (figures in ``runs/handoff.rst``).
 
 Constraints
 -----------
@@ -145,38 +145,38 @@ The block takes up to 2.7 ns of insertion from its pin, with a skew of at most 0
    * - insertion, latest register, slow corner, aged
      - 2.7 ns
      - 1.944 ns
-     - R7C, ``make clock-check``, routed parasitics (the flow's SPEF)
+     - R9, ``make clock-check``, routed parasitics (the flow's SPEF)
    * - insertion in the timing model, earliest to latest sink, slow corner, aged
      - 2.7 ns
      - 0.825 to 1.887 ns
-     - R7C, ``make handoff-views``, routed parasitics
+     - R9, ``make handoff``, routed parasitics
    * - insertion in the timing model, earliest to latest sink, fast corner
      - -
      - 0.432 to 0.859 ns
-     - R7C, ``make handoff-views``, routed parasitics
+     - R9, ``make handoff``, routed parasitics
    * - mean register arrival, slow corner, aged
      - -
      - 1.787 ns
-     - R7C, ``make clock-check``
+     - R9, ``make clock-check``
    * - skew over the registers
      - 0.6 ns
-     - 0.368 ns
-     - R7C, ``make clock-check``
+     - 0.369 ns
+     - R9, ``make clock-check``
    * - SRAM clock ahead of its channel registers
      - about 0.7 ns
-     - 0.675 to 0.780 ns
-     - R7C, ``make clock-check``
+     - 0.675 to 0.779 ns
+     - R9, ``make clock-check``
    * - mean register arrival at sign-off, slow / fast
      - -
      - 1.698 ns / 0.759 ns
-     - R7C, ``signoff``, extracted parasitics
+     - R9, ``signoff``, extracted parasitics
    * - port registers from the mean, slow corner
      - 0.5 ns
      - 0.129 ns
-     - R7C, ``signoff``
+     - R9, ``signoff``
 
 The chip's tree must allow for the latency that the model of the delivered database gives.
-``reg_clk`` has its own small tree on the west side, with 0.447 ns of mean insertion and 0.014 ns of skew over its 71 registers (R7C, ``make clock-check``).
+``reg_clk`` has its own small tree on the west side, with 0.448 ns of mean insertion and 0.014 ns of skew over its 71 registers (R9, ``make clock-check``).
 
 Supply
 ======
@@ -203,11 +203,11 @@ The block's own share was measured with an ideal supply at each of its TopMetal1
    * - ``VDD``
      - 1.06 mV
      - 0.088%
-     - R7C, ``signoff``
+     - R9, ``signoff``
    * - ``VSS``
      - 1.31 mV
      - 0.109%
-     - R7C, ``signoff``
+     - R9, ``signoff``
 
 The chip's grid, from the pads to the block's straps, may therefore take up to 2.89% on each rail.
 

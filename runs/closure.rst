@@ -407,6 +407,100 @@ The own checks on R8's final database passed (``build/checks/checks.log``): floo
 
 The sign-off command had reported every group it had finished as passing, 27 of them, with routing, faults and record still running, when the machine was replaced and the build folder with it. R8's verdict, its release run (started at 16:11 beside it) and its reports were lost; R8 has no sign-off.
 
+R9: make signoff from a clean checkout
+--------------------------------------
+
+R9 is ``make signoff SIGNOFF_JOBS=8`` from a clean checkout of dcf7157 in a new build folder, started at 16:41 on 2026-12-25.
+Synthesis to global route took 52 minutes, the route stage 61 minutes at eight threads (0 violations, 7,589,640 um), and the ECO's two passes with the final report and GDS another 62 minutes; the GDS was written at 19:47.
+Every stage repeated R7's and R8's figures: -0.790 to +0.053 ns at placement, +0.072 / +0.100 ns after the tree, -0.99 ns (TNS -89.1 ns) at global route, -0.056 / +0.054 ns on the ECO's extraction of the base, and the ECO passes as in R8 (119 buffers and 47 resized cells, then 2 and 4; 30 places under the rule's spacing before the first route, 0 after each)::
+
+    eco: the incremental route is clean
+    trunk_spacing: 0 places where a signal wire is closer than the rule spacing to a trunk wire, 9588 trunk segments, 160587 signal nets
+    eco: 0 nets with a path of one point
+    worst slack max 0.018
+    worst slack min 0.054
+    tns max 0.000
+
+The own checks on the ECO's final database passed (``build/checks/checks.log``): floorplan and scan targets (51.96% starting utilization), four-state reset, scan flush through the nine chains, the clock check (latest register 1.944 ns, mean 1.787 ns, skew 0.369 ns, macros 0.675 to 0.779 ns ahead of their channel flops), the trunk check (905 nets, 143,998 um on Metal4/Metal5, 5 um elsewhere, all ``reg_clk``) and the trunk spacing check (0 places).
+
+The release run, ``signoff run signoff/aer_top.toml --release -j 6 --out build/signoff/release``, was started on the same database as soon as the GDS was written, beside the recipe's own sign-off, and the hand-off views were built beside both (``handoff.rst``). It ran from 19:48 to 20:59::
+
+    PASS  routing      6 of 6 items passed, 3714 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check compared R9's figures with R7C's ``runs/signoff.csv``: setup 0.018451 ns against 0.017947, hold 0.10463 ns against 0.10483, the others equal to the digits kept.
+The recipe's own sign-off did not finish. With the two sign-off runs, the hand-off sessions and the own checks at once, the kernel stopped a ``python3`` process of 12 GB at 20:05 (``Out of memory: Killed process``), the sign-off ended after its crossings group, and ``make signoff`` exited with 1 although its checks had passed.
+``make signoff`` was therefore started again at 21:00 in the same checkout, alone: every stage's digest matched, so it ran the base's final report again, the own checks and the full sign-off (below).
+
+.. list-table:: R9 slack by mode and corner (ns), ``--release`` run
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.018
+     - +2.181
+     - +3.160
+     - +0.236
+     - +0.171
+     - +0.105
+   * - shift
+     - +17.103
+     - +18.194
+     - +18.741
+     - +0.257
+     - +0.199
+     - +0.105
+
+- Worst setup, func, slow, aged: ``g_tree[1].u_tree.g_second[1].u_node.u_buffer.head_event[49]`` to ``g_tree[1].u_tree.u_top.u_buffer.g_store.slot[250]``, +0.018 ns. In shift mode the worst setup is ``reg_req`` to ``u_reg_if.held_wdata[10]`` (+17.10 ns), since only the scan paths are timed at the functional period.
+- Worst hold, both modes, fast: ``g_column[16].u_arbiter.entry_valid[2]`` to the scan data input of ``flight_valid``, +0.105 ns. Slow, aged: ``g_channel[3].u_channel.u_bank_g1.forward_data[14]`` to the SRAM's ``A_DIN[14]`` (+0.236 ns, func) and the same scan path (+0.257 ns, shift).
+- Electrical: 0 pins over at any corner; worst slew 0.721 ns at the scan input of ``g_channel[3].u_channel.u_bank_g1.g_read_slice[0].slice[3]`` (slow, limit 0.8 ns), fanout at most 8 (two rib buffers).
+- Clocks: latency 1.698 ns slow and 0.759 ns fast (mean register arrival), skew 0.337 ns, port skew 0.050 ns (``clk``, fast) and 0.129 ns (slow), clock slew 114.7 ps at the typical corner.
+- Routing: 0 opens in 161,499 signal nets, 0 shorts, 0 rule items. DRC, main rules: 0 markers (590 rules). LVS: 709,262 instances, 162,332 nets and 1,896 ports compared clean. Antennas clean.
+- Power 190.3 mW (clock 82.1 mW, macros 17.0 mW, leakage 0.04 mW); static drop 1.06 mV on VDD (0.088%) and 1.31 mV on VSS (0.109%).
+- Faults: all five pass. Mutants: 27 of 30 and 18 of 20 caught, survivors 20, 21, 24, 96 and 106.
+
+The worst setup path of the functional mode at the slow corner, from the release run's ``timing/func/slow_1p08V_125C/setup.rpt`` (data path, shortened)::
+
+    Fanout       Cap      Slew     Delay      Time   Description
+                    0.0349    0.0018    1.8227 ^ g_tree[1].u_tree.g_second[1].u_node.u_buffer.head_event[49]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         2   27.0682    0.1873    0.4614    2.2841 ^ g_tree[1].u_tree.g_second[1].u_node.u_buffer.head_event[49]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         8   73.0366    0.2387    0.3718    2.6559 ^ fanout18633/X (sg13g2_buf_2)
+         8   61.7227    0.2053    0.3681    3.0240 ^ fanout18632/X (sg13g2_buf_2)
+        ... 14 gates of g_tree[1].u_tree.u_top.u_choice ...
+         3   26.6121    0.1948    0.3102    5.4953 v g_tree[1].u_tree.u_top.u_choice/_463_/Y (sg13g2_inv_1)
+         5   25.2602    0.0856    0.2537    5.7490 v fanout7740/X (sg13g2_buf_2)
+         8   39.3619    0.1190    0.2317    5.9808 v fanout7738/X (sg13g2_buf_2)
+        ... 
+         7  137.9975    0.3629    0.4419    7.2094 v fanout5878/X (sg13g2_buf_2)
+         8  105.2099    0.1557    0.3902    7.5996 v fanout5877/X (sg13g2_buf_4)
+         8   96.2353    0.2576    0.3820    7.9816 v fanout5876/X (sg13g2_buf_2)
+        ...
+         8  123.9021    0.2107    0.4352    8.8805 ^ fanout5095/X (sg13g2_buf_4)
+         8   88.6405    0.2885    0.4267    9.3072 ^ fanout5094/X (sg13g2_buf_2)
+         1    3.1704    0.1092    0.1611    9.6744 ^ _390607_/Y (sg13g2_a22oi_1)
+                                            9.6745   data arrival time
+                                 -0.2600    9.9759   clock uncertainty
+                                 -0.3457    9.6930   library setup time
+                                            0.0185   slack (MET)
+
+Twelve of its cells are fanout buffers of the placement stage, ten of them ``sg13g2_buf_2``, and they take 4.2 ns of the 7.9 ns data path, so the weakest buffer still sets this margin.
+The worst hold path, func, fast corner (``timing/func/fast_1p32V_m40C/hold.rpt``)::
+
+                    0.0149    0.0012    0.7079 ^ g_column[16].u_arbiter.entry_valid[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         5   21.1612    0.0570    0.1534    0.8613 v g_column[16].u_arbiter.entry_valid[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+                    0.0570    0.0010    0.8623 v g_column[16].u_arbiter.flight_valid$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+                    0.0158    0.0010    0.8236 ^ g_column[16].u_arbiter.flight_valid$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500    0.8736   clock uncertainty
+                                 -0.1008    0.7577   library hold time
+                                            0.1047   slack (MET)
+
 RT9: trunk blockages in the route stage (trial)
 -----------------------------------------------
 

@@ -276,10 +276,76 @@ Views on R7C
 The models' clock tree arcs give ``clk`` 0.825 to 1.887 ns at the slow corner and 0.432 to 0.859 ns at the fast one, and ``reg_clk`` 0.246 to 0.309 ns and 0.125 to 0.153 ns.
 The faults ran in R7's sign-off on R7's build, whose base R7C shares: all five pass, the trunk fault included (``closure.rst``).
 
+Views on R9
+===========
+
+``make handoff`` ran in a clone of R9's commit (dcf7157, with 9614078's ``flow/stage_stamps.py``) on a copy of R9's build folder, beside R9's sign-off.
+Every stage's input digest matched, so the flow stages were kept, the base's final report and GDS merge ran again (about 11 minutes), the ECO stamp read unchanged, and the views were written from R9's ``eco`` database in about 7 minutes at four threads::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.002 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+A first attempt in the same clone started synthesis again, because ORFS rebuilds ``clock_period.txt`` from the newer SDC of the new checkout; it was stopped, the build copied again, and 9614078 touches that file with the kept synthesis results.
+
+.. list-table:: R9, a few arcs of each interface at 20 fF (``build/handoff/model_check.txt``)
+   :header-rows: 1
+
+   * - port
+     - arc
+     - slow, block (ns)
+     - slow, model (ns)
+     - fast, block (ns)
+     - fast, model (ns)
+   * - ``col_hits[0]``
+     - setup / hold
+     - 2.729 / 0.710
+     - 2.729 / 0.710
+     - 0.898 / 0.383
+     - 0.898 / 0.383
+   * - ``col_code[319]``
+     - setup / hold
+     - 0.498 / 0.437
+     - 0.498 / 0.437
+     - 0.028 / 0.274
+     - 0.028 / 0.274
+   * - ``col_grant_row[0]``
+     - clock-to-output, late / early
+     - 2.699 / 2.198
+     - 2.697 / 2.197
+     - 1.188 / 1.044
+     - 1.187 / 1.043
+   * - ``link_ready``
+     - setup / hold
+     - 2.025 / 0.982
+     - 2.025 / 0.982
+     - 0.613 / 0.504
+     - 0.613 / 0.504
+   * - ``link_last``
+     - clock-to-output, late / early
+     - 2.291 / 1.893
+     - 2.289 / 1.892
+     - 1.032 / 0.921
+     - 1.032 / 0.920
+   * - ``reg_addr[0]``
+     - setup / hold
+     - 0.493 / -0.276
+     - 0.493 / -0.276
+     - 0.158 / -0.092
+     - 0.158 / -0.092
+   * - ``reg_rdata[0]``
+     - clock-to-output, late / early
+     - 1.067 / 0.856
+     - 1.066 / 0.856
+     - 0.452 / 0.386
+     - 0.452 / 0.386
+
+The models' clock tree arcs give ``clk`` 0.825 to 1.887 ns at the slow corner and 0.432 to 0.859 ns at the fast one, and ``reg_clk`` 0.246 to 0.309 ns and 0.125 to 0.153 ns, as on R7C.
+
 Not done or not met
 ===================
 
-- The views on R7C were built from a clone with R7C's ECO result copied in, not by ``make handoff`` after ``make signoff`` from a clean checkout.
+- The views on R9 were built by ``make handoff`` on a copy of R9's build in a second clone, not in R9's own checkout, so that the base's final report it runs again could not change files that R9's sign-off was reading.
 - R4 had not reached routing; the first views of the frozen RTL are R6's, above.
 - The SPEF is the flow's own extraction at one RC corner, and both models use it. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one, so its figures differ a little (R3's sign-off mean arrival at the slow corner is 1.80 ns).
 - The model's input arcs are scalars at the input slew of ``sg13g2_buf_4``, as ``write_timing_model`` writes them, and the check does not vary the slew.

@@ -1,6 +1,67 @@
-=================================
+===========
+Release 1.0
+===========
+
+Release 1.0 of ``aer_top`` is the database of run R9: ``make signoff SIGNOFF_JOBS=8`` from a clean checkout of commit dcf7157, in a new build folder, from 16:41 to the GDS at 19:47 on 2026-12-25 (``closure.rst``, R9).
+``signoff run signoff/aer_top.toml --release -j 6 --out build/signoff/release`` then ran in the same checkout on that database, from 19:48 to 20:59::
+
+    PASS  faults       5 of 5 items passed, 342 s
+    PASS  routing      6 of 6 items passed, 3714 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check compared the run's figures with ``runs/signoff.csv`` as recorded on R7C, and every one lay within its 2%: setup 0.018451 ns (recorded 0.017947), hold 0.10463 ns (0.10483), power 190.29 mW, wire length 7.5913e6 um, the rest equal.
+
+.. list-table:: Release 1.0 against the targets (R9, ``--release`` run unless named)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - setup, slow corner, aged derates, func / shift
+     - 0 ns
+     - +0.018 / +17.103 ns
+   * - hold, fast / slow (aged), both modes
+     - 0 ns
+     - +0.105 / +0.236 ns
+   * - transition, fanout, capacitance
+     - 0.8 ns, 8, Liberty
+     - 0 pins over (worst slew 0.721 ns)
+   * - clock slew, typical corner
+     - 150 ps
+     - 114.7 ps
+   * - clock insertion / skew (``make clock-check``)
+     - 2.7 / 0.6 ns
+     - 1.944 / 0.369 ns
+   * - trunk layers, width and spacing (``make trunk-check``, ``make trunk-spacing``)
+     - Metal4/Metal5, twice minimum
+     - 905 nets, 5 um off (``reg_clk``); 0 places under 0.42 um
+   * - DRC (main rules), routing, LVS, antennas
+     - clean
+     - 0 markers of 590 rules; 0 opens, shorts, rule items; LVS clean; antennas clean
+   * - static IR drop, each rail
+     - 3%
+     - 0.109% (VSS), 0.088% (VDD)
+   * - power, sustained workload
+     - -
+     - 190.3 mW
+
+The project's own checks passed on the same final database, run by the ``make signoff`` recipe beside its sign-off.
+The hand-off views were built by ``make handoff`` from R9's database in a second clone with a copy of the build folder; the LEF check and the model check passed (``handoff.rst``).
+
+Commits after dcf7157 change run records, documents and ``flow/stage_stamps.py``; that script is no stage input, so their ``make signoff`` rebuilds the same stages.
+
+Not run or not met
+------------------
+
+- The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
+- The ``make signoff`` recipe's own sign-off run did not finish the first time: the kernel stopped a ``python3`` process of 12 GB at 20:05 while the release run, the hand-off sessions and the own checks ran beside it, and the recipe exited with 1. It was started again alone in the same checkout (``closure.rst``, R9).
+- ``runs/signoff.csv`` holds R7C's figures; R9 was compared with them and not recorded again.
+- ``flow/trunk_spacing.py`` reads wire segments and patches, not the via pads of signal nets, and does not count ``reg_clk``'s own 5 um off the trunk layers as trunk.
+
 Release bars on R7C's database
-=================================
+==============================
+
 
 ``signoff run signoff/aer_top.toml --release -j 8 --out build/signoff/release`` ran in the R7C clone on R7C's database, from 10:51 to 11:52 on 2026-12-25.
 The clone held commit 38d7125 and ``runs/signoff.csv`` as committed in 19a37f4 (written by the recorded run just before, on the same database)::
@@ -12,9 +73,9 @@ The clone held commit 38d7125 and ``runs/signoff.csv`` as committed in 19a37f4 (
 Every check that the recorded run passed passes under the release bars, and the record check compares the run's figures with ``runs/signoff.csv``.
 The figures against the targets are those of the README's table (R7C sign-off): setup +0.018 ns (func, slow, aged), hold +0.105 ns, no slew, capacitance or fanout pin over, clock slew 114.7 ps, 0 DRC markers with the main rules, routing and LVS clean, 190.3 mW, 0.11% static drop.
 
-Not run or not met
-==================
+Not run or not met on R7C
+-------------------------
 
-- The database was not built by one ``make signoff`` from a clean checkout: it is R7's base (``make signoff`` at 3efbf3b) with three ECO passes run by hand in clones (8095e9f, 5c2df2c, 4544c18's scripts; ``closure.rst``). The release's own command, ``make signoff`` then ``--release`` from a clean checkout, has not been run, so release 1.0 is not declared.
+- The database was not built by one ``make signoff`` from a clean checkout: it is R7's base (``make signoff`` at 3efbf3b) with three ECO passes run by hand in clones (8095e9f, 5c2df2c, 4544c18's scripts; ``closure.rst``). The release's own command, ``make signoff`` then ``--release`` from a clean checkout, had not been run, so release 1.0 was not declared on R7C.
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
 - The hand-off views were built from the same database in a clone (``handoff.rst``), not by ``make handoff`` after ``make signoff``.

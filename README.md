@@ -5,11 +5,11 @@ It takes one hit snapshot per column per laser period from the column front-end,
 At the end of a frame it reads and clears the histograms and sends one lifetime record (early sum, late sum, first moment) per pixel.
 The block is one flat level, `aer_top`, in IHP SG13G2 at 115 MHz (8.695 ns), long-life grade.
 
-![Routed aer_top, run R7C](doc/images/routing_r7c.png)
+![Routed aer_top, run R9](doc/images/routing_r9.png)
 
-The routed design of run R7C: the frozen RTL through `make signoff` with the trunk route (R7, 3efbf3b), and three ECO passes on its routed base (`runs/closure.rst`). Two stacks of four SRAMs lie at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
+The routed design of run R9, `make signoff` from a clean checkout of dcf7157 (`runs/closure.rst`). Two stacks of four SRAMs lie at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
 
-**The sign-off command gives SIGNOFF PASS for `aer_top` on the database of run R7C** (`signoff run signoff/aer_top.toml --record`, 30 checks passed, nothing pending; `runs/closure.rst`), and the project's own checks pass on it. That database is R7's `make signoff` base (3efbf3b, clean checkout) with three ECO passes run by hand in clones at 8095e9f, 5c2df2c and 4544c18; `make signoff` at the current commit runs two passes and has not yet been run from a clean checkout, so it is not yet shown to reproduce the pass. Release 1.0 is not declared, though the release bars pass on R7C's database (see Release).
+**Release 1.0 is R9's database.** `make signoff` from a clean checkout built it through the ECO stage to GDS, the project's own checks passed on it, and `signoff run signoff/aer_top.toml --release` on it gave SIGNOFF PASS (31 checks, nothing pending; `runs/release.rst`). The recipe's own sign-off run was stopped by the kernel for lack of memory while the release run, the hand-off views and the own checks ran beside it, and `make signoff` was started again alone in the same checkout; its result is in `runs/closure.rst` (R9).
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
@@ -23,42 +23,45 @@ Coverage runs in CI from the freeze on.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | R7C sign-off bench |
-| events on the link, event mode | 2.0 per cycle | 2.0 | R7C sign-off bench |
-| readout of one frame | 1,024 cycles | 1,024 | R7C sign-off bench |
-| latency, snapshot to link, uncontended | 12 cycles | 11 | R7C sign-off bench |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | R7C sign-off |
-| line and branch coverage | 90% | 99.74% / 99.14% | R7C sign-off |
-| synthesized size (locked) | 130,000 logic cells | 128,846 logic cells, 15,446 flops | R7C sign-off |
-| size in the requirements | about 32,000 cells | 128,846 (derivation by unit in the specification, Size) | R7C sign-off |
-| die area, 5:2 at 52% starting utilization | 5,772,700 um2 | 5,772,656 um2 (3798.90 x 1519.56 um) | R7C sign-off |
-| setup, routed, sign-off, slow corner, aged derates | 0 ns | +0.018 ns (func); +17.10 ns (shift) | R7C sign-off |
-| hold, routed, sign-off, both modes | 0 ns | +0.105 ns (fast), +0.236 ns (slow, aged) | R7C sign-off |
-| maximum transition / fanout / capacitance | 0.8 ns / 8 / Liberty | 0 pins over at any corner (worst slew 0.774 ns at the slow corner) | R7C sign-off |
-| clock slew at the registers, typical corner | 150 ps | 114.7 ps (sign-off clock latency 1.698 ns, skew 0.336 ns, port skew 0.129 ns) | R7C sign-off |
-| clock insertion delay / skew | 2.7 ns / 0.6 ns | 1.944 ns / 0.368 ns | R7C, `make clock-check` |
-| macro clock ahead of its channel flops | about 0.7 ns | 0.675 to 0.780 ns | R7C, `make clock-check` |
-| clock trunk on Metal4/Metal5 at twice the width | every trunk net | 905 nets, 143,994 um on Metal4/Metal5, 5 um elsewhere (`reg_clk`, within the allowance) | R7C, `make trunk-check` |
-| DRC, the kit's main rules | no marker | 0 markers (590 rules) | R7C sign-off |
-| routing check | clean | 0 opens, shorts or rule items | R7C sign-off |
-| LVS, antennas | clean | LVS clean (709,266 instances, 162,332 nets, 1,896 ports); antennas clean | R7C sign-off |
-| power, sustained workload | - | 190.3 mW (clock 82.1 mW, macros 17.0 mW) | R7C sign-off |
-| static IR drop, each rail | 3% | 0.11% (1.31 mV) worst rail | R7C sign-off |
+| sustained events at the root, histogram mode | 2.0 per cycle | 2.0 | R9 sign-off bench |
+| events on the link, event mode | 2.0 per cycle | 2.0 | R9 sign-off bench |
+| readout of one frame | 1,024 cycles | 1,024 | R9 sign-off bench |
+| latency, snapshot to link, uncontended | 12 cycles | 11 | R9 sign-off bench |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | R9 sign-off |
+| line and branch coverage | 90% | 99.74% / 99.14% | R9 sign-off |
+| synthesized size (locked) | 130,000 logic cells | 128,846 logic cells, 15,446 flops | R9 sign-off |
+| size in the requirements | about 32,000 cells | 128,846 (derivation by unit in the specification, Size) | R9 sign-off |
+| die area, 5:2 at 52% starting utilization | 5,772,700 um2 | 5,772,656 um2 (3798.90 x 1519.56 um) | R9 sign-off |
+| setup, routed, sign-off, slow corner, aged derates | 0 ns | +0.018 ns (func); +17.10 ns (shift) | R9 sign-off |
+| hold, routed, sign-off, both modes | 0 ns | +0.105 ns (fast), +0.236 ns (slow, aged) | R9 sign-off |
+| maximum transition / fanout / capacitance | 0.8 ns / 8 / Liberty | 0 pins over at any corner (worst slew 0.721 ns at the slow corner) | R9 sign-off |
+| clock slew at the registers, typical corner | 150 ps | 114.7 ps (sign-off clock latency 1.698 ns, skew 0.337 ns, port skew 0.129 ns) | R9 sign-off |
+| clock insertion delay / skew | 2.7 ns / 0.6 ns | 1.944 ns / 0.369 ns | R9, `make clock-check` |
+| macro clock ahead of its channel flops | about 0.7 ns | 0.675 to 0.779 ns | R9, `make clock-check` |
+| clock trunk on Metal4/Metal5 at twice the width | every trunk net | 905 nets, 143,998 um on Metal4/Metal5, 5 um elsewhere (`reg_clk`, within the allowance) | R9, `make trunk-check` |
+| clock trunk at twice the spacing | every trunk wire | 0 signal wires closer than 0.42 um | R9, `make trunk-spacing` |
+| DRC, the kit's main rules | no marker | 0 markers (590 rules) | R9 sign-off |
+| routing check | clean | 0 opens, shorts or rule items | R9 sign-off |
+| LVS, antennas | clean | LVS clean (709,262 instances, 162,332 nets, 1,896 ports); antennas clean | R9 sign-off |
+| power, sustained workload | - | 190.3 mW (clock 82.1 mW, macros 17.0 mW) | R9 sign-off |
+| static IR drop, each rail | 3% | 0.11% (1.31 mV) worst rail | R9 sign-off |
+
+"R9 sign-off" is the `--release` run on R9's database (`build/signoff/release`).
 
 ## Status
 
-Closed: the specification with its floorplan, size derivation and clocking, the interface note, the review table, the Murphi models, the reference and cycle models, the full-size RTL (frozen), the self-checking bench, mutants and coverage in CI, the constraints of both modes, the flow from a clean checkout through routing with the trunk route on Metal4/Metal5, the routed ECO stage (two passes: design repair with the resizer estimating the nets it changes, setup sizing, hold repair, the incremental route, and the re-route of signal wires that pass trunk wires too closely) and GDS, the hand-off views (`make handoff`, built and checked on R7C: `runs/handoff.rst`), and the project's own checks (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width), each shown failing as a `[[fault]]` on a damaged copy of the block's own build; all five faults passed in R7's sign-off.
+Closed: the specification with its floorplan, size derivation and clocking, the interface note, the review table, the Murphi models, the reference and cycle models, the full-size RTL (frozen), the self-checking bench, mutants and coverage in CI, the constraints of both modes, the flow from a clean checkout through routing with the trunk route on Metal4/Metal5, the routed ECO stage (two passes: design repair with the resizer estimating the nets it changes, setup sizing, hold repair, the incremental route, and the re-route of signal wires that pass trunk wires closer than the rule's spacing, with every trunk wire blocked at that spacing), GDS, the hand-off views (`make handoff` on R9's database: `runs/handoff.rst`), and the project's own checks (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width, trunk spacing), the first five each shown failing as a `[[fault]]` on a damaged copy of the block's own build, and the trunk spacing check on R7's base.
 
 Open:
-- Reproduction: `make signoff` from a clean checkout at the current commit (two ECO passes, each with the trunk spacing step) has not been run; R7C's passes were run by hand in clones (`runs/closure.rst`, Not run or not checked).
-- The route stage reads the FIXED trunk wires at the layer's default width and leaves signal wires too close to them (8 places in R7); the ECO finds and re-routes them (`flow/trunk_spacing.py`), but the cause stays in the route stage.
-- Release 1.0: not declared until `make signoff` from a clean checkout reproduces the pass (see Release).
+- The route stage reads the FIXED trunk wires at the layer's default width and leaves about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum); the ECO finds them and routes them again with the trunk wires blocked. Blocking the trunk wires in the route stage itself gave 0 places in a trial of the detailed route (RT9, branch `route-trunk-block`), which has not been through the ECO and the sign-off.
+- 33 nets of the placement stage's fanout trees reach 9 to 14 loads after the clock tree stage, from the clock gate copies; the ECO buffers them and the sign-off fanout check passes, but the fix in the tree stage is not applied (`runs/closure.rst`, Fanout of the tree leaves).
+- The worst setup paths run through chains of `sg13g2_buf_2` fanout buffers from placement (4.2 ns of the 7.9 ns data path on the worst one); the margin is +0.018 ns.
 - The mutant draw of the frozen RTL leaves three survivors among 30 and two among the 20 control mutants; none of them changes what the ports carry in any bench run, and `tb/README.rst` gives each one's change and the figure it moves.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
 ## Release
 
-Release 1.0 is not declared. The release bars pass on R7C's database: `signoff run signoff/aer_top.toml --release` gave SIGNOFF PASS (31 checks, commit 38d7125 with the record of 19a37f4; `runs/release.rst`). The release's own command, `make signoff` from a clean checkout and then `signoff run signoff/aer_top.toml --release --out build/signoff/release`, has not been run, and R7C's database was not built by one `make signoff`. The hand-off views (`make handoff`) of R7C's database pass their LEF and model checks (`runs/handoff.rst`).
+Release 1.0 is declared on run R9: commit dcf7157, `make signoff` from a clean checkout (GDS at 19:47 on 2026-12-25), then `signoff run signoff/aer_top.toml --release -j 6 --out build/signoff/release`, which gave SIGNOFF PASS with 31 checks and compared its figures with `runs/signoff.csv` (recorded on R7C) within the record's 2%. Commits after dcf7157 change records, documents and `flow/stage_stamps.py`, which is no stage input, so `make signoff` at a later commit rebuilds the same database. The hand-off views were built by `make handoff` from R9's database. The release record, with what was not run, is `runs/release.rst`.
 
 ## Layout of the repository
 
@@ -84,7 +87,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (2 passed, 0 failed on commit f3b1cc3, fresh clone, empty HOME): lock, design, bench, mutants and coverage through `signoff`, beside the flow through placement, `signoff --early` on the placed database, the floorplan and scan check, the four-state check and the scan flush |
+| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME): lock, design, bench, mutants and coverage through `signoff`, beside the flow through placement, `signoff --early` on the placed database, the floorplan and scan check, the four-state check and the scan flush |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
 | `make flow-place`, `make flow-legal` | the flow through global placement, and through legalization with setup repair |
 | `make flow-check` | holds the placed design and the settings to the floorplan and scan targets |
