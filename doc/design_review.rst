@@ -123,22 +123,22 @@ First review
      - An H-tree puts taps on the macros, where Metal4 is blocked.
      - high
      - A Metal4 spine up the centre with Metal5 ribs.
-     - run R1: the tree as planned, insertion 2.65 ns against 2.7 (``make clock-check``), 27 trunk nets off the trunk layers (``make trunk-check``); run R3: insertion 2.737 ns (open, one gated readout flop), 4 of 969 trunk nets over the check's allowance by 0.1 to 1.7 um (open); run R4: insertion 2.715 ns and 6 of 960 trunk nets over the allowance (open); run 29: 1.914 ns at global route
+     - run R1: the tree as planned, insertion 2.65 ns against 2.7 (``make clock-check``), 27 trunk nets off the trunk layers (``make trunk-check``); run R3: insertion 2.737 ns (open, one gated readout flop), 4 of 969 trunk nets over the check's allowance by 0.1 to 1.7 um (open); run R4: insertion 2.715 ns and 6 of 960 trunk nets over the allowance (open); run 29: 1.914 ns at global route; run R9 (release 1.0): insertion 1.944 ns, 905 trunk nets with 5 um off the trunk layers (``reg_clk``, within the allowance), no signal wire within the rule's 0.42 um (``make trunk-spacing``)
    * - R22
      - Clock gates were left out of the insertion budget.
      - medium
      - Each gate is the last stage and drives about four flops.
-     - run R1: gates in, skew 0.42 ns against 0.6 (``make clock-check``); run R3: skew 0.673 ns in the spine region (open), clock slew 322.15 ps at the typical corner on 40 gated readout flops against 150 ps (open); run R4: 380.26 ps on 36 pins (open); run 29: gates copied next to their flops, 123.3 ps after the tree
+     - run R1: gates in, skew 0.42 ns against 0.6 (``make clock-check``); run R3: skew 0.673 ns in the spine region (open), clock slew 322.15 ps at the typical corner on 40 gated readout flops against 150 ps (open); run R4: 380.26 ps on 36 pins (open); run 29: gates copied next to their flops, 123.3 ps after the tree; run R9 (release 1.0): skew 0.369 ns (``make clock-check``), clock slew 114.7 ps at sign-off
    * - R23
      - Shift mode gave the register port 10 ns instead of 20 ns.
      - medium
      - Functional port budgets hold in both modes.
-     - run R4, ``signoff`` timing in the shift mode: setup +16.90 ns at the slow corner (40 ns period), hold +0.075 ns at the fast corner; the register port's budget is 20 ns in both modes (locked limits)
+     - run R4, ``signoff`` timing in the shift mode: setup +16.90 ns at the slow corner (40 ns period), hold +0.075 ns at the fast corner; run R9 (release 1.0): setup +17.10 ns, hold +0.105 ns (fast) and +0.257 ns (slow, aged); the register port's budget is 20 ns in both modes (locked limits)
    * - R24
      - Macro input hold of about 1.0 ns fails against flops on the same leaf.
      - high
      - Macro clocks arrive about 0.7 ns early; delay cells for the rest.
-     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; run R3: 0.74 to 0.83 ns ahead, no hold miss at a macro pin at sign-off (29 misses at the slow corner, scan-data paths inside the bank queues)
+     - run R1: macros 0.94 to 1.08 ns ahead of their channel flops; run R3: 0.74 to 0.83 ns ahead, no hold miss at a macro pin at sign-off (29 misses at the slow corner, scan-data paths inside the bank queues); run R9 (release 1.0): 0.675 to 0.779 ns ahead, no hold miss (the worst hold at the slow corner, +0.236 ns, is at a macro data pin)
    * - R25
      - ``reg_`` inputs straight into ``clk`` flops put the 20 ns budget inside the crossing bound.
      - medium
