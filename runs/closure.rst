@@ -431,7 +431,14 @@ The release run, ``signoff run signoff/aer_top.toml --release -j 6 --out build/s
 
 The record check compared R9's figures with R7C's ``runs/signoff.csv``: setup 0.018451 ns against 0.017947, hold 0.10463 ns against 0.10483, the others equal to the digits kept.
 The recipe's own sign-off did not finish. With the two sign-off runs, the hand-off sessions and the own checks at once, the kernel stopped a ``python3`` process of 12 GB at 20:05 (``Out of memory: Killed process``), the sign-off ended after its crossings group, and ``make signoff`` exited with 1 although its checks had passed.
-``make signoff`` was therefore started again at 21:00 in the same checkout, alone: every stage's digest matched, so it ran the base's final report again, the own checks and the full sign-off (below).
+``make signoff`` was therefore started again at 21:00 in the same checkout, alone. Every stage's digest matched, so it ran the base's final report again, kept the ECO's result by its stamp, and ran the own checks and the full sign-off, which ended at 22:03 and exited with 0::
+
+    PASS  routing      6 of 6 items passed, 2982 s
+    PASS  faults       5 of 5 items passed, 300 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal the release run's, all but the bench's own run time, and the own checks passed again (``build/checks/checks.log``).
 
 .. list-table:: R9 slack by mode and corner (ns), ``--release`` run
    :header-rows: 1

@@ -55,7 +55,7 @@ Not run or not met
 ------------------
 
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
-- The ``make signoff`` recipe's own sign-off run did not finish the first time: the kernel stopped a ``python3`` process of 12 GB at 20:05 while the release run, the hand-off sessions and the own checks ran beside it, and the recipe exited with 1. It was started again alone in the same checkout (``closure.rst``, R9).
+- The ``make signoff`` recipe's own sign-off run did not finish the first time: the kernel stopped a ``python3`` process of 12 GB at 20:05 while the release run, the hand-off sessions and the own checks ran beside it, and the recipe exited with 1. Started again alone in the same checkout, it kept every stage by its digest and gave SIGNOFF PASS with 31 checks and the own checks passing (``closure.rst``, R9).
 - ``runs/signoff.csv`` holds R7C's figures; R9 was compared with them and not recorded again.
 - ``flow/trunk_spacing.py`` reads wire segments and patches, not the via pads of signal nets, and does not count ``reg_clk``'s own 5 um off the trunk layers as trunk.
 

@@ -9,7 +9,7 @@ The block is one flat level, `aer_top`, in IHP SG13G2 at 115 MHz (8.695 ns), lon
 
 The routed design of run R9, `make signoff` from a clean checkout of dcf7157 (`runs/closure.rst`). Two stacks of four SRAMs lie at the west and east edges with their channels, the spine between them, the column arbiters along the north edge, and the clock pin at the centre of the south edge.
 
-**Release 1.0 is R9's database.** `make signoff` from a clean checkout built it through the ECO stage to GDS, the project's own checks passed on it, and `signoff run signoff/aer_top.toml --release` on it gave SIGNOFF PASS (31 checks, nothing pending; `runs/release.rst`). The recipe's own sign-off run was stopped by the kernel for lack of memory while the release run, the hand-off views and the own checks ran beside it, and `make signoff` was started again alone in the same checkout; its result is in `runs/closure.rst` (R9).
+**Release 1.0 is R9's database.** `make signoff` from a clean checkout built it through the ECO stage to GDS, the project's own checks passed on it, and `signoff run signoff/aer_top.toml --release` on it gave SIGNOFF PASS (31 checks, nothing pending; `runs/release.rst`). The recipe's own sign-off run was first stopped by the kernel for lack of memory while the release run, the hand-off views and the own checks ran beside it; `make signoff` started again alone in the same checkout kept every stage by its digest and gave SIGNOFF PASS (31 checks) with every own check passing (`runs/closure.rst`, R9).
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
