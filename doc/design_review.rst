@@ -202,3 +202,38 @@ Second review
      - high
      - The frame end moves to the first period that no column can have taken, ``min(frame_end, W + 20)``.
      - bench S5 (``test=registers``); merge model
+
+Release 1.1 review
+==================
+
+The plan for release 1.1, frame numbers on the link built as a functional ECO on release 1.0's routed database, was reviewed in the same way before its RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 6 30 19
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - E1
+     - Histogram frames 7, 8 and 9 back to back: the number steps at the record of pixel 1023, but no record carries it, so a lost or repeated histogram frame looks exactly like the next one, and the main mode misses the purpose of the release.
+     - high
+     - Record k, for k from 0 to 15, carries bit k of the number in bit 63, and the moment moves to ``[62:40]`` (at most 120 x 65,535 = 7,864,200, below 2^23).
+     - top bench: histogram frames back to back and between event frames, the 16 bits put together and checked in every run where frames end, moments unchanged
+   * - E2
+     - Release 1.0 closed at +0.018 ns, and each ECO route re-routes about 4,700 nets with extended points (runs R8 and R9 lost 0.056 to 0.100 ns in one pass); the post-route repair only sizes cells, so with every 1.0 cell fixed no legal repair is left.
+     - high
+     - Two passes as in 1.0; 1.0 cells may be resized in place and their neighbours shifted where needed, each one listed; new cells go into free sites.
+     - the ECO's sign-off setup at the slow corner with aged derates, and its ``[frozen]`` figures (``cells_moved``, ``cells_resized``) in the run record
+   * - E3
+     - The wrap needs 65,536 frames, at least 655,000 cycles, ten times the longest bench stimulus, and every bench run is repeated on netlists and mutants; bits 12 to 15 of the number would never fall and their mutants would survive.
+     - medium
+     - A short simulation of the formatter alone ends 65,537 frames and checks the wrap; the top bench checks consecutive numbers, the restart at 0 after ``rst_n`` and the count across mode changes.
+     - the formatter simulation, seen failing once on a damaged counter; top bench runs
+   * - E4
+     - With placement kept, a 1.0 cell that is only re-clocked changes no kept item, and an ``except`` name that matches no change fails the check; with ``clock_tree`` kept, the new flops show as added and fail unless listed.
+     - low
+     - ``except`` holds exactly what the check reports for the kept set, each with its reason.
+     - the ECO's ``frozen`` check in sign-off

@@ -2,9 +2,10 @@
 Asternal-AER: interface
 =========================
 
-This note specifies everything that is seen at the ports and registers of ``aer_top``.
+This note specifies everything that is seen at the ports and registers of ``aer_top`` in release 1.1.
 It is written to verify from. Where two requests can meet on one address or resource,
 it gives the outcome, or says that the order is free.
+Release 1.1 numbers the frames on the link, and the last section lists what differs from release 1.0.
 
 Clocks and resets
 =================
@@ -192,6 +193,17 @@ Events leave in period order.
 The order of events within one period is free.
 Each frame ends with exactly one beat that holds no valid event and has ``link_last`` high, after every event of the frame.
 A frame without events is sent as that beat alone.
+This end-of-frame beat carries the frame's own number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field of the end-of-frame beat
+   * - ``[63:16]``
+     - zero (bits 24 and 49 included)
+   * - ``[15:0]``
+     - frame number
 
 Histogram records
 -----------------
@@ -204,8 +216,10 @@ In histogram mode, each frame is sent as 1,024 records, one per pixel, in pixel 
 
    * - bits
      - field
-   * - ``[63:40]``
-     - moment: sum over bins of bin index times count, 24 bits
+   * - ``[63]``
+     - frame number bit k in the record of pixel k, for k from 0 to 15; zero in the records of pixels 16 to 1023
+   * - ``[62:40]``
+     - moment: sum over bins of bin index times count, 23 bits
    * - ``[39:20]``
      - late: sum of the counts of bins at or above ``BIN_BOUNDARY``, 20 bits
    * - ``[19:0]``
@@ -213,6 +227,8 @@ In histogram mode, each frame is sent as 1,024 records, one per pixel, in pixel 
 
 Each bin counts to 65,535 and then saturates.
 Early plus late is the pixel's photon count.
+The moment is at most 120 x 65,535 = 7,864,200, which is below 2^23, so 23 bits hold every value.
+The frame's number is put together from bit 63 of its first 16 records, least significant bit first.
 A frame's histogram is cleared as it is read, so the next frame starts from zero.
 
 Frames
@@ -234,6 +250,24 @@ No new frame starts while enable is clear.
 
 A frame cut by ``rst_n`` is lost.
 Its events that are already on the link stay valid, and the clear pass removes its histogram.
+
+Frame numbers
+-------------
+
+Every frame that ends gets a 16-bit number, in both modes.
+The number is carried by the frame's own beats: the end-of-frame beat in event mode, and bit 63 of records 0 to 15 in histogram mode.
+
+- The first frame that ends after ``rst_n`` is released is frame 0.
+- Each later frame is numbered one more than the frame before it on the link, and 65,535 is followed by 0.
+- The count runs on across mode changes, so a histogram frame that follows event frame 41 is frame 42.
+- A frame that ends early because enable was cleared is numbered like any other.
+- ``rst_n`` restarts the count at 0. A frame cut by ``rst_n`` has no number.
+- ``reg_rst_n`` alone and ``COUNTER_CLEAR`` do not change the count.
+- A frame's beats keep their number under backpressure of any length, also while beats of several frames wait for ``link_ready``.
+
+The number is not readable through the register port.
+It is independent of ``FRAMES``, which ``COUNTER_CLEAR`` clears and which saturates instead of wrapping.
+A host that sees two frames in a row whose numbers differ by other than one (modulo 65,536) has lost or repeated frames on the link, unless ``rst_n`` came between them.
 
 Register port (west edge)
 =========================
@@ -296,8 +330,8 @@ No register has a side effect on read.
    * - 0x00
      - ``ID``
      - RO
-     - 0x41455201
-     - constant
+     - 0x41455202
+     - constant: "AER" in [31:8], the block revision in [7:0] (0x02 for release 1.1)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -401,6 +435,10 @@ Requests that meet
      - reads zero, writes are ignored, acknowledged as usual
    * - a request during ``rst_n`` or ``reg_rst_n``
      - not acknowledged until both are released; then served on the reset state
+   * - ``COUNTER_CLEAR`` or ``reg_rst_n`` while frames end
+     - the link's frame numbers run on without a gap
+   * - a mode change while beats of the last frame wait for ``link_ready``
+     - every beat keeps the format and the number of its own frame
 
 Test port (east edge)
 =====================
@@ -431,3 +469,31 @@ Test port (east edge)
 
 In functional use ``scan_en`` and ``scan_mode`` are low.
 After scan, both resets must be asserted for their minimum length before functional use.
+
+Changes from release 1.0
+========================
+
+Release 1.1 numbers the frames on the link, so that the serializer and the host can see a lost or repeated frame from the link alone, without a register read.
+In release 1.0 only ``FRAMES`` counted frames, and a read of it through the register port cannot be tied to a given frame on the link.
+Ports, pins, timing, credits, latency, event beats and the early and late fields of a record are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - end-of-frame beat in event mode, ``[15:0]``
+     - zero
+     - the frame number
+   * - record bit 63 in histogram mode
+     - top bit of a 24-bit moment, zero in every record
+     - frame number bit k in record k (k from 0 to 15), zero in records 16 to 1023
+   * - moment field
+     - ``[63:40]``, 24 bits
+     - ``[62:40]``, 23 bits, the same values
+   * - ``ID``
+     - 0x41455201
+     - 0x41455202
+
+A host written for release 1.0 that reads the moment as ``[63:40]`` must drop bit 63, or it sees the frame number's bits in the moment of pixels 0 to 15.

@@ -6,6 +6,8 @@ Asternal-AER is the digital readout of a 32x32 SPAD fluorescence-lifetime sensor
 It takes one hit snapshot per column per laser period from the column front-end above it, reads the time code of every hit, and either streams the events or histograms them into sixteen 16-bit bins per pixel.
 At the end of a frame it reads and clears the histograms and sends one lifetime record per pixel.
 The block is one flat level, ``aer_top``, in IHP SG13G2 at 115 MHz (8.695 ns), built with OpenROAD-flow-scripts and signed off at the long-life grade.
+Release 1.1 adds a 16-bit frame number to the link, so that a lost or repeated frame can be seen there without a register read.
+It is built as a functional ECO on release 1.0's routed database (Release 1.1 by functional ECO).
 What is seen at the ports and registers is given in the interface note.
 This note gives the units, the pipeline, the floorplan and the clocking, with the main sizes and margins derived.
 
@@ -135,6 +137,24 @@ In histogram mode each record becomes one beat.
 A buffer feeds the link register, which loads whenever it is empty or a beat moves, so the link carries one beat per cycle.
 Credits cover every beat in flight, so ``link_ready`` reaches only the link register and no stage can lose data.
 
+The frame number is put on the beats as they leave the buffer for the link register.
+Two registers sit beside the buffer:
+
+- ``frame_number`` (16 bits) counts the beats with the last flag that leave the buffer, and wraps.
+  When a marker or the record of pixel 1023 is loaded into the link register, the number still holds its own frame's value, and it steps at the same edge.
+- ``record_index`` (5 bits) counts the beats since the last one with the last flag and stops at 16, so it gives a record's position k for k from 0 to 15.
+
+The link register takes the number into bits 15 to 0 of a marker, and bit k of the number into bit 63 of record k.
+Beats leave the buffer in the order they were pushed, so counting them at the buffer's output gives every beat the same number as counting them at its input would, however many frame ends wait in the buffer.
+Both registers are cleared by the core reset only, which ``rst_n`` alone drives, so ``reg_rst_n`` and ``COUNTER_CLEAR`` never reach them.
+
+The link register must know whether a beat came from the root or from the readout, because the mode can change while beats of the last frame still wait for ``link_ready``.
+Bit 63 of a buffered beat holds that flag, set on records and clear on event beats and markers.
+The bit is free in both formats: event beats leave bits 63 to 50 clear, and the moment is at most 120 x 65,535 = 7,864,200, below 2^23.
+A marker is a buffered beat with the last flag set and bit 63 clear.
+The root loads a marker only when its final choice has no event ready, and it takes an event only when one is ready, so a marker never shares a beat with an event.
+The number is therefore ORed into bits 15 to 0 of a marker, which are zero, and nothing else of the beat changes.
+
 Register interface
 ------------------
 
@@ -151,7 +171,7 @@ Frame control keeps the number of periods from W to the frame end, and the admis
 At each frame start it copies the written settings to the active set, so one frame never mixes two settings.
 A write that clears enable during a frame moves the frame end to ``min(frame_end, W + 20)`` at once.
 No column can have admitted a period at or beyond ``W + 20``, because admission is judged against a broadcast W that is never newer than the root's.
-In event mode the root places an end-of-frame marker behind the frame's last events, and the formatter sends it as an empty beat with ``link_last``.
+In event mode the root places an end-of-frame marker behind the frame's last events, and the formatter sends it as a beat with ``link_last`` that holds no event and carries the frame number.
 
 Resets and test
 ===============
@@ -469,6 +489,96 @@ The slow corner's SDC serves setup and hold alike, so hold at the slow corner is
 The launch clock then runs at x0.92 and the capture clock at x1.113, against x0.95 and x1.05 for OCV alone, which is stricter than the requirements' hold without aging.
 We keep this as long as hold closes with it.
 The flow loads both corners in one session and takes the aged set, so its hold repair is stricter at the fast corner as well.
+
+Release 1.1 by functional ECO
+==============================
+
+Release 1.1 is built on release 1.0's final routed database (run R9), so that 1.0's RTL, bench, scripts and database stay as they were released, and ``make`` still rebuilds 1.0 exactly.
+The RTL change is a patch that is applied to a copy of the frozen RTL, and the bench change a patch on a copy of the bench.
+The patched copy is synthesized with 1.0's synthesis settings.
+Registers keep their names through synthesis, so the two netlists are matched register by register, and gate names are not used.
+
+The ECO then works on the routed database:
+
+- Copy the fan-in cones of the new registers, and of every 1.0 register whose next-state function changed, into the database, and remove the gates that no longer drive anything.
+- Place the new cells in free sites next to their cones, and connect the new flops to the clock tree at leaf level, with no clock net over eight loads, and to the end of the nearest ``clk`` scan chain.
+- Repair, route the changed nets incrementally, fill and write GDS, in two passes as the ECO stage of 1.0 needed (review E2).
+  The repair may resize 1.0 cells in place and shift neighbours where a wider cell needs the sites, and every such cell is listed.
+
+The ECO has its own sign-off configuration with the same locked limits.
+Its ``[frozen]`` table starts from 1.0's final database and keeps ports, pins, pin order, outline and placement, and its ``except`` list holds exactly the changes that the check reports, each with its reason.
+
+Registers
+---------
+
+The patch changes the next-state function of 29 registers of 1.0 and adds 21.
+We found the set by a register-matched equivalence of 1.0's and the patched RTL with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``), on the formatter and on the register port with the register block, and by comparing the flop names of the two synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - change
+   * - ``u_formatter.frame_number[15:0]``
+     - 16
+     - added
+   * - ``u_formatter.record_index[4:0]``
+     - 5
+     - added
+   * - ``u_formatter.link_data[15:0]``
+     - 16
+     - takes the number on a marker
+   * - ``u_formatter.link_data[63]``
+     - 1
+     - takes the number's bit on records 0 to 15
+   * - ``u_formatter.entry_data`` bit 63 of each entry (flat bits 63, 127, ... 639)
+     - 10
+     - holds the record flag
+   * - ``u_reg_if.read_hold[1:0]``
+     - 2
+     - ``ID`` read value 0x02 in the low byte
+
+No register of 1.0 is removed.
+The readout's record bit 63 and the moment's bit 23 behind it no longer exist in 1.0's netlist, because synthesis found them constant from the adders' widths, so the patch, which no longer reads the readout's bit 63, removes nothing there.
+The synthesized netlist of the patched copy holds 15,467 flops against 15,446, and 129,020 cells against 128,846, counted as in Size (262,211 against 261,842 with the synthesis buffers and ties).
+ABC maps the whole netlist again, so part of that difference lies in gates outside the changed cones, which the ECO does not copy.
+
+We compared three forms of the change by the registers they touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - 1.0 registers changed
+     - registers added
+   * - number and index at the buffer's input, number written into the pushed beat
+     - 172 (bits 15 to 0 and 63 of all ten entries, two read-hold bits)
+     - 21
+   * - number and index at the buffer's output, a record flag in a new bit per entry
+     - 19
+     - 31
+   * - number and index at the buffer's output, the record flag in bit 63 (built)
+     - 29
+     - 21
+
+The built form adds no more registers than the function needs, and it changes the fewest 1.0 registers among the forms that add no register per entry.
+A new flop costs more in a routed database than a changed cone, because it needs a clock leaf, a place in a scan chain and an entry under ``clock_tree`` in the ``[frozen]`` table.
+All three forms give the same link in every case, also with a mode change while beats wait in the buffer.
+
+Placement
+---------
+
+The formatter's 733 flops lie at the south edge between x = 1502 and 1997 um and y = 30 and 431 um, in the band between the macro stacks beside the ``link_`` pins, where rows have free sites.
+The new flops, the counter's adder, the index and the number's selection go there.
+The two read-hold bits lie at (426.7, 778.7) and (1005.1, 744.7) um in the register block, and their new cone is the ``ID`` term of the read multiplexer.
+
+Verification
+------------
+
+- The top bench checks the number on every end-of-frame beat and the 16 bits of every histogram frame, numbers consecutive across mode changes, 0 after each ``rst_n``, unchanged by ``reg_rst_n`` alone and by ``COUNTER_CLEAR``, the moments, and ``ID``.
+- The wrap needs 65,536 frames, too many for the top bench, so a short simulation of the formatter alone ends 65,537 frames in each mode and checks the number through the wrap.
+- Gate simulation and equivalence of the ECO's netlist against the patched RTL, and the ``[frozen]`` figures, come from the sign-off of the ECO's configuration.
 
 Models
 ======
