@@ -11,7 +11,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views from the final routed database (the ``eco`` variant) into ``build/handoff``.
-The figures below come from run R9, ``make signoff`` from a clean checkout, whose database passes sign-off and is release 1.0.
+The views of release 1.0 were written by ``make handoff`` from the database of run R9, ``make signoff`` from a clean checkout, which passes sign-off.
 None of them is kept in the repository.
 
 .. list-table::
@@ -40,13 +40,21 @@ None of them is kept in the repository.
    * - ``model_check.txt``
      - the timing model's port arcs against the block's own routed timing
 
+Figures of release 1.0
+----------------------
+
+``scripts/handoff/view_figures.py`` reads the LEF, the pin order, the four timing models, the SDC, the set-up script and the model check of one ``make handoff`` and prints the table below, which is included here as it printed it.
+It stops on a missing view or a line that it cannot read.
+
+.. include:: handoff_figures_r9.rst
+
 Abstract
 --------
 
-The abstract holds the outline (the fixed 5:2 die of 3694.95 x 1477.98 um that the specification derives), every signal pin with its layer, the supply straps, and obstructions on Metal1 to TopMetal1 over the whole outline.
+The abstract holds the outline (the fixed 5:2 die that the specification derives), every signal pin with its layer, the supply straps, and obstructions on Metal1 to TopMetal1 over the whole outline.
 Each obstruction leaves a clearance of the layer's minimum spacing around the pins of that layer, so the chip's wires reach a signal pin from outside the edge and its vias land on a supply strap.
 Nothing is on TopMetal2.
-Signal pins are centred on the die edge, so each extends 0.36 um beyond the outline, as in the GDS.
+Signal pins are centred on the die edge, so each extends beyond the outline by half its depth, as in the GDS.
 ``make handoff`` holds the LEF that it writes to these rules (``scripts/handoff/check_lef.py``) and stops if one fails.
 
 .. list-table::
@@ -97,7 +105,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-On R9 the input arcs agreed exactly, and clock-to-output was up to 2 ps early at 20 fF at either corner (figures in ``runs/handoff.rst``).
+The differences of each release are in its table of figures below, and a few arcs of each interface in ``runs/handoff.rst``.
 
 Constraints
 -----------
@@ -118,9 +126,8 @@ Technology set-up
 
 - Kit: IHP SG13G2, the platform's technology and cell LEF, the SRAM's LEF and Liberty from the kit's own library folder.
 - Corners: slow (``slow_1p08V_125C``, SRAM ``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``, SRAM ``fast_1p32V_m55C``), one a session.
-- Grade at the slow corner: late cell delays x1.113 (5% OCV and 6% aging), early clock cell delays x0.92, early data cell delays x0.95, nets +/-5%.
-  At the fast corner: cells and nets +/-5%.
-- Limits (``aer_top_limits``, once the clocks exist): 0.8 ns transition on data, 0.4 ns on clock paths, fanout 8.
+- Grade: at the slow corner 5% OCV with 6% aging on data and launch clock cells and 3% less on capture clock cells, at the fast corner 5% OCV, and 5% on nets at both.
+- Limits (``aer_top_limits``, once the clocks exist): transition on data and on clock paths, and fanout.
 - Clock routing rule (``aer_top_clock_rule``): ``clock_trunk``, twice the minimum width and spacing on Metal4 and Metal5, for every clock net from the root to the last buffer level.
 - Layers: the block uses Metal1 to TopMetal1, with its supply pins on TopMetal1. TopMetal2 over the block belongs to the chip.
 
@@ -131,7 +138,7 @@ Clock
 The block's tree starts at its ``clk`` pin, at the centre of the south edge on Metal4.
 The three trees share the path from the pad buffer to the point where they split, so only the part after the split has to be balanced.
 
-The front-end and serializer meet the block at port registers whose budgets count from the block's mean register arrival (3.5 ns on ``col_`` pins, 3.9 ns on ``link_`` pins).
+The front-end and serializer meet the block at port registers whose budgets (``col_`` and ``link_`` pins) count from the block's mean register arrival.
 Their own trees must therefore reach their port registers at about the block's mean insertion, and any difference is taken from the budget that the neighbour has outside the block.
 The block takes up to 2.7 ns of insertion from its pin, with a skew of at most 0.6 ns over its registers, and its port registers lie within 0.5 ns of its mean at every corner.
 
@@ -146,14 +153,6 @@ The block takes up to 2.7 ns of insertion from its pin, with a skew of at most 0
      - 2.7 ns
      - 1.944 ns
      - R9, ``make clock-check``, routed parasitics (the flow's SPEF)
-   * - insertion in the timing model, earliest to latest sink, slow corner, aged
-     - 2.7 ns
-     - 0.825 to 1.887 ns
-     - R9, ``make handoff``, routed parasitics
-   * - insertion in the timing model, earliest to latest sink, fast corner
-     - -
-     - 0.432 to 0.859 ns
-     - R9, ``make handoff``, routed parasitics
    * - mean register arrival, slow corner, aged
      - -
      - 1.787 ns
@@ -175,14 +174,15 @@ The block takes up to 2.7 ns of insertion from its pin, with a skew of at most 0
      - 0.129 ns
      - R9, ``signoff``
 
-The chip's tree must allow for the latency that the model of the delivered database gives.
+The chip's tree must allow for the latency that the model of the delivered database gives, which the table of figures of each release lists by corner.
 ``reg_clk`` has its own small tree on the west side, with 0.448 ns of mean insertion and 0.014 ns of skew over its 71 registers (R9, ``make clock-check``).
 
 Supply
 ======
 
-The block's supply pins are vertical TopMetal1 straps, 4 um wide, 74 of ``VDD`` and 74 of ``VSS``.
-They stand in pairs, ``VSS`` 8 um west of ``VDD`` (centre to centre), repeating every 50.4 um across the width, and run from 11.1 um to about 1467 um of the height.
+The block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS``.
+They stand in pairs, each ``VSS`` strap a little west of its ``VDD`` strap, repeat at one pitch across the width and run over the height of the core.
+Their count, width, pitch and span are in the table of figures of each release.
 Below them the block's grid has Metal1 rails and Metal5 straps, which also cross the SRAMs' Metal4 supply pins.
 The chip's grid joins the block on TopMetal2: horizontal TopMetal2 straps over the block, connected to each TopMetal1 strap by TopVia2 at every crossing (in OpenROAD, a macro grid for ``aer_top`` with ``add_pdn_connect -layers {TopMetal1 TopMetal2}``).
 The block routes nothing on TopMetal2.
@@ -268,3 +268,37 @@ Test
 - In functional use ``scan_en`` and ``scan_mode`` are held low.
 
 See the interface note, section "Test port (east edge)".
+
+Release 1.1
+===========
+
+Release 1.1 numbers the frames on the output link, so that the serializer and the host can see a lost or repeated frame without a register read.
+It is made as an ECO on release 1.0's routed database, and no port changes: names, widths, directions, edges, layers and the pin order stay those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - end-of-frame beat, event mode, ``link_data[15:0]``
+     - zero
+     - the number of the frame that the beat ends
+   * - histogram record k of a frame, k from 0 to 15, ``link_data[63]``
+     - zero (top bit of the moment)
+     - bit k of the frame's number
+   * - moment field of a record
+     - ``[63:40]``, 24 bits
+     - ``[62:40]``, 23 bits, the same values
+   * - ``ID``
+     - 0x41455201
+     - 0x41455202
+
+The frame number counts the frames that end, in either mode, from 0 after ``rst_n`` is released, and wraps from 65,535 to 0.
+``reg_rst_n`` alone and ``COUNTER_CLEAR`` leave it unchanged.
+Records 16 to 1023 and every event beat are as in 1.0.
+The interface note gives the full description.
+
+The hand-off views of 1.1 are not built yet.
+Its outline, straps, pin counts, insertion and model check will be taken from them with ``scripts/handoff/view_figures.py`` into a table of their own, as for 1.0, and until then these notes give no figure for 1.1.
+The new flops join the ``clk`` tree and the end of a ``clk`` scan chain, so the insertion of ``clk`` and the length of one or more chains can differ from 1.0.

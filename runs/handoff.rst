@@ -10,7 +10,7 @@ Every session ran at four threads.
 Views on R3
 ===========
 
-R3 was built before the outline was fixed, so its abstract is 3761.10 x 1504.44 um, against 3694.95 x 1477.98 um for R1E and the current flow.
+R3 was built before the outline was fixed, so its abstract is 3761.10 x 1504.44 um, against 3694.95 x 1477.98 um for R1E and 3798.90 x 1519.56 um for the flow of release 1.0 (R9, below).
 ``make handoff-views HANDOFF_RESULTS=.../base`` wrote every view in about 6 minutes: the LEF and the pin order (4 s), the SDC of each mode (about 1 minute each, both corners loaded for the port references), and the two timing models with their check (about 2 minutes a corner).
 
 ::
@@ -341,6 +341,41 @@ A first attempt in the same clone started synthesis again, because ORFS rebuilds
      - 0.452 / 0.386
 
 The models' clock tree arcs give ``clk`` 0.825 to 1.887 ns at the slow corner and 0.432 to 0.859 ns at the fast one, and ``reg_clk`` 0.246 to 0.309 ns and 0.125 to 0.153 ns, as on R7C.
+
+Figures of the integration notes
+--------------------------------
+
+The integration notes still gave the abstract as 3694.95 x 1477.98 um with 74 supply straps of each net running to about 1467 um, the figures of an earlier outline, while R9's LEF and its check give 3798.90 x 1519.56 um and 150 straps.
+They were typed in from R1E's views, whose outline predates the specification's fixed die, and were not taken again from a later run's views.
+``scripts/handoff/view_figures.py`` now reads every figure of the notes from the views of one ``make handoff`` run: the LEF, the pin order, the four timing models, both SDC files, the set-up script and the model check.
+It printed the table of release 1.0 from the views of R9's ``make handoff`` (above) in 0.2 s, and the notes include that output unchanged::
+
+    python3 scripts/handoff/view_figures.py build/handoff --run "R9, release 1.0" > doc/handoff_figures_r9.rst
+
+.. list-table:: R9's abstract, as the notes gave it and as the views give it
+   :header-rows: 1
+
+   * - figure
+     - integration notes before
+     - R9's views
+   * - outline
+     - 3694.95 x 1477.98 um
+     - 3798.90 x 1519.56 um
+   * - supply straps on TopMetal1
+     - 74 of each net
+     - 75 of each net, 4.00 um wide, pitch 50.40 um
+   * - strap span
+     - 11.1 um to about 1467 um
+     - 11.12 to 1508.44 um (``VDD``), 10.71 to 1508.85 um (``VSS``)
+   * - pins by edge, north / south / west / east
+     - not given
+     - 1,728 / 69 / 77 / 20
+   * - ``clk`` insertion in the models, slow / fast
+     - 0.825 to 1.887 ns / 0.432 to 0.859 ns
+     - the same
+
+The script stops on a missing view or a line that it cannot read.
+On a copy of R9's views whose LEF had one supply rectangle cut to three numbers it printed ``view_figures: FAIL .../aer_top.lef line 18 cannot be read: RECT 3707.280 11.120 3711.280 ;`` and exited 1, and with the ``SIZE`` line removed it printed ``has no SIZE``.
 
 Not done or not met
 ===================
