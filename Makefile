@@ -22,11 +22,17 @@ FOUR_STATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 four-state: $(if $(filter command line,$(origin FOUR_STATE_NETLIST)),,flow-synth)
 	$(PYTHON) scripts/four_state/four_state.py $(FOUR_STATE_NETLIST)
 
+# Chain lengths are traced in the netlist and held to the stitch's own record, which an ECO may only extend.
+# The netlist is named by the database's variant and stage, so that the placement and final flushes keep
+# their own results.
 SCAN_FLUSH_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+SCAN_FLUSH_RECORD ?= $(FLOW_WORK)/reports/ihp-sg13g2/aer_top/base/scan_chains.rpt
+SCAN_FLUSH_NETLIST = build/checks/scan_flush/$(notdir $(patsubst %/,%,$(dir $(SCAN_FLUSH_DB))))_$(basename $(notdir $(SCAN_FLUSH_DB))).v
 scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
-	mkdir -p build/checks
-	SCAN_FLUSH_DB=$(SCAN_FLUSH_DB) openroad -no_init -no_splash -threads 4 -exit scripts/scan_flush/write_netlist.tcl
-	$(PYTHON) scripts/scan_flush/scan_flush.py build/checks/scan_flush.v
+	mkdir -p build/checks/scan_flush
+	SCAN_FLUSH_DB=$(SCAN_FLUSH_DB) SCAN_FLUSH_NETLIST=$(SCAN_FLUSH_NETLIST) \
+		openroad -no_init -no_splash -threads 4 -exit scripts/scan_flush/write_netlist.tcl
+	$(PYTHON) scripts/scan_flush/scan_flush.py $(SCAN_FLUSH_NETLIST) --stitch-record $(SCAN_FLUSH_RECORD)
 
 # LANDING CHECKS
 ci-function:

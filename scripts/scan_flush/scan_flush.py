@@ -13,11 +13,6 @@ REPO = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 CHAINS = 9
 
-# CELL ROLES
-SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2"}
-PLAIN_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_sdfbbp_1"}
-FLOP_OUTPUTS = {name: ["Q"] if "bpq" in name else ["Q", "Q_N"] for name in SCAN_FLOPS | PLAIN_FLOPS}
-PASS_THROUGH = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 Q_DELAY_NS = 0.1
 
 
@@ -41,9 +36,89 @@ def run(command, log, timeout, what):
     return result
 
 
+# CELL ROLES
+# Read from the kit's Liberty, so that a cell that a later repair or ECO brings in has a role: a register is
+# a cell with an ff or latch group, a scan flop is one with a test cell, and a cell passes a chain through
+# when its only output is a copy of its only input (buffers and delay cells).
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.register = False
+        self.clock_gate = False
+        self.clock = None
+        self.scan_in = None
+        self.scan_out = None
+
+
+def cell_roles(path):
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    cells = {}
+    stack = []
+    cell = None
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        head = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", line)
+        if not head and "{" in line:
+            fail(f"{path} line {number} opens a group that cannot be read: {line[:60]}")
+        if head:
+            kind, argument = head.group(1), head.group(2).strip().strip('"')
+            stack.append((kind, argument))
+            if len(stack) == 2 and kind == "cell":
+                cell = cells[argument] = Cell(argument)
+            elif len(stack) == 3 and kind in ("ff", "latch", "ff_bank", "latch_bank"):
+                cell.register = True
+        else:
+            attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;$", line)
+            if attribute and cell is not None and len(stack) >= 2:
+                key, value = attribute.group(1), attribute.group(2).strip('"')
+                path_kinds = [kind for kind, _ in stack[1:]]
+                if path_kinds == ["cell"] and key == "clock_gating_integrated_cell":
+                    cell.clock_gate = True
+                elif path_kinds == ["cell", "pin"] and key == "direction":
+                    pin = stack[-1][1]
+                    if value == "input":
+                        cell.inputs.append(pin)
+                    elif value in ("output", "inout"):
+                        cell.outputs[pin] = None
+                elif path_kinds == ["cell", "pin"] and key == "function":
+                    cell.outputs[stack[-1][1]] = value
+                elif path_kinds == ["cell", "ff"] and key == "clocked_on":
+                    cell.clock = value
+                elif path_kinds == ["cell", "test_cell", "pin"] and key == "signal_type":
+                    if value == "test_scan_in":
+                        cell.scan_in = stack[-1][1]
+                    elif value == "test_scan_out":
+                        cell.scan_out = stack[-1][1]
+        for _ in range(line.count("}") - line.count("{") + (1 if head else 0)):
+            if not stack:
+                fail(f"{path} line {number} closes a group that was never opened")
+            stack.pop()
+            if len(stack) < 2:
+                cell = None
+    if stack:
+        fail(f"{path} ends inside group {stack[-1][0]}")
+
+    scan = {name: cell for name, cell in cells.items() if cell.register and cell.scan_in and cell.scan_out and cell.clock}
+    registers = {name for name, cell in cells.items() if cell.register and not cell.clock_gate}
+    through = {}
+    for name, cell in cells.items():
+        if cell.register or cell.clock_gate or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            continue
+        output, function = next(iter(cell.outputs.items()))
+        if function == cell.inputs[0]:
+            through[name] = (cell.inputs[0], output)
+    if not scan or not through:
+        fail(f"{path} gave {len(scan)} scan flops and {len(through)} buffers")
+    return scan, registers, through
+
+
 # NETLIST
 class Netlist:
-    def __init__(self, module):
+    def __init__(self, module, scan, through):
+        self.scan = scan
+        self.through = through
         self.cells = module["cells"]
         self.ports = module["ports"]
         self.loads = defaultdict(list)
@@ -86,10 +161,11 @@ class Netlist:
                 found.append(("port", self.scan_out[bit]))
             for name, pin in self.loads[bit]:
                 cell = self.cells[name]
-                if cell["type"] in SCAN_FLOPS and pin == "SCD":
+                kind = cell["type"]
+                if kind in self.scan and pin == self.scan[kind].scan_in:
                     found.append(("flop", name))
-                elif PASS_THROUGH.match(cell["type"]) and pin == "A":
-                    pending.append(cell["connections"]["X"][0])
+                elif kind in self.through and pin == self.through[kind][0]:
+                    pending.append(cell["connections"][self.through[kind][1]][0])
         return found
 
     def trace(self, index):
@@ -114,12 +190,35 @@ class Netlist:
                 fail(f"chain {index} loops back to {target}")
             visited.add(target)
             flops.append(target)
-            bit = self.cells[target]["connections"]["Q"][0]
+            cell = self.cells[target]
+            bit = cell["connections"][self.scan[cell["type"]].scan_out][0]
+
+
+# STITCH RECORD
+# The placement stage's stitch writes one line per chain. A later stage or an ECO may add flops at the end
+# of a chain, but every stitched flop keeps its place.
+def stitch_record(path):
+    chains = []
+    for number, line in enumerate(Path(require_file(path, "stitch record")).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        entry = re.fullmatch(r"chain (\d+) clock (\S+) flops (\d+) first (\S+) last (\S+)", line.strip())
+        if not entry:
+            fail(f"{path} line {number} cannot be read: {line[:60]}")
+        index, clock, length, first, last = entry.groups()
+        if int(index) != len(chains):
+            fail(f"{path} line {number} holds chain {index}, expected chain {len(chains)}")
+        unescape = lambda name: re.sub(r"\\(.)", r"\1", name)
+        chains.append((clock, int(length), unescape(first), unescape(last)))
+    if len(chains) != CHAINS:
+        fail(f"{path} records {len(chains)} chains, not {CHAINS}")
+    return chains
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of a stitched aer_top netlist")
     parser.add_argument("netlist", help="structural Verilog with the chains stitched")
+    parser.add_argument("--stitch-record", required=True, help="the chain report that the scan stitch wrote")
     parser.add_argument("--out", help="build folder (default build/checks/scan_flush/<netlist name>)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
@@ -143,6 +242,8 @@ def main():
     ]
     bench = require_file(HERE / "scan_flush_tb.sv", "testbench")
     require_file(netlist, "netlist")
+    stitched = stitch_record(args.stitch_record)
+    scan, registers, through = cell_roles(cell_liberty)
 
     out = Path(args.out) if args.out else Path("build/checks/scan_flush") / Path(netlist).stem
     out.mkdir(parents=True, exist_ok=True)
@@ -159,34 +260,43 @@ def main():
     designs = [name for name, module in modules.items() if not module.get("attributes", {}).get("blackbox")]
     if designs != ["aer_top"]:
         fail(f"netlist must hold the flat module aer_top alone, it defines {', '.join(designs)}")
-    design = Netlist(modules["aer_top"])
+    design = Netlist(modules["aer_top"], scan, through)
 
     # CHAINS
     chains = [design.trace(index) for index in range(CHAINS)]
     with open(out / "chains.txt", "w") as report:
         for index, flops in enumerate(chains):
-            line = f"chain {index} length {len(flops)} first {flops[0] if flops else '-'} last {flops[-1] if flops else '-'}"
+            clock, length, first, last = stitched[index]
+            line = (f"chain {index} clock {clock} length {len(flops)} ({length} stitched, {len(flops) - length} added)"
+                    f" first {flops[0] if flops else '-'} last {flops[-1] if flops else '-'}")
             report.write(line + "\n")
             print(f"scan-flush: {line}")
-    empty = [str(index) for index, flops in enumerate(chains) if not flops]
-    if empty:
-        fail(f"chain {', '.join(empty)} holds no flop")
+    for index, flops in enumerate(chains):
+        clock, length, first, last = stitched[index]
+        if len(flops) < length:
+            fail(f"chain {index} holds {len(flops)} flops, the stitch placed {length}")
+        if flops[0] != first:
+            fail(f"chain {index} starts at {flops[0]}, the stitch started it at {first}")
+        if flops[length - 1] != last:
+            fail(f"chain {index} holds {flops[length - 1]} at place {length}, the stitch ended it at {last}")
 
-    flops = {name: cell["type"] for name, cell in design.cells.items() if cell["type"] in FLOP_OUTPUTS}
+    flops = {name: cell["type"] for name, cell in design.cells.items() if cell["type"] in registers}
     chained = {name for chain in chains for name in chain}
-    plain = sorted(name for name, kind in flops.items() if kind not in SCAN_FLOPS)
+    plain = sorted(name for name, kind in flops.items() if kind not in scan)
     if plain:
-        fail(f"{len(plain)} flops have no scan input, first {plain[0]}")
+        fail(f"{len(plain)} registers have no scan input, first {plain[0]} ({flops[plain[0]]})")
     unchained = sorted(set(flops) - chained)
     if unchained:
         fail(f"{len(unchained)} scan flops are on no chain, first {unchained[0]}")
-    print(f"scan-flush: {len(chained)} scan flops, every one on a chain")
+    added = sum(len(flops) for flops in chains) - sum(length for _, length, _, _ in stitched)
+    print(f"scan-flush: {len(chained)} scan flops, every one on a chain, {added} added after the stitch")
 
     # FLOP DELAYS
     # The kit's cell models have no delays, so a flop behind more clock buffers than its neighbour captures the
     # neighbour's new Q in the same time step and the chain loses a bit. Every flop output gets a small SDF delay.
     for kind in sorted(set(flops.values())):
-        paths = " ".join(f"(IOPATH (posedge CLK) {pin} ({Q_DELAY_NS}) ({Q_DELAY_NS}))" for pin in FLOP_OUTPUTS[kind])
+        paths = " ".join(f"(IOPATH (posedge {scan[kind].clock}) {pin} ({Q_DELAY_NS}) ({Q_DELAY_NS}))"
+                         for pin in scan[kind].outputs)
         (out / f"{kind}.sdf").write_text(
             "(DELAYFILE\n(SDFVERSION \"3.0\")\n(TIMESCALE 1ns)\n"
             f"(CELL (CELLTYPE \"{kind}\") (INSTANCE)\n (DELAY (ABSOLUTE {paths})))\n)\n")

@@ -1,2 +1,2 @@
 read_db $::env(SCAN_FLUSH_DB)
-write_verilog build/checks/scan_flush.v
+write_verilog $::env(SCAN_FLUSH_NETLIST)
