@@ -44,10 +44,13 @@ ci-flow: flow-place flow-check flow-early four-state scan-flush
 # The command judges the routed design; the project's own checks cover what it does not measure
 checks: flow-check four-state scan-flush clock-check trunk-check trunk-spacing
 
+# Sign-off flushes the chains of the ECO stage's final database, and CI those of the placement database
+SIGNOFF_SCAN_DATABASES = SCAN_FLUSH_DB=$(ECO_RESULTS)/6_final.odb
+
 # Both halves run side by side and to the end, and the target fails if either did. The checks' make is
 # named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
 # command runs without this make's flags, so that its faults' make commands get none of them.
-CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES)
+CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) $(SIGNOFF_SCAN_DATABASES)
 signoff: flow-eco
 	mkdir -p build/checks
 	status=0; \
