@@ -377,6 +377,49 @@ It printed the table of release 1.0 from the views of R9's ``make handoff`` (abo
 The script stops on a missing view or a line that it cannot read.
 On a copy of R9's views whose LEF had one supply rectangle cut to three numbers it printed ``view_figures: FAIL .../aer_top.lef line 18 cannot be read: RECT 3707.280 11.120 3711.280 ;`` and exited 1, and with the ``SIZE`` line removed it printed ``has no SIZE``.
 
+Scan flush on the final database
+================================
+
+Until release 1.0 the scan flush read the global-placement database in CI and in ``make signoff`` alike, so the chains after the clock tree, the route and the ECO's buffers were never shifted.
+``make signoff`` now passes ``SCAN_FLUSH_DB`` with the ECO stage's ``6_final.odb`` to its checks, beside the clock databases, and CI keeps the placement database.
+On the final netlist the chains pass hold delay cells, clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) and the ECO's buffers, and the netlist also holds fill, antenna diodes and tie cells.
+The flush now reads registers, scan pins and pass-through cells from the kit's Liberty instead of a list of cell names, traces each chain's length in the netlist, and holds it to the placement stitch's own record (``scan_chains.rpt``): each chain keeps its first flop and its stitched flops in place and may only grow at its end, as an ECO's new flops do.
+
+Run at four threads on copies of R9's databases, one at a time, beside R9's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - result
+     - time
+     - peak memory
+   * - R9 ``eco/6_final.odb``
+     - ``scan-flush: PASS``, 15,446 flops, 0 added after the stitch, 72 of 72 bits on each of the nine chains
+     - 236 s
+     - 5.7 GB
+   * - R9 ``base/3_3_place_gp.odb``
+     - ``scan-flush: PASS``, the same chains
+     - 166 s
+     - 4.5 GB
+   * - R9 ``eco/6_final.odb``, ``scan_enable_cut`` damage
+     - ``scan-flush: FAIL 64 bits wrong``
+     - 222 s
+     - 5.7 GB
+   * - R9 ``eco/6_final.odb``, one flop added after chain 3's last
+     - ``scan-flush: PASS``, chain 3 1,923 flops (1,922 stitched, 1 added)
+     - 250 s
+     - 5.7 GB
+
+The damage is the ``scan_enable_cut`` fault's own, on a copy of the final database::
+
+    env DAMAGE=scan_enable DAMAGE_DB=build/flow/results/ihp-sg13g2/aer_top/eco_damaged/6_final.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl
+    make scan-flush SCAN_FLUSH_DB=build/flow/results/ihp-sg13g2/aer_top/eco_damaged/6_final.odb
+
+It cut ``g_tree\[0\].u_tree.g_second\[1\].u_node.u_buffer.g_store.slot\[24\]$_DFFE_PN0P_/SCE`` and the flush failed with the fault's phrase, ``bits wrong``.
+The longer chain was made by ``tests/cases/extend_chain.tcl`` (``EXTEND_CHAIN=3``), which hangs a new scan flop between ``u_formatter.link_data[19]`` and the port buffer of ``scan_out[3]``.
+A copy of the stitch record that gave chain 3 one flop more than the netlist holds stopped the flush with ``FAIL chain 3 holds 1922 flops, the stitch placed 1923``.
+
 Not done or not met
 ===================
 
@@ -387,3 +430,5 @@ Not done or not met
 - The clock-to-output tables keep the shape that ``write_timing_model`` gave them between and beyond the two graded loads, and their transition tables are not graded, since the derates do not change slews. The check reads them at 20 fF only.
 - The model check's tolerance of 10 ps is the project's own choice.
 - The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.
+- The ``scan_enable_cut`` fault still damages the placement database, which CI flushes. The flush of the final database was seen to fail on the same damage by hand (above), not through ``signoff``'s faults check, and ``signoff run --only faults`` was not run with the flush's new stitch record argument.
+- Release 1.1's final database was not built, so its flush and its figures for the integration notes are not run.
