@@ -105,7 +105,7 @@ With ideal clocks OpenSTA takes the model's insertion delay out of its arcs, so 
   The block's own sign-off bounds the release by one period of the clock it resets, without latency.
 
 ``make handoff`` checks the model against the block's own routed timing for a few pins of each interface at both corners, with a 20 fF load, and stops if an arc differs by more than 10 ps.
-The differences of each release are in its table of figures below, and a few arcs of each interface in ``runs/handoff.rst``.
+The differences of each release are in its table of figures, and a few arcs of each interface in ``runs/handoff.rst``.
 
 Constraints
 -----------
@@ -127,7 +127,7 @@ Technology set-up
 - Kit: IHP SG13G2, the platform's technology and cell LEF, the SRAM's LEF and Liberty from the kit's own library folder.
 - Corners: slow (``slow_1p08V_125C``, SRAM ``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``, SRAM ``fast_1p32V_m55C``), one a session.
 - Grade: at the slow corner 5% OCV with 6% aging on data and launch clock cells and 3% less on capture clock cells, at the fast corner 5% OCV, and 5% on nets at both.
-- Limits (``aer_top_limits``, once the clocks exist): transition on data and on clock paths, and fanout.
+- Limits (``aer_top_limits``, once the clocks exist): transition on data and on clock paths, and fanout, with the values in the table of figures.
 - Clock routing rule (``aer_top_clock_rule``): ``clock_trunk``, twice the minimum width and spacing on Metal4 and Metal5, for every clock net from the root to the last buffer level.
 - Layers: the block uses Metal1 to TopMetal1, with its supply pins on TopMetal1. TopMetal2 over the block belongs to the chip.
 
