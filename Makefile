@@ -59,3 +59,4 @@ include flow/eco.mk
 include flow/handoff.mk
 -include scripts/clock/clock.mk
 -include model/murphi/murphi.mk
+include eco/frame_number/wrap.mk
