@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c85a82e..21d55bd 100644
+index c85a82e..35cd749 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -47,6 +47,7 @@ The checks run in every cycle of every run.
@@ -28,7 +28,7 @@ index c85a82e..21d55bd 100644
 +These checks run in every run in which a frame ends, and numbers 0 after a reset are seen in every run that pulses ``rst_n``.
 +Within a bench run the numbers stay below 512, so bits 9 to 15 of the number never rise there.
 +The wrap from 65,535 to 0 is simulated with the formatter alone by ``make frame-number-wrap``: 65,537 end-of-frame beats in event mode, then 65,537 histogram frames, with a random ``link_ready`` near the start, the end and the wrap.
-+Frames near the wrap have all 1,024 records and the others 17 to 24, because the record index is cleared by each last record.
++Histogram frames near the start, the end and the wrap have all 1,024 records and the others 17 to 24 to keep the run under a few seconds, which the formatter allows because its record index is cleared by each last record.
 +Every number is checked, and after ``rst_n`` the count starts from 0 again in either mode.
 +
  Settings are written only where the frame start they act on is not in doubt: while idle, early in an acquisition with more than 80 periods to go, or during a readout with fewer than 700 records sent.
