@@ -579,6 +579,7 @@ Verification
 - The top bench checks the number on every end-of-frame beat and the 16 bits of every histogram frame, numbers consecutive across mode changes, 0 after each ``rst_n``, unchanged by ``reg_rst_n`` alone and by ``COUNTER_CLEAR``, the moments, and ``ID``.
 - The wrap needs 65,536 frames, too many for the top bench, so a short simulation of the formatter alone ends 65,537 frames in each mode and checks the number through the wrap.
 - Gate simulation and equivalence of the ECO's netlist against the patched RTL, and the ``[frozen]`` figures, come from the sign-off of the ECO's configuration.
+- The reference model is patched on a copy in the same way, and its self-test covers the numbered end-of-frame beat, the number's bits in records 0 to 15 beside the 23-bit moment, the wrap from 65,535 to 0 and consecutive numbers across event and histogram frames.
 
 Models
 ======
