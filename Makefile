@@ -1,8 +1,10 @@
 SIGNOFF_CONFIG := signoff/aer_top.toml
+SIGNOFF_FRAME_NUMBER_CONFIG := signoff/aer_top_frame_number.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage function ci-function ci-flow four-state scan-flush model signoff checks handoff clean
+.PHONY: all bench mutants coverage function ci-function ci-frame-number ci-flow four-state scan-flush model signoff checks \
+	handoff handoff-frame-number clean
 
 all: bench
 
@@ -32,24 +34,50 @@ scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
+ci-frame-number: frame-number-sources
+	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_frame_number
+	$(MAKE) --no-print-directory frame-number-wrap
+
 ci-flow: flow-place flow-check flow-early four-state scan-flush
 
 # SIGN-OFF
 # The command judges the routed design; the project's own checks cover what it does not measure
 checks: flow-check four-state scan-flush clock-check trunk-check trunk-spacing
 
+# Release 1.1 is checked on the final database of its own variant, and the four-state check reads its
+# patched synthesized netlist
+FRAME_NUMBER_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aer_top/frame_number
+FRAME_NUMBER_CHECK_FILES = CHECK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CHECK_SDC=$(FRAME_NUMBER_RESULTS)/6_final.sdc \
+	FOUR_STATE_NETLIST=$(FRAME_NUMBER)/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v \
+	SCAN_FLUSH_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb \
+	CLOCK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CLOCK_SPEF=$(FRAME_NUMBER_RESULTS)/6_final.spef \
+	TRUNK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb TRUNK_DEF=$(FRAME_NUMBER_RESULTS)/6_final.def \
+	TRUNK_SPACING_REPORT=build/checks/trunk_spacing_frame_number.txt
+
 # Both halves run side by side and to the end, and the target fails if either did. The checks' make is
 # named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
 # command runs without this make's flags, so that its faults' make commands get none of them.
+# The sign-off runs of 1.0 and 1.1 go one after the other, because each peaks near 13 GB, and so do the
+# two sets of checks, because they share the checks' scratch files.
 CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES)
-signoff: flow-eco
+FRAME_NUMBER_CHECKS_MAKE = $(MAKE) -k checks $(FRAME_NUMBER_CHECK_FILES)
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
+signoff: flow-eco flow-frame-number
 	mkdir -p build/checks
 	status=0; \
-	$(CHECKS_MAKE) > build/checks/checks.log 2>&1 & checks=$$!; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	( checks=0; \
+	  $(CHECKS_MAKE) > build/checks/checks.log 2>&1 || checks=1; \
+	  $(FRAME_NUMBER_CHECKS_MAKE) > build/checks/checks_frame_number.log 2>&1 || checks=1; \
+	  exit $$checks ) & checks=$$!; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FRAME_NUMBER_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/frame_number || status=1; \
 	wait $$checks || status=1; \
-	cat build/checks/checks.log; \
+	cat build/checks/checks.log build/checks/checks_frame_number.log; \
 	exit $$status
+
+# The views of release 1.1 from the frame_number variant, with the same LEF and model checks
+handoff-frame-number: flow-frame-number
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_frame_number HANDOFF_RESULTS=$(FRAME_NUMBER_RESULTS)
 
 clean:
 	rm -rf build/*
@@ -59,3 +87,10 @@ include flow/eco.mk
 include flow/handoff.mk
 -include scripts/clock/clock.mk
 -include model/murphi/murphi.mk
+
+# RELEASE 1.1
+# The wrap simulation and the ECO come in their own fragments; until a fragment is there, its targets are
+# missing and make stops on them
+include eco/frame_number/sources.mk
+-include eco/frame_number/wrap.mk
+-include eco/frame_number/eco.mk

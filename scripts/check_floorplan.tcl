@@ -24,7 +24,13 @@ if {![file exists $database]} {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-read_sdc [file join [file dirname $database] 2_floorplan.sdc]
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    # Taken from the project's root when relative, as make's command line names it
+    set sdc [file join [file dirname [require_env FLOW_DIR]] $::env(CHECK_SDC)]
+} else {
+    set sdc [file join [file dirname $database] 2_floorplan.sdc]
+}
+read_sdc $sdc
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -105,7 +111,18 @@ if {abs($start - $target) > 1.0} {
 }
 # The outline is sized from the synthesized cells. The scan swap then adds about 4.6 points (run 1) and
 # fanout and setup repair at placement add buffers, so the placed figure may lie up to 10 points above.
-if {$utilization < $target - 3 || $utilization > $target + 10} {
+# A routed database also holds the tree and hold buffers, so its figure is only reported.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    pass [format "utilization %.1f%% of the routed database (cells %.0f um2, macros %.0f um2), held at placement only" \
+        $utilization $cell_area $macro_area]
+} elseif {$utilization < $target - 3 || $utilization > $target + 10} {
     fail [format "utilization %.1f%% is outside %d-3 to %d+10" $utilization $target $target]
 } else {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
@@ -325,7 +342,8 @@ proc driver_of {net} {
     }
     return NULL
 }
-# Walk back through repeaters to the flop or port that feeds the net
+# Walk back through repeaters, hold delay cells of a routed database among them, to the flop or port that
+# feeds the net
 proc source_of {net} {
     while {1} {
         if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
@@ -336,7 +354,7 @@ proc source_of {net} {
             return [list none {}]
         }
         set inst [$driver getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
             set net [[$inst findITerm A] getNet]
             continue
         }
@@ -409,8 +427,11 @@ if {[llength $lengths] == 9} {
 }
 
 # LAYERS
+# The signal wires of a routed database are read segment by segment
 set top_layer [[[ord::get_db] getTech] findLayer TopMetal2]
 set on_top 0
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -419,9 +440,19 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {[$net getWire] ne "NULL"} {
-        fail "[$net getName] is routed already, which this check does not read"
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {[$decoder getLayer] eq $top_layer} {
+            incr on_top
+            break
+        }
     }
+}
+if {$routed_nets} {
+    pass "$routed_nets routed nets read"
 }
 if {$on_top} {
     fail "$on_top shapes on TopMetal2"

@@ -3,6 +3,7 @@ CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 TRUNK_DEF ?= $(FLOW_RESULTS)/6_final.def
+TRUNK_SPACING_REPORT ?= build/checks/trunk_spacing.txt
 
 # Sign-off runs both checks on the final database of the ECO stage and its SPEF, which the sign-off
 # command reads too
@@ -22,5 +23,5 @@ trunk-check: $(if $(filter command line,$(origin TRUNK_DB)),,flow-route)
 
 # Signal wires closer to a trunk wire than the rule's spacing, in the drawn layout
 trunk-spacing: $(if $(filter command line,$(origin TRUNK_DEF)),,flow-finish)
-	mkdir -p build/checks
-	python3 flow/trunk_spacing.py $(TRUNK_DEF) build/checks/trunk_spacing.txt --fail
+	mkdir -p $(dir $(TRUNK_SPACING_REPORT))
+	python3 flow/trunk_spacing.py $(TRUNK_DEF) $(TRUNK_SPACING_REPORT) --fail
