@@ -84,9 +84,15 @@ figure = "nets_rerouted"
 max = 8000
 
 # FAULTS
-# Each of the project's own checks fails once on a damaged copy of this release's final database or
-# netlist. The copy is written under build/frame_number/faults, so that neither release's built files are
-# touched, and the checks read the file named on make's command line as it is.
+# Each of the project's own checks fails once on a damaged copy of this release's sources, final database
+# or netlist. The copy is written under build/frame_number/faults, so that neither release's built files
+# are touched, and the checks read the files named on make's command line as they are.
+[[fault]]
+name = "frame_number_bit_stuck"
+build = "sh -c 'rm -rf build/frame_number/faults/wrap && mkdir -p build/frame_number/faults/wrap && cp -R build/frame_number/src/rtl build/frame_number/faults/wrap/ && patch -d build/frame_number/faults/wrap -p1 --batch --fuzz=0 < eco/frame_number/wrap/damage_counter.patch'"
+command = "make frame-number-wrap FRAME_NUMBER_WRAP_RTL=build/frame_number/faults/wrap/rtl"
+says = "frame number mismatch"
+
 [[fault]]
 name = "clock_sink_cut"
 build = "sh -c 'mkdir -p build/frame_number/faults && env BREAK=sink BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb BREAK_OUT=build/frame_number/faults/clock_sink_cut.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl'"
