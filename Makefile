@@ -34,11 +34,28 @@ scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
+# Release 1.1's bench is mostly one Verilator build, so four jobs serve. Both parts run to the end.
 ci-frame-number: frame-number-sources
-	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_frame_number
-	$(MAKE) --no-print-directory frame-number-wrap
+	status=0; \
+	$(MAKE) --no-print-directory frame-number-wrap || status=1; \
+	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_frame_number || status=1; \
+	exit $$status
 
-ci-flow: flow-place flow-check flow-early four-state scan-flush
+# Once global placement is done, the early check, the four-state check and the scan flush read its files
+# as they are, beside legalization and the floorplan check. The early check is called here as flow-early
+# calls it, because that target would start the stage check again beside the legalization's own.
+CI_MAKE = $(MAKE) --no-print-directory
+ci-flow: flow-place
+	mkdir -p build/ci
+	status=0; \
+	$(CI_MAKE) flow-check > build/ci/flow_check.log 2>&1 & check=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/flow/early \
+		> build/ci/flow_early.log 2>&1 || status=1; \
+	$(CI_MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v > build/ci/four_state.log 2>&1 || status=1; \
+	$(CI_MAKE) scan-flush SCAN_FLUSH_DB=$(FLOW_RESULTS)/3_3_place_gp.odb > build/ci/scan_flush.log 2>&1 || status=1; \
+	wait $$check || status=1; \
+	for part in flow_check flow_early four_state scan_flush; do echo "== $$part"; cat build/ci/$$part.log; done; \
+	exit $$status
 
 # SIGN-OFF
 # The command judges the routed design; the project's own checks cover what it does not measure
