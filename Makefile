@@ -34,17 +34,18 @@ scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
-# Release 1.1's bench is mostly one Verilator build, so four jobs serve. Both parts run to the end.
+# Release 1.1's bench is mostly one Verilator build, so four jobs serve. Both parts run to the end. Sub-makes
+# are named through CI_MAKE, so that make -n prints these recipes instead of running them.
+CI_MAKE = $(MAKE) --no-print-directory
 ci-frame-number: frame-number-sources
 	status=0; \
-	$(MAKE) --no-print-directory frame-number-wrap || status=1; \
+	$(CI_MAKE) frame-number-wrap || status=1; \
 	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_frame_number || status=1; \
 	exit $$status
 
 # Once global placement is done, the early check, the four-state check and the scan flush read its files
 # as they are, beside legalization and the floorplan check. The early check is called here as flow-early
 # calls it, because that target would start the stage check again beside the legalization's own.
-CI_MAKE = $(MAKE) --no-print-directory
 ci-flow: flow-place
 	mkdir -p build/ci
 	status=0; \
