@@ -87,8 +87,10 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME): lock, design, bench, mutants and coverage through `signoff`, beside the flow through placement, `signoff --early` on the placed database, the floorplan and scan check, the four-state check and the scan flush |
+| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME, before release 1.1's step was added): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through placement, after which `signoff --early` on the placed database, the four-state check and the scan flush run alongside legalization and the floorplan and scan check |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
+| `make frame-number-sources` | the copy of `rtl/`, `tb/` and `model/` with release 1.1's patches applied, in `build/frame_number/src`, and its design description `build/frame_number/design.json`, redone when a patch or a frozen source changes |
+| `make ci-frame-number` | release 1.1's wrap simulation and `signoff run signoff/aer_top_frame_number.toml --only lock,design,bench` |
 | `make flow-place`, `make flow-legal` | the flow through global placement, and through legalization with setup repair |
 | `make flow-check` | holds the placed design and the settings to the floorplan and scan targets |
 | `make four-state`, `make scan-flush` | the four-state reset check and the scan flush through all nine chains |
@@ -96,7 +98,8 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make flow-eco` | the routed ECO stage in two passes, each on its own extraction of the last database: design, setup-sizing and hold repair, an incremental route of the changed nets and of the wires with extended points, and a new route of signal wires that pass trunk wires closer than the rule's spacing, with every trunk wire blocked at that spacing for the route, in the `eco` variant |
 | `make handoff` | the hand-off views in `build/handoff` from the `eco` variant: GDS, netlist, SPEF, abstract LEF, the SDC of each mode, graded timing models at the slow and fast corners, pin order and technology set-up script, with the LEF and model checks (`doc/integration.rst`) |
 | `make clock-check`, `make trunk-check`, `make trunk-spacing` | insertion, skew and macro lead after the tree; trunk layers and width after routing; the drawn spacing of other wires to the trunk wires against the rule's 0.42 um |
-| `make signoff` | the flow from a clean checkout through the ECO stage to GDS, the project's checks, and the full `signoff` run (hours) |
+| `make handoff-frame-number` | the hand-off views of release 1.1 in `build/handoff_frame_number` from the `frame_number` variant, with the same LEF and model checks |
+| `make signoff` | the flow from a clean checkout through the ECO stage to GDS, then release 1.1's ECO, the full `signoff` run on 1.0's and then on 1.1's configuration, and the project's checks on both final databases (hours) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
