@@ -5,7 +5,7 @@
 FRAME_NUMBER = build/frame_number
 FRAME_NUMBER_SRC = $(FRAME_NUMBER)/src
 FRAME_NUMBER_DESIGN = $(FRAME_NUMBER)/design.json
-FRAME_NUMBER_PATCHES = eco/frame_number/rtl.patch eco/frame_number/tb.patch
+FRAME_NUMBER_PATCHES = eco/frame_number/rtl.patch eco/frame_number/tb.patch eco/frame_number/model.patch
 
 .PHONY: frame-number-sources
 
