@@ -8,11 +8,11 @@ aer_top,core_area_um2,5.65605e+06
 aer_top,die_area_um2,5.77266e+06
 aer_top,excepted_endpoints,31196
 aer_top,exceptions,12
-aer_top,hold_slack_ns,0.104826
+aer_top,hold_slack_ns,0.104632
 aer_top,max_delays_ns,48.695
 aer_top,period_ns,8.695
-aer_top,power_mw,190.291
-aer_top,setup_slack_ns,0.017947
+aer_top,power_mw,190.288
+aer_top,setup_slack_ns,0.018451
 aer_top,synth_cells,261842
 aer_top,timed_endpoints,95068
-aer_top,wire_length_um,7.5913e+06
+aer_top,wire_length_um,7.59134e+06
