@@ -140,8 +140,11 @@ Credits cover every beat in flight, so ``link_ready`` reaches only the link regi
 The frame number is put on the beats as they leave the buffer for the link register.
 Two registers sit beside the buffer:
 
-- ``frame_number`` (16 bits) counts the beats with the last flag that leave the buffer, and wraps.
-  When a marker or the record of pixel 1023 is loaded into the link register, the number still holds its own frame's value, and it steps at the same edge.
+- ``frame_number`` (16 bits) counts the beats with the last flag that left the buffer before the last edge, and wraps.
+  ``number_step`` is set at the edge where such a beat leaves, and the number of the beat at the buffer's head is ``frame_number + number_step``.
+  When a marker or the record of pixel 1023 is loaded into the link register, that sum is still its own frame's number.
+  The pop depends on ``link_ready``, which arrives 3.9 ns into the cycle, so it is registered in ``number_step`` before it reaches the carry chain.
+  With the pop as the counter's enable, synthesis folded it into the carry-in, and the first ECO edit missed setup by 2.13 ns on ``frame_number[14]``.
 - ``record_index`` (5 bits) counts the beats since the last one with the last flag and stops at 16, so it gives a record's position k for k from 0 to 15.
 
 The link register takes the number into bits 15 to 0 of a marker, and bit k of the number into bit 63 of record k.

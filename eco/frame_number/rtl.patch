@@ -1,5 +1,5 @@
 diff --git a/rtl/aer_formatter.sv b/rtl/aer_formatter.sv
-index a551951..145e405 100644
+index a551951..38e43f4 100644
 --- a/rtl/aer_formatter.sv
 +++ b/rtl/aer_formatter.sv
 @@ -52,6 +52,8 @@ module aer_formatter
@@ -20,7 +20,7 @@ index a551951..145e405 100644
    assign push_last = event_mode ? spine_last : record_last;
  
    // BEAT BUFFER
-@@ -104,6 +106,44 @@ module aer_formatter
+@@ -104,6 +106,58 @@ module aer_formatter
      end
    end
  
@@ -31,6 +31,8 @@ index a551951..145e405 100644
 +  localparam int INDEX_W = $clog2(NUMBER_W) + 1;
 +
 +  logic [NUMBER_W-1:0] frame_number;
++  logic number_step;                    // a frame end left the buffer at the last edge
++  logic [NUMBER_W-1:0] head_number;
 +  logic [INDEX_W-1:0] record_index;     // stops at 16
 +  logic head_last;
 +  logic head_record;
@@ -41,15 +43,27 @@ index a551951..145e405 100644
 +  assign head_last = entry_last[read_pointer];
 +  assign head_record = entry_data[read_pointer][LINK_W-1];
 +  assign head_marker = head_last & ~head_record;
-+  assign number_bit = ~record_index[INDEX_W-1] & frame_number[record_index[INDEX_W-2:0]];
++
++  // The pop depends on link_ready late in the cycle, so it is registered before it reaches the carry
++  // chain. The increment is then added on the way out, from registers only.
++  assign head_number = frame_number + NUMBER_W'(number_step);
++  assign number_bit = ~record_index[INDEX_W-1] & head_number[record_index[INDEX_W-2:0]];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      frame_number <= '0;
++      number_step <= 1'b0;
++    end else begin
++      frame_number <= head_number;
++      number_step <= pop & head_last;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
 +      record_index <= '0;
 +    end else if (pop) begin
 +      if (head_last) begin
-+        frame_number <= frame_number + 1'b1;
 +        record_index <= '0;
 +      end else if (!record_index[INDEX_W-1]) begin
 +        record_index <= record_index + 1'b1;
@@ -60,12 +74,12 @@ index a551951..145e405 100644
 +  // The root never sets a marker and an event in one cycle, so the low bits of a marker are clear
 +  assign head_data[LINK_W-1] = head_record & number_bit;
 +  assign head_data[LINK_W-2:NUMBER_W] = entry_data[read_pointer][LINK_W-2:NUMBER_W];
-+  assign head_data[NUMBER_W-1:0] = entry_data[read_pointer][NUMBER_W-1:0] | ({NUMBER_W{head_marker}} & frame_number);
++  assign head_data[NUMBER_W-1:0] = entry_data[read_pointer][NUMBER_W-1:0] | ({NUMBER_W{head_marker}} & head_number);
 +
    // LINK REGISTER
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -112,9 +152,9 @@ module aer_formatter
+@@ -112,9 +166,9 @@ module aer_formatter
        link_data <= '0;
      end else if (load) begin
        link_valid <= buffer_ready;

@@ -2,8 +2,8 @@ deliberate test bug: bit 12 of the frame number never rises, so the wrap simulat
 
 --- a/rtl/aer_formatter.sv
 +++ b/rtl/aer_formatter.sv
-@@ -133,3 +133,3 @@
-       if (head_last) begin
--        frame_number <= frame_number + 1'b1;
-+        frame_number <= (frame_number + 1'b1) & ~(NUMBER_W'(1) << 12);
-         record_index <= '0;
+@@ -138,3 +138,3 @@
+     end else begin
+-      frame_number <= head_number;
++      frame_number <= head_number & ~(NUMBER_W'(1) << 12);
+       number_step <= pop & head_last;
