@@ -56,6 +56,7 @@ clean:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/frame_number/eco.mk
 include flow/handoff.mk
 -include scripts/clock/clock.mk
 -include model/murphi/murphi.mk
