@@ -63,10 +63,10 @@ flow-frame-number: flow-eco frame-number-synth
 frame-number-edit:
 	mkdir -p $(FN_RESULTS) $(FN_REPORTS)
 	python3 eco/frame_number/netlist_diff.py $(FLOW_RESULTS)/1_2_yosys.v $(FN_NETLIST) \
-		$(FN_RESULTS)/eco_edit_list.txt $(FN_REPORTS)/netlist_diff.txt $(FN_LIBERTY)
+		$(FN_RESULTS)/edit_list.txt $(FN_REPORTS)/netlist_diff.txt $(FN_LIBERTY)
 	$(ORFS_FN) run RUN_SCRIPT=$(CURDIR)/eco/frame_number/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_edit \
 		ECO_SOURCE_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(ECO_RESULTS)/6_final.sdc \
-		ECO_EDIT_LIST=$(CURDIR)/$(FN_RESULTS)/eco_edit_list.txt
+		ECO_EDIT_LIST=$(CURDIR)/$(FN_RESULTS)/edit_list.txt
 	test -f $(FN_RESULTS)/6_0_edit.odb
 
 # One repair pass of 1.0's ECO from ECO_SOURCE. Broken wires are restored from 1.0's final DEF, so only

@@ -802,7 +802,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGES
-set changes [open $::env(REPORTS_DIR)/eco_edit_changes.txt w]
+set changes [open $::env(REPORTS_DIR)/edit_changes.txt w]
 set moved 0
 set touched [dict create]
 set farthest 0
