@@ -111,16 +111,22 @@ proc equivalent_nets {root} {
     return $found
 }
 
-# The nearest net with fanout room that carries the root's signal, else the nearest
+# The nearest net with fanout room that carries the root's signal, else the nearest. Loads chosen but
+# not yet connected count against the room.
+set planned [dict create]
 proc nearest_net {root point} {
-    global fanout_limit
+    global fanout_limit planned
     set best NULL
     set best_distance 1e18
     set full NULL
     set full_distance 1e18
     foreach net [equivalent_nets $root] {
         set gap [net_distance $net $point]
-        if {[load_count $net] < $fanout_limit} {
+        set loads [load_count $net]
+        if {[dict exists $planned [$net getName]]} {
+            incr loads [dict get $planned [$net getName]]
+        }
+        if {$loads < $fanout_limit} {
             if {$gap < $best_distance} {
                 set best $net
                 set best_distance $gap
@@ -499,6 +505,7 @@ foreach consumer $consumers {
         dict set chosen $consumer $root
     } else {
         dict set chosen $consumer [nearest_net $root $point]
+        dict incr planned [[dict get $chosen $consumer] getName]
     }
 }
 lassign [placement_graph $consumers $chosen] anchors neighbours
@@ -510,6 +517,7 @@ foreach consumer $consumers {
     if {$pin eq "CLK"} continue
     [$inst findITerm $pin] connect [consumer_net $consumer $chosen]
 }
+set planned [dict create]
 foreach {cell point} $positions {
     set master [$cell getMaster]
     set x [expr {[lindex $point 0] - [$master getWidth] / 2}]
