@@ -27,7 +27,9 @@ import sys
 from collections import defaultdict
 
 WIDTH = 4096
-MASK = (1 << WIDTH) - 1
+
+# A pin whose signature is nearly constant is simulated again with more patterns
+WIDE = 65536
 
 # Nets whose signature is nearly constant say little, so none of them is reused
 REUSE_MINIMUM = 16
@@ -381,11 +383,11 @@ class Netlist:
 
 
 # SIGNATURES
-def leaf_value(name):
+def leaf_value(name, width):
     """Patterns of a leaf: the first half uniform, the second half leaning to 0 or 1 by a bias of the leaf's own."""
     seed = int.from_bytes(hashlib.sha1(name.encode()).digest()[:8], "little")
     generator = random.Random(seed)
-    half = WIDTH // 2
+    half = width // 2
     uniform = generator.getrandbits(half)
     words = [generator.getrandbits(half) for _ in range(3)]
     bias = seed % 4
@@ -401,9 +403,11 @@ def leaf_value(name):
 
 
 class Simulator:
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, width):
         self.netlist = netlist
         self.functions = functions
+        self.width = width
+        self.mask = (1 << width) - 1
         self.values = {}
 
     def leaf_name(self, net):
@@ -437,9 +441,9 @@ class Simulator:
                 if leaf == "const=0" or leaf == "undriven":
                     values[current] = 0
                 elif leaf == "const=1":
-                    values[current] = MASK
+                    values[current] = self.mask
                 else:
-                    values[current] = leaf_value(leaf)
+                    values[current] = leaf_value(leaf, self.width)
                 stack.pop()
                 continue
             name, pin = netlist.driver[current]
@@ -449,7 +453,7 @@ class Simulator:
             if missing:
                 stack.extend(missing)
                 continue
-            values[current] = eval(code, {}, {p: values[pins[p]] for p in names}) & MASK
+            values[current] = eval(code, {}, {p: values[pins[p]] for p in names}) & self.mask
             stack.pop()
         return values[net]
 
@@ -478,8 +482,10 @@ def main():
             functions[master] = compile_function(cell["pins"][outputs[0]][1])
     old = Netlist(old_path, library)
     new = Netlist(new_path, library)
-    old_sim = Simulator(old, functions)
-    new_sim = Simulator(new, functions)
+    old_sim = Simulator(old, functions, WIDTH)
+    new_sim = Simulator(new, functions, WIDTH)
+    old_wide = Simulator(old, functions, WIDE)
+    new_wide = Simulator(new, functions, WIDE)
     report = open(report_path, "w")
 
     def log(text):
@@ -516,7 +522,11 @@ def main():
             if value != old_sim.value(old_pins[pin]):
                 changed.append((name, pin))
             elif 0 < bin(value).count("1") < REUSE_MINIMUM or 0 < WIDTH - bin(value).count("1") < REUSE_MINIMUM:
-                weak.append(f"{name}/{pin}")
+                wide = new_wide.value(net)
+                if wide != old_wide.value(old_pins[pin]):
+                    changed.append((name, pin))
+                else:
+                    weak.append(f"{name}/{pin} ({min(bin(wide).count('1'), WIDE - bin(wide).count('1'))} of {WIDE})")
     for port, net in sorted(new.outputs.items()):
         if new_sim.value(net) != old_sim.value(old.outputs[port]):
             raise SystemExit(f"netlist_diff: output {port} changed; only register inputs may change")
@@ -526,7 +536,7 @@ def main():
 
     log(f"netlist_diff: {len(old_state)} state cells in the old netlist, {len(new_state)} in the new one")
     log(f"netlist_diff: {len(added)} registers added, {len(vanished)} vanished, {len(changed)} register pins changed")
-    log(f"netlist_diff: {len(weak)} unchanged pins with a nearly constant signature")
+    log(f"netlist_diff: {len(weak)} unchanged pins with a nearly constant signature, equal again under {WIDE} patterns")
     for item in weak:
         log(f"  nearly constant: {item}")
 
