@@ -67,7 +67,8 @@ frame-number-edit:
 	$(ORFS_FN) run RUN_SCRIPT=$(CURDIR)/eco/frame_number/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_edit \
 		ECO_SOURCE_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_SOURCE_SDC=$(CURDIR)/$(ECO_RESULTS)/6_final.sdc \
 		ECO_EDIT_LIST=$(CURDIR)/$(FN_RESULTS)/edit_list.txt
-	test -f $(FN_RESULTS)/6_0_edit.odb
+	python3 eco/frame_number/netlist_diff.py --check $(FN_RESULTS)/6_0_edit.v $(FN_NETLIST) \
+		$(FN_REPORTS)/edit_check.txt $(FN_LIBERTY)
 
 # One repair pass of 1.0's ECO from ECO_SOURCE. Broken wires are restored from 1.0's final DEF, so only
 # nets whose cells are 1.0's can take them.
@@ -85,7 +86,9 @@ frame-number-pass:
 		mv $(FN_RESULTS)/6_1_fill.sdc $(FN_RESULTS)/eco_pass$(ECO_PASS).sdc; \
 	fi
 
-# Final report and GDS of the last pass's database
+# Final report and GDS of the last pass's database, whose netlist must still match the new synthesis
 frame-number-final:
 	cp $(FN_RESULTS)/6_1_fill.sdc $(FN_RESULTS)/6_final.sdc
 	$(ORFS_FN) do-6_report do-gds
+	python3 eco/frame_number/netlist_diff.py --check $(FN_RESULTS)/6_final.v $(FN_NETLIST) \
+		$(FN_REPORTS)/final_check.txt $(FN_LIBERTY)

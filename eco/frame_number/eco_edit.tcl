@@ -1040,3 +1040,4 @@ check_placement -verbose
 # RESULT
 orfs_write_db $::env(RESULTS_DIR)/6_0_edit.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_edit.sdc
+write_verilog $::env(RESULTS_DIR)/6_0_edit.v -remove_cells [find_physical_only_masters]

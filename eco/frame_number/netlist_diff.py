@@ -1,6 +1,7 @@
 """Compare two synthesized netlists register by register and write the edit list of the change.
 
 usage: netlist_diff.py OLD.v NEW.v EDITS.txt REPORT.txt LIBERTY...
+       netlist_diff.py --check FINAL.v NEW.v REPORT.txt LIBERTY...
 
 Both netlists are flattened, with buffers taken as wires. Every net gets a signature, its value under
 random patterns on the leaves (register, clock gate and macro outputs, input ports, constants), and a
@@ -19,6 +20,11 @@ still holds under its driver's name. Each line of EDITS.txt is one of:
 
 where REF is new=NUMBER (a net of the new cells), pin=INST/PIN (an output of the database), port=NAME
 or const=0 and const=1. Names are written as the database keeps them.
+
+With --check, FINAL.v is the netlist of the finished database, with its scan flops, tree and repair
+buffers, and every register, macro and output port (the scan outputs aside) must keep the signature of
+NEW.v. Clock gates are taken as gates there, so that the tree's copies of a gate match their original.
+The exit status is 1 on any difference.
 """
 import hashlib
 import random
@@ -470,7 +476,67 @@ def database_ref(leaf):
     return leaf
 
 
+def check(final_path, new_path, report_path, library):
+    for cell in library.values():
+        if "GCLK" in cell["pins"]:
+            cell["sequential"] = False
+            cell["pins"]["GCLK"] = ("output", "CLK&(GATE|SCE)")
+    functions = {}
+    for master, cell in library.items():
+        outputs = [p for p, (d, f) in cell["pins"].items() if d == "output"]
+        if not cell["sequential"] and len(outputs) == 1 and cell["pins"][outputs[0]][1]:
+            functions[master] = compile_function(cell["pins"][outputs[0]][1])
+    final = Netlist(final_path, library)
+    new = Netlist(new_path, library)
+    final_sim = Simulator(final, functions, WIDTH)
+    new_sim = Simulator(new, functions, WIDTH)
+    final_state = {name for name in final.cells if final.sequential(name)}
+    new_state = {name for name in new.cells if new.sequential(name)}
+    faults = [f"missing {name}" for name in sorted(new_state - final_state)]
+    faults += [f"extra {name}" for name in sorted(final_state - new_state)]
+
+    # A scan flop of any drive stands for the plain flop
+    def kind(master):
+        return re.sub(r"_\d+$", "", master.replace("sg13g2_sdfrbp", "sg13g2_dfrbp"))
+
+    pins_compared = 0
+    for name in sorted(new_state & final_state):
+        master, pins = new.cells[name]
+        final_pins = final.cells[name][1]
+        if kind(master) != kind(final.cells[name][0]):
+            faults.append(f"{name} is a {final.cells[name][0]} for a {master}")
+            continue
+        for pin, net in sorted(pins.items()):
+            if new.direction(master, pin) == "output":
+                continue
+            pins_compared += 1
+            if pin not in final_pins or new_sim.value(net) != final_sim.value(final_pins[pin]):
+                faults.append(f"{name}/{pin} differs")
+    for port, net in sorted(new.outputs.items()):
+        if port.startswith("scan_out"):
+            continue
+        pins_compared += 1
+        if port not in final.outputs or new_sim.value(net) != final_sim.value(final.outputs[port]):
+            faults.append(f"output {port} differs")
+    with open(report_path, "w") as report:
+        for fault in faults:
+            report.write(fault + "\n")
+        summary = (f"netlist_diff: {len(new_state & final_state)} registers and macros, {pins_compared} pins and "
+                   f"outputs compared, {len(faults)} differences")
+        report.write(summary + "\n")
+    for fault in faults[:20]:
+        print("  " + fault)
+    print(summary)
+    if faults:
+        sys.exit(1)
+
+
 def main():
+    if sys.argv[1:2] == ["--check"]:
+        if len(sys.argv) < 6:
+            raise SystemExit(__doc__)
+        check(sys.argv[2], sys.argv[3], sys.argv[4], read_liberty(sys.argv[5:]))
+        return
     if len(sys.argv) < 6:
         raise SystemExit(__doc__)
     old_path, new_path, edits_path, report_path = sys.argv[1:5]
