@@ -118,4 +118,4 @@ include flow/handoff.mk
 # RELEASE 1.1
 include eco/frame_number/sources.mk
 include eco/frame_number/wrap.mk
--include eco/frame_number/eco.mk
+include eco/frame_number/eco.mk
