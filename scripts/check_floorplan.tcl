@@ -32,6 +32,17 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 }
 read_sdc $sdc
 
+# Global placement leaves cells over the macro edges, flops up to 56 um deep into the 191 um macros on R9's
+# placement, far too deep for a tolerance on cell centres. With CHECK_LEGALIZE=1 the cells are legalized
+# here as the flow's detailed placement does (no padding), and the database file is not written.
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE) eq "1"} {
+    if {[catch {detailed_placement} message]} {
+        fail "the legalizer cannot place the global placement: $message"
+    } else {
+        pass "global placement legalized in this session"
+    }
+}
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} {
@@ -207,7 +218,7 @@ foreach side {west east} {
 }
 
 # Keep-outs: no row within the halo of a macro, and no placed cell centre on a macro.
-# Global placement is not legal yet, so cells in the halo itself are left to the legalizer.
+# The halo itself holds no row, so the legalizer keeps cells out of it.
 foreach inst $macros {
     set box [$inst getBBox]
     set lx [expr {[$box xMin] - $halo * $dbu}]
