@@ -37,31 +37,50 @@ scan-flush: $(if $(filter command line,$(origin SCAN_FLUSH_DB)),,flow-place)
 	$(PYTHON) scripts/scan_flush/scan_flush.py $(SCAN_FLUSH_NETLIST) --stitch-record $(SCAN_FLUSH_RECORD)
 
 # LANDING CHECKS
+# The three steps of .ci/run share about 15 cores. The function step is the longest, so it gets ten. Release
+# 1.1's lock, design and bench get three, because they are mostly one Verilator build and end well before
+# the others. The flow keeps its pinned four threads, of which synthesis, floorplan and global placement use
+# one or two. The checks after global placement use about six, by which time the release 1.1 step has ended.
+CI_FUNCTION_JOBS = 10
+CI_FRAME_NUMBER_JOBS = 3
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_JOBS) --out build/signoff/ci
 
-# Release 1.1's bench is mostly one Verilator build, so four jobs serve. Both parts run to the end. Sub-makes
-# are named through CI_MAKE, so that make -n prints these recipes instead of running them.
+# Both parts run to the end. Sub-makes are named through CI_MAKE, so that make -n prints these recipes
+# instead of running them.
 CI_MAKE = $(MAKE) --no-print-directory
 ci-frame-number: frame-number-sources
 	status=0; \
 	$(CI_MAKE) frame-number-wrap || status=1; \
-	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_frame_number || status=1; \
+	signoff run $(SIGNOFF_FRAME_NUMBER_CONFIG) --only lock,design,bench -j $(CI_FRAME_NUMBER_JOBS) \
+		--out build/signoff/ci_frame_number || status=1; \
 	exit $$status
 
-# Once global placement is done, the early check, the four-state check and the scan flush read its files
-# as they are, beside legalization and the floorplan check. The early check is called here as flow-early
-# calls it, because that target would start the stage check again beside the legalization's own.
-ci-flow: flow-place
+# The four-state check needs only the synthesized netlist, so it runs beside floorplan and global placement.
+# The early check, the scan flush and the floorplan check then read the global placement database side by
+# side, without the resize and detailed placement stages, and the floorplan check legalizes its own copy in
+# memory. The early check is called here as flow-early calls it, because that target would start the stage
+# check again.
+CI_PLACED_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+ci-flow: flow-synth
 	mkdir -p build/ci
+	rm -f build/ci/flow_check.log build/ci/flow_early.log build/ci/four_state.log build/ci/scan_flush.log
 	status=0; \
-	$(CI_MAKE) flow-check > build/ci/flow_check.log 2>&1 & check=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/flow/early \
-		> build/ci/flow_early.log 2>&1 || status=1; \
-	$(CI_MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v > build/ci/four_state.log 2>&1 || status=1; \
-	$(CI_MAKE) scan-flush SCAN_FLUSH_DB=$(FLOW_RESULTS)/3_3_place_gp.odb > build/ci/scan_flush.log 2>&1 || status=1; \
-	wait $$check || status=1; \
-	for part in flow_check flow_early four_state scan_flush; do echo "== $$part"; cat build/ci/$$part.log; done; \
+	$(CI_MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v > build/ci/four_state.log 2>&1 & four_state=$$!; \
+	if $(CI_MAKE) flow-place; then \
+		$(CI_MAKE) flow-check CHECK_DB=$(CI_PLACED_DB) CHECK_LEGALIZE=1 > build/ci/flow_check.log 2>&1 & check=$$!; \
+		$(CI_MAKE) scan-flush SCAN_FLUSH_DB=$(CI_PLACED_DB) > build/ci/scan_flush.log 2>&1 & flush=$$!; \
+		signoff run $(SIGNOFF_CONFIG) -j 4 --early $(CI_PLACED_DB) --out build/flow/early \
+			> build/ci/flow_early.log 2>&1 || status=1; \
+		wait $$check || status=1; \
+		wait $$flush || status=1; \
+	else \
+		status=1; \
+	fi; \
+	wait $$four_state || status=1; \
+	for part in flow_check flow_early four_state scan_flush; do \
+		echo "== $$part"; cat build/ci/$$part.log 2>/dev/null || echo "not run, global placement failed"; \
+	done; \
 	exit $$status
 
 # SIGN-OFF

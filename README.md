@@ -87,12 +87,12 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME, before release 1.1's step was added): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through placement, after which `signoff --early` on the placed database, the four-state check and the scan flush run alongside legalization and the floorplan and scan check |
+| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME, before release 1.1's step was added): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through global placement, with the four-state check beside floorplan and placement, after which `signoff --early`, the scan flush and the floorplan and scan check read the global placement database side by side |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
 | `make frame-number-sources` | the copy of `rtl/`, `tb/` and `model/` with release 1.1's patches applied, in `build/frame_number/src`, and its design description `build/frame_number/design.json`, redone when a patch or a frozen source changes |
 | `make ci-frame-number` | release 1.1's wrap simulation and `signoff run signoff/aer_top_frame_number.toml --only lock,design,bench` |
 | `make flow-place`, `make flow-legal` | the flow through global placement, and through legalization with setup repair |
-| `make flow-check` | holds the placed design and the settings to the floorplan and scan targets |
+| `make flow-check` | holds the placed design and the settings to the floorplan and scan targets; CI names the global placement database with `CHECK_DB` and sets `CHECK_LEGALIZE=1`, so that the check legalizes it in memory first |
 | `make four-state`, `make scan-flush` | the four-state reset check and the scan flush through all nine chains |
 | `make flow-cts`, `make flow-grt`, `make flow-route`, `make flow-finish` | the flow through the clock tree, global routing, detailed routing, and fill and GDS |
 | `make flow-eco` | the routed ECO stage in two passes, each on its own extraction of the last database: design, setup-sizing and hold repair, an incremental route of the changed nets and of the wires with extended points, and a new route of signal wires that pass trunk wires closer than the rule's spacing, with every trunk wire blocked at that spacing for the route, in the `eco` variant |
