@@ -87,7 +87,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (2 passed, 0 failed on commit af72a32, fresh clone, empty HOME, before release 1.1's step was added): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through global placement, with the four-state check beside floorplan and placement, after which `signoff --early`, the scan flush and the floorplan and scan check read the global placement database side by side |
+| `bash .ci/run` | the test command (3 passed, 0 failed in 990 s on commit 077db74, fresh clone, empty HOME, load average 13.6 on the machine): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through global placement, with the four-state check beside floorplan and placement, after which `signoff --early`, the scan flush and the floorplan and scan check read the global placement database side by side |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
 | `make frame-number-sources` | the copy of `rtl/`, `tb/` and `model/` with release 1.1's patches applied, in `build/frame_number/src`, and its design description `build/frame_number/design.json`, redone when a patch or a frozen source changes |
 | `make ci-frame-number` | release 1.1's wrap simulation and `signoff run signoff/aer_top_frame_number.toml --only lock,design,bench` |
