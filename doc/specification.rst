@@ -514,8 +514,9 @@ Its ``[frozen]`` table starts from 1.0's final database and keeps ports, pins, p
 Registers
 ---------
 
-The patch changes the next-state function of 29 registers of 1.0 and adds 21.
-We found the set by a register-matched equivalence of 1.0's and the patched RTL with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``), on the formatter and on the register port with the register block, and by comparing the flop names of the two synthesized netlists.
+The patch changes the next-state function of 29 registers of 1.0 and adds 22.
+The ECO's netlist comparison (``eco/frame_number/netlist_diff.py``) finds this set in every run: it matches the registers of the two synthesized netlists by name and compares their next-state functions by random-pattern signatures.
+A register-matched equivalence of the two RTL versions with Yosys, run outside the repository on the first form of the patch, gave the same 29 registers.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +526,9 @@ We found the set by a register-matched equivalence of 1.0's and the patched RTL 
      - change
    * - ``u_formatter.frame_number[15:0]``
      - 16
+     - added
+   * - ``u_formatter.number_step``
+     - 1
      - added
    * - ``u_formatter.record_index[4:0]``
      - 5
@@ -544,7 +548,7 @@ We found the set by a register-matched equivalence of 1.0's and the patched RTL 
 
 No register of 1.0 is removed.
 The readout's record bit 63 and the moment's bit 23 behind it no longer exist in 1.0's netlist, because synthesis found them constant from the adders' widths, so the patch, which no longer reads the readout's bit 63, removes nothing there.
-The synthesized netlist of the patched copy holds 15,467 flops against 15,446, and 129,020 cells against 128,846, counted as in Size (262,211 against 261,842 with the synthesis buffers and ties).
+The synthesized netlist of the patched copy holds 15,468 flops against 15,446, and 128,883 cells against 128,846, counted as in Size (261,940 against 261,842 with the synthesis buffers and ties), in run R10.
 ABC maps the whole netlist again, so part of that difference lies in gates outside the changed cones, which the ECO does not copy.
 
 We compared three forms of the change by the registers they touch:
@@ -563,9 +567,9 @@ We compared three forms of the change by the registers they touch:
      - 31
    * - number and index at the buffer's output, the record flag in bit 63 (built)
      - 29
-     - 21
+     - 21, and ``number_step``
 
-The built form adds no more registers than the function needs, and it changes the fewest 1.0 registers among the forms that add no register per entry.
+The built form adds one register more than the function needs, the registered step that keeps ``link_ready`` out of the carry chain, and it changes the fewest 1.0 registers among the forms that add no register per entry.
 A new flop costs more in a routed database than a changed cone, because it needs a clock leaf, a place in a scan chain and an entry under ``clock_tree`` in the ``[frozen]`` table.
 All three forms give the same link in every case, also with a mode change while beats wait in the buffer.
 
