@@ -56,7 +56,7 @@ Not run or not met
 
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
 - The ``make signoff`` recipe's own sign-off run did not finish the first time: the kernel stopped a ``python3`` process of 12 GB at 20:05 while the release run, the hand-off sessions and the own checks ran beside it, and the recipe exited with 1. Started again alone in the same checkout, it kept every stage by its digest and gave SIGNOFF PASS with 31 checks and the own checks passing (``closure.rst``, R9).
-- ``runs/signoff.csv`` holds R7C's figures; R9 was compared with them and not recorded again.
+- ``runs/signoff.csv`` held R7C's figures when the release run compared with it. R9's own figures were recorded afterwards (below).
 - ``flow/trunk_spacing.py`` reads wire segments and patches, not the via pads of signal nets, and does not count ``reg_clk``'s own 5 um off the trunk layers as trunk.
 
 Release bars on R7C's database
@@ -79,3 +79,31 @@ Not run or not met on R7C
 - The database was not built by one ``make signoff`` from a clean checkout: it is R7's base (``make signoff`` at 3efbf3b) with three ECO passes run by hand in clones (8095e9f, 5c2df2c, 4544c18's scripts; ``closure.rst``). The release's own command, ``make signoff`` then ``--release`` from a clean checkout, had not been run, so release 1.0 was not declared on R7C.
 - The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
 - The hand-off views were built from the same database in a clone (``handoff.rst``), not by ``make handoff`` after ``make signoff``.
+
+R9's own record
+---------------
+
+``signoff run signoff/aer_top.toml --record -j 6`` ran on R9's database in a clone of commit 0bc9dd6 from 03:31 to 04:53 on 2026-12-26 and gave SIGNOFF PASS with 30 checks (record not applicable in a recording run; frozen, rebuilt and levels not applicable as before).
+It wrote R9's figures into ``runs/signoff.csv`` (commit 50797d6), so the record now holds release 1.0's own figures and no longer R7C's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R7C
+     - R9
+   * - setup_slack_ns
+     - 0.017947
+     - 0.018451
+   * - hold_slack_ns
+     - 0.104826
+     - 0.104632
+   * - power_mw
+     - 190.291
+     - 190.288
+   * - wire_length_um
+     - 7.5913e+06
+     - 7.59134e+06
+
+Every other figure was unchanged.
+
