@@ -3,7 +3,7 @@ SIGNOFF_FRAME_NUMBER_CONFIG := signoff/aer_top_frame_number.toml
 SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage function ci-function ci-frame-number ci-flow four-state scan-flush model signoff checks \
+.PHONY: all bench mutants coverage function ci-function ci-frame-number ci-flow four-state scan-flush model signoff checks checks-frame-number \
 	handoff handoff-frame-number clean
 
 all: bench
@@ -120,6 +120,10 @@ signoff: flow-eco flow-frame-number
 	wait $$checks || status=1; \
 	cat build/checks/checks.log build/checks/checks_frame_number.log; \
 	exit $$status
+
+# Release 1.1's own checks alone, on the databases that its ECO wrote
+checks-frame-number: flow-frame-number
+	$(FRAME_NUMBER_CHECKS_MAKE)
 
 # The views of release 1.1 from the frame_number variant, with the same LEF and model checks
 handoff-frame-number: flow-frame-number
