@@ -1,4 +1,4 @@
-include = "signoff/aer_top.limits.toml"
+include = ["signoff/aer_top.limits.toml", "signoff/aer_top_frame_number_except.toml"]
 design = "build/frame_number/design.json"
 patience = 4
 
@@ -55,7 +55,6 @@ reason = "write flag, address, write data and read data are held by the handshak
 [frozen]
 start = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which chip integration already holds: the ports, pin shapes, pin order and outline stay, and every 1.0 cell keeps its place"
 
 # ECO TARGETS
