@@ -55,7 +55,7 @@ reason = "write flag, address, write data and read data are held by the handshak
 [frozen]
 start = "build/flow/results/ihp-sg13g2/aer_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which chip integration already holds: the ports, pin shapes, pin order and outline stay, and every 1.0 cell keeps its place"
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which chip integration already holds: the ports, pin shapes, pin order and outline stay, and every 1.0 cell keeps its place, but for the gates of the changed registers' old cones, which drive nothing after the edit and are removed, and the cells that a repair pass widened and shifted to fit, both listed in the generated include"
 
 # ECO TARGETS
 # The netlist change is about 200 cells (a 16-bit counter, a record index and the link data selects)
