@@ -299,6 +299,10 @@ The frame number counts the frames that end, in either mode, from 0 after ``rst_
 Records 16 to 1023 and every event beat are as in 1.0.
 The interface note gives the full description.
 
-The hand-off views of 1.1 are not built yet.
-Its outline, straps, pin counts, insertion and model check will be taken from them with ``scripts/handoff/view_figures.py`` into a table of their own, as for 1.0, and until then these notes give no figure for 1.1.
-The new flops join the ``clk`` tree and the end of a ``clk`` scan chain, so the insertion of ``clk`` and the length of one or more chains can differ from 1.0.
+The hand-off views of 1.1 were built by ``make handoff-frame-number`` from the ECO's database of run R10 (``runs/frame_number.rst``), and ``make handoff`` still writes those of 1.0.
+The LEF check passed and the model check found a largest difference of 0.001 ns.
+The outline, pins, pin order and supply straps are those of 1.0.
+The latest ``clk`` sink in the timing model is 1 ps later than in 1.0 at the slow corner and 36 ps later at the fast corner. The project's clock check names a new flop of the frame number as the latest sink at the slow corner (``u_formatter.frame_number[12]``, 1.945 ns against 1.944 ns in 1.0).
+Scan chain 2 holds the 22 new flops at its end, 1,944 flops in all, and the other chains are those of 1.0.
+
+.. include:: handoff_figures_r10.rst

@@ -1,0 +1,83 @@
+=======================================
+Release 1.1: the frame number ECO runs
+=======================================
+
+Release 1.1 is built by ``make flow-frame-number`` on release 1.0's final database (R9's ``eco/6_final.odb``).
+The chain is the synthesis of the patched copy, the functional edit (``eco/frame_number/eco_edit.tcl``), the two repair passes of 1.0's ECO stage (``flow/eco.tcl`` and ``flow/eco_finish.tcl``, unchanged), and the final report and GDS.
+Routing runs at eight threads and the rest at four, as in 1.0.
+
+F1: the first form of the patch
+===============================
+
+F1 took commit c0e20b6's patch through the whole chain in a clone with a copy of R9's build.
+The edit copied 362 gates and 21 flops, removed 197 gates of the old cones, moved no 1.0 cell, and routed 5,475 nets clean (4,665 of them with extended points, which every ECO route of 1.0 redraws too).
+Its extraction read setup at -2.128 ns::
+
+    worst slack max -2.128
+    tns max -11.47
+    endpoints: u_formatter.frame_number[6] to [15], -0.04 to -2.13 ns
+
+The path ran from ``link_ready`` (3.9 ns input delay) through ``pop`` into a 14-stage ripple carry to ``frame_number[14]``.
+The patch counted with ``pop & head_last`` as the counter's enable, and synthesis had folded that enable into the increment's carry-in.
+Pass 1 sized the path to -0.406 ns and pass 2 kept no change, as setup repair on a routed database only resizes.
+Sign-off's timing on F1's database read -0.342 ns (func, slow, aged) on the same path.
+
+F1 also showed a fault of the repair pass: when pass 2 kept none of its changes, ``flow/eco.tcl`` routed nothing, but the changes that ``repair_timing`` had undone had taken the wires off five nets (``link_ready``, ``net3220`` and three new nets), so the final database had five unrouted nets.
+``eco_finish.tcl`` looks for paths of one point and does not see a net without wires.
+
+The fix is in the RTL patch (commit 1028257): the pop of a frame end is registered in ``number_step``, and the number of the beat at the buffer's head is ``frame_number + number_step``, from registers only.
+This adds one flop.
+
+R10: the registered step
+========================
+
+R10 ran ``make flow-frame-number`` at commit c3ab4ad in a clone with a copy of R9's build folder, from 05:24 on 2026-12-26.
+Every 1.0 stage was kept by its digest; the base's final report was made again because ORFS judges it by date (11 minutes, before the ECO's own steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis of the patched copy
+     - 3 min
+     - 15,468 flops (1.0: 15,446); 22 registers added, 29 register pins changed, none removed
+   * - functional edit
+     - 33 min
+     - 388 cells added (366 gates, 22 flops), 192 gates removed, 0 1.0 cells moved; 806 nets touched; 5,471 nets routed, 4,665 of them with extended points; one antenna round; 0 violations
+   * - pass 1
+     - 21 min
+     - 17 buffers added, 5 cells resized (4 of them shifted by 0.96 to 7.56 um), 4,708 nets routed
+   * - pass 2
+     - 20 min
+     - 1 buffer added, 4,667 nets routed
+   * - final report and GDS
+     - 10 min
+     - netlist against the new synthesis: 0 differences in 48,999 pins and outputs
+   * - total, from 1.0's database to GDS
+     - 87 min
+     - under the two hours allowed
+
+The edit put the 22 new flops on clock leaves of ``clk`` with room (each leaf at eight loads or fewer after the edit), appended them to scan chain 2, whose last flop lies nearest to them (1,922 to 1,944 flops), and legalized the new cells with every 1.0 cell locked; the new cells moved at most 118 um from the centres of their pins.
+
+.. list-table:: Slack of the flow's own extraction (func, slow, aged)
+   :header-rows: 1
+
+   * - database
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - after the edit
+     - -0.288
+     - -0.471
+     - +0.054
+   * - after pass 1
+     - +0.019
+     - 0
+     - +0.054
+
+Pass 1 found the edit's 10 slew and 6 fanout violations on the new nets and repaired them; with the resizer's placement estimate for the changed nets it then found no setup violation.
+
+The ``[frozen]`` figures of the 1.0 cells, from ``make frame-number-except`` (``eco/frame_number/eco_changes.py``): 409 cells added, 192 removed, 5 resized, 4 moved.
+The removed and moved cells, 196 names, are the except list of the sign-off configuration (``signoff/aer_top_frame_number_except.toml``, generated).
