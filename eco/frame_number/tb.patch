@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index c85a82e..85708b7 100644
+index c85a82e..099d82d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -47,6 +47,7 @@ The checks run in every cycle of every run.
@@ -54,7 +54,7 @@ index c85a82e..85708b7 100644
 +-----------
 +
 +On release 1.1's patched RTL the default draw moved, and the sign-off of run R10 caught 26 of 30 over all modules (survivors 15, 20, 21, 24) and 18 of 20 in the control logic (survivors 96, 106).
-+No mutant of that draw lies in the new logic; the bench caught 12 mutants of the new logic built by hand (counter bits, index clear and gate, marker mask, reset, step conditions) but one, bit 9 stuck at 0, which the wrap simulation caught.
++No mutant of that draw lies in the new logic. On the first form of the patch, the bench caught 12 mutants of the new logic built by hand (counter bits, index clear and gate, marker mask, reset, step conditions) but one, bit 9 stuck at 0, which the wrap simulation caught.
 +Survivor 15 is new: ``u_formatter.entry_data`` is never reset, a line of release 1.0 that the draw had not reached before.
 +An entry is written before the link register or the frame number can read it, because the link register loads an entry only while the buffer holds a beat, and the number and the record index step only on a pop.
 +We have not traced its outputs against the unmutated design as for the survivors above, so it rests on that reading of the RTL.
