@@ -81,3 +81,65 @@ Pass 1 found the edit's 10 slew and 6 fanout violations on the new nets and repa
 
 The ``[frozen]`` figures of the 1.0 cells, from ``make frame-number-except`` (``eco/frame_number/eco_changes.py``): 409 cells added, 192 removed, 5 resized, 4 moved.
 The removed and moved cells, 196 names, are the except list of the sign-off configuration (``signoff/aer_top_frame_number_except.toml``, generated).
+
+Sign-off of R10
+===============
+
+``signoff run signoff/aer_top_frame_number.toml -j 8 --out build/signoff/frame_number`` ran on R10's database from 07:04 to 08:08, beside the own checks and the hand-off views.
+30 checks passed, and two failed::
+
+    PASS  equiv        6 of 6 items passed, 477 s
+    PASS  frozen       6 of 6 items passed, 578 s
+            note: placement: frozen.except allows 196 changes
+    PASS  slack        39 of 39 items passed, 2067 s
+    PASS  routing      6 of 6 items passed, 3569 s
+    ERROR faults       0 of 6 items passed, 11 s
+            error frame_number_bit_stuck: the command fails without the fault: ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for aer_top_frame_number: run once with --record, and commit it
+    SIGNOFF FAIL aer_top_frame_number (not signed off): 30 passed; failed: faults, record
+
+.. list-table:: R10 against release 1.0 (R9), sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - R9
+     - R10
+   * - setup, func, slow, aged (ns)
+     - +0.018451
+     - +0.018841
+   * - hold, fast / slow (ns)
+     - +0.104632 / +0.236164
+     - +0.104610 / +0.236173
+   * - shift setup (ns)
+     - +17.103
+     - +17.103
+   * - worst slew, slow (ns)
+     - 0.721
+     - 0.721
+   * - clock latency / skew / port skew (ns), slew (ps)
+     - 1.698 / 0.337 / 0.129, 114.7
+     - 1.699 / 0.352 / 0.128, 114.7
+   * - power (mW)
+     - 190.29
+     - 190.48
+   * - static drop (%)
+     - 0.109
+     - 0.109
+   * - wire length (um)
+     - 7,591,341
+     - 7,631,357
+   * - synthesized cells, logic cells, registers
+     - 261,842, 128,846, 15,446
+     - 261,940, 128,883, 15,468
+   * - mutants, all / control
+     - 27 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+   * - LVS
+     - 709,262 instances, 162,332 nets
+     - 708,643 instances, 162,546 nets
+
+The faults of the configuration wrote their damage into new files under ``build/frame_number/faults`` and named those files in their commands, so the clean run of each command, which the sign-off makes first in its copy of the project, found no file and failed.
+The sign-off already runs each fault in a copy, as for 1.0's faults, so the damage now goes in place into the files that the clean run reads (the ECO's final database, its synthesized netlist and the patched formatter), with those files under ``needs``.
+
+The record check needs a row of the configuration in ``runs/signoff.csv``, written by a run with ``--record``.

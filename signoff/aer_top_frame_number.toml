@@ -84,45 +84,45 @@ max = 8000
 
 # FAULTS
 # Each of the project's own checks fails once on a damaged copy of this release's sources, final database
-# or netlist. The copy is written under build/frame_number/faults, so that neither release's built files
-# are touched, and the checks read the files named on make's command line as they are.
+# or netlist. The sign-off runs each fault in a copy of the project, so the damage is made in place there,
+# on the files that the clean run of the same command reads, and neither release's own files are touched.
 [[fault]]
 name = "frame_number_bit_stuck"
-build = "sh -c 'rm -rf build/frame_number/faults/wrap && mkdir -p build/frame_number/faults/wrap && cp -R build/frame_number/src/rtl build/frame_number/faults/wrap/ && patch -d build/frame_number/faults/wrap -p1 --batch --fuzz=0 < eco/frame_number/wrap/damage_counter.patch'"
-command = "make frame-number-wrap FRAME_NUMBER_WRAP_RTL=build/frame_number/faults/wrap/rtl"
+build = "sh -c 'patch -d build/frame_number/src -p1 --batch --fuzz=0 < eco/frame_number/wrap/damage_counter.patch'"
+command = "make frame-number-wrap FRAME_NUMBER_WRAP_RTL=build/frame_number/src/rtl"
 says = "frame number mismatch"
 
 [[fault]]
 name = "clock_sink_cut"
-build = "sh -c 'mkdir -p build/frame_number/faults && env BREAK=sink BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb BREAK_OUT=build/frame_number/faults/clock_sink_cut.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl'"
-command = "make clock-check CLOCK_DB=build/frame_number/faults/clock_sink_cut.odb CLOCK_SPEF=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.spef"
+build = "env BREAK=sink BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb BREAK_OUT=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl"
+command = "make clock-check CLOCK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb CLOCK_SPEF=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.spef"
 says = "is reached by none of"
 needs = ["build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb", "build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.spef"]
 
 [[fault]]
 name = "trunk_rule_removed"
-build = "sh -c 'mkdir -p build/frame_number/faults && env BREAK=rule BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb BREAK_OUT=build/frame_number/faults/trunk_rule_removed.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl'"
-command = "make trunk-check TRUNK_DB=build/frame_number/faults/trunk_rule_removed.odb"
+build = "env BREAK=rule BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb BREAK_OUT=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl"
+command = "make trunk-check TRUNK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb"
 says = "carries rule"
 needs = ["build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb"]
 
 [[fault]]
 name = "macro_turned"
-build = "sh -c 'mkdir -p build/frame_number/faults && cp build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb build/frame_number/faults/macro_turned.odb && env DAMAGE=macro DAMAGE_DB=build/frame_number/faults/macro_turned.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl'"
-command = "make flow-check CHECK_DB=build/frame_number/faults/macro_turned.odb CHECK_SDC=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.sdc"
+build = "env DAMAGE=macro DAMAGE_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl"
+command = "make flow-check CHECK_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb CHECK_SDC=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.sdc"
 says = "with pins to the"
 needs = ["build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb", "build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.sdc"]
 
 [[fault]]
 name = "link_valid_without_reset"
-build = "sh -c 'mkdir -p build/frame_number/faults && cp build/frame_number/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v build/frame_number/faults/link_valid_without_reset.v && python3 tests/faults/untie_reset.py build/frame_number/faults/link_valid_without_reset.v'"
-command = "make four-state FOUR_STATE_NETLIST=build/frame_number/faults/link_valid_without_reset.v"
+build = "python3 tests/faults/untie_reset.py build/frame_number/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
+command = "make four-state FOUR_STATE_NETLIST=build/frame_number/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"
 says = "first link_valid"
 needs = ["build/frame_number/flow/results/ihp-sg13g2/aer_top/base/1_2_yosys.v"]
 
 [[fault]]
 name = "scan_enable_cut"
-build = "sh -c 'mkdir -p build/frame_number/faults && cp build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb build/frame_number/faults/scan_enable_cut.odb && env DAMAGE=scan_enable DAMAGE_DB=build/frame_number/faults/scan_enable_cut.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl'"
-command = "make scan-flush SCAN_FLUSH_DB=build/frame_number/faults/scan_enable_cut.odb"
+build = "env DAMAGE=scan_enable DAMAGE_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb openroad -no_init -no_splash -exit tests/faults/damage_db.tcl"
+command = "make scan-flush SCAN_FLUSH_DB=build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb"
 says = "bits wrong"
 needs = ["build/flow/results/ihp-sg13g2/aer_top/frame_number/6_final.odb"]

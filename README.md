@@ -13,6 +13,8 @@ The routed design of run R9, `make signoff` from a clean checkout of dcf7157 (`r
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
+**Release 1.1 numbers the frames on the link.** It is a functional ECO on release 1.0's routed database: the frozen RTL, bench and flow scripts are unchanged, so that `make` still rebuilds 1.0 byte for byte, and `eco/frame_number/` holds the RTL, bench and model patches and the ECO script (`runs/frame_number.rst`). Its database is run R10. Its sign-off is not yet complete: see Release 1.1 below.
+
 ## RTL freeze
 
 The RTL is frozen at commit e240521.
@@ -62,6 +64,36 @@ Open:
 ## Release
 
 Release 1.0 is declared on run R9: commit dcf7157, `make signoff` from a clean checkout (GDS at 19:47 on 2026-12-25), then `signoff run signoff/aer_top.toml --release -j 6 --out build/signoff/release`, which gave SIGNOFF PASS with 31 checks and compared its figures with `runs/signoff.csv` (recorded on R7C) within the record's 2%. Commits after dcf7157 change records, documents and `flow/stage_stamps.py`, which is no stage input, so `make signoff` at a later commit rebuilds the same database. The hand-off views were built by `make handoff` from R9's database. The release record, with what was not run, is `runs/release.rst`.
+
+`runs/signoff.csv` now holds R9's own figures, written by `signoff run signoff/aer_top.toml --record` on R9's database (SIGNOFF PASS, 30 checks, commit 50797d6; `runs/release.rst`).
+
+## Release 1.1
+
+Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame numbers and Changes from release 1.0). `make flow-frame-number` synthesizes the patched copy with 1.0's settings, copies the 29 changed registers' cones and 22 new flops into 1.0's final database, removes the dead gates, joins the new flops to `clk` leaves and to scan chain 2, and runs 1.0's two repair passes and the final report (`runs/frame_number.rst`). Run R10 took 87 minutes from 1.0's database to GDS at commit c3ab4ad.
+
+| target | limit | measured (R10) | source |
+|---|---|---|---|
+| sustained events, link events, readout, latency | 2.0, 2.0, 1,024 cycles, 12 cycles | 2.0, 2.0, 1,024, 11 | sign-off bench |
+| frame number on the link, wrap | every frame; 65,535 to 0 | bench checks pass; 65,537 frames each mode | sign-off bench; `make frame-number-wrap` |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (survivors in `tb/README.rst`) | sign-off |
+| line and branch coverage | 90% | 99.74% / 99.15% | sign-off |
+| equivalence of the ECO netlist with the patched synthesis | proved | pass | sign-off |
+| setup, slow corner, aged, func / shift | 0 ns | +0.019 / +17.10 ns | sign-off |
+| hold, fast / slow (aged) | 0 ns | +0.105 / +0.236 ns | sign-off |
+| transition / fanout / capacitance | 0.8 ns / 8 / Liberty | 0 pins over (worst slew 0.721 ns) | sign-off |
+| clock slew, typical corner | 150 ps | 114.7 ps (latency 1.699 ns, skew 0.352 ns, port skew 0.128 ns) | sign-off |
+| clock insertion / skew | 2.7 / 0.6 ns | 1.945 / 0.37 ns; macros 0.675 to 0.779 ns ahead | `make checks-frame-number` |
+| clock trunk layers and width, spacing | Metal4/Metal5 at twice minimum | 905 nets, 5 um off (`reg_clk`); 0 places under 0.42 um | `make checks-frame-number` |
+| scan flush, four-state reset, floorplan | pass | pass (chain 2: 1,944 flops) | `make checks-frame-number` |
+| DRC, routing, LVS, antennas | clean | 0 markers; 0 opens, shorts, router violations; LVS clean; antennas clean | sign-off |
+| static IR drop, each rail | 3% | 0.109% | sign-off |
+| power, sustained workload | - | 190.5 mW (1.0: 190.3 mW) | sign-off |
+| kept from 1.0: ports, pins, pin order, outline, placement | unchanged but for the listed cells | pass; 192 removed, 4 moved, 5 resized, 406 added, 1,479 nets re-routed | sign-off `frozen` |
+| ECO run time, 1.0's database to GDS | 2 hours | 87 minutes | R10 |
+
+"sign-off" is `signoff run signoff/aer_top_frame_number.toml` on R10's database (`build/signoff/frame_number`); `make handoff-frame-number` built 1.1's views (LEF and model checks passed, `doc/integration.rst`).
+
+STATUS11
 
 ## Layout of the repository
 
