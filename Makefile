@@ -142,3 +142,4 @@ include flow/handoff.mk
 include eco/frame_number/sources.mk
 include eco/frame_number/wrap.mk
 include eco/frame_number/eco.mk
+include eco/frame_number/changes.mk

@@ -20,7 +20,7 @@ FN_EDIT_INPUTS = eco/frame_number/eco.mk eco/frame_number/netlist_diff.py eco/fr
 	flow/trunk_spacing.py flow/fastroute.tcl flow/global_route.tcl
 FN_PASS_INPUTS = $(ECO_INPUTS)
 
-.PHONY: frame-number-synth flow-frame-number frame-number-edit frame-number-pass frame-number-final frame-number-except
+.PHONY: frame-number-synth flow-frame-number frame-number-edit frame-number-pass frame-number-final
 
 # SYNTHESIS
 frame-number-synth: frame-number-sources
@@ -92,12 +92,3 @@ frame-number-final:
 	$(ORFS_FN) do-6_report do-gds
 	python3 eco/frame_number/netlist_diff.py --check $(FN_RESULTS)/6_final.v $(FN_NETLIST) \
 		$(FN_REPORTS)/final_check.txt $(FN_LIBERTY)
-
-# CHANGE LIST
-# The 1.0 cells that the ECO removed, resized or moved, for the run record, and the sign-off's [frozen]
-# except list written from them into signoff/, where it is committed
-FN_RUN ?= the last run
-frame-number-except:
-	openroad -python -no_splash -exit eco/frame_number/eco_changes.py $(ECO_RESULTS)/6_final.odb \
-		$(FN_RESULTS)/6_final.odb $(FN_REPORTS)/changes.txt \
-		--toml signoff/aer_top_frame_number_except.toml --run "$(FN_RUN)"
