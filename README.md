@@ -130,6 +130,10 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make flow-eco` | the routed ECO stage in two passes, each on its own extraction of the last database: design, setup-sizing and hold repair, an incremental route of the changed nets and of the wires with extended points, and a new route of signal wires that pass trunk wires closer than the rule's spacing, with every trunk wire blocked at that spacing for the route, in the `eco` variant |
 | `make handoff` | the hand-off views in `build/handoff` from the `eco` variant: GDS, netlist, SPEF, abstract LEF, the SDC of each mode, graded timing models at the slow and fast corners, pin order and technology set-up script, with the LEF and model checks (`doc/integration.rst`) |
 | `make clock-check`, `make trunk-check`, `make trunk-spacing` | insertion, skew and macro lead after the tree; trunk layers and width after routing; the drawn spacing of other wires to the trunk wires against the rule's 0.42 um |
+| `make frame-number-synth`, `make flow-frame-number` | release 1.1's synthesis of the patched copy with 1.0's settings, and its ECO from 1.0's final database: the functional edit, 1.0's two repair passes, the final report and GDS, in the `frame_number` variant, each step redone when its inputs' digest changes |
+| `make frame-number-wrap` | the formatter alone through 65,537 frame ends in each mode, with the frame number checked through the wrap |
+| `make checks-frame-number` | the project's own checks on release 1.1's final database and patched netlist |
+| `make frame-number-except` | the 1.0 cells that the ECO removed, resized or moved (`build/flow/reports/.../frame_number/changes.txt`), and the generated except list `signoff/aer_top_frame_number_except.toml` written from them |
 | `make handoff-frame-number` | the hand-off views of release 1.1 in `build/handoff_frame_number` from the `frame_number` variant, with the same LEF and model checks |
 | `make signoff` | the flow from a clean checkout through the ECO stage to GDS, then release 1.1's ECO, the full `signoff` run on 1.0's and then on 1.1's configuration, and the project's checks on both final databases (hours) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
