@@ -143,3 +143,45 @@ The faults of the configuration wrote their damage into new files under ``build/
 The sign-off already runs each fault in a copy, as for 1.0's faults, so the damage now goes in place into the files that the clean run reads (the ECO's final database, its synthesized netlist and the patched formatter), with those files under ``needs``.
 
 The record check needs a row of the configuration in ``runs/signoff.csv``, written by a run with ``--record``.
+
+After the fix, ``signoff run signoff/aer_top_frame_number.toml --only faults -j 2`` on R10's database passed 6 of 6 in 645 s.
+``signoff run signoff/aer_top_frame_number.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 8`` passed those eight checks (2,129 s) and wrote 17 figures of the configuration into ``runs/signoff.csv`` (commit 81a0229).
+
+Own checks and views of R10
+===========================
+
+``make -k checks`` with release 1.1's files (the variables of ``make checks-frame-number``) passed on R10's database, beside the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R10
+     - R9
+   * - clock insertion, latest register / skew (slow, ns)
+     - 1.945 / 0.37, latest ``u_formatter.frame_number[12]``
+     - 1.944 / 0.369
+   * - macro clock ahead of its channel flops (ns)
+     - 0.675 to 0.779
+     - 0.675 to 0.779
+   * - trunk layers and width
+     - 905 nets, 143,998 um on Metal4/Metal5, 5 um elsewhere
+     - the same
+   * - trunk spacing
+     - 0 places under 0.42 um
+     - 0
+   * - scan flush
+     - 9 chains, chain 2 1,944 flops (22 added), 72 of 72 bits each
+     - 9 chains, 1,922 at most
+   * - four-state reset (patched netlist), floorplan and scan targets
+     - pass
+     - pass
+
+``make handoff-frame-number`` wrote 1.1's views; its LEF check passed (1,894 signal pins, 150 straps) and its model check found 0.001 ns at most (``doc/handoff_figures_r10.rst``).
+
+Not run or open
+===============
+
+- ``make signoff`` from a clean checkout, which builds 1.0 and then the ECO and signs off both, has not run; R10 started from a copy of R9's build folder.
+- The record of 1.1 comes from a run of the eight checks that give the recorded figures, not from a full run.
+- The fault of the repair pass that F1 showed is mended only on branch ``fn-eco-wires`` (a step that routes nets left without wires), which also changes the edit's choice of buffered nets and has not run in the chain. R10's database has no net without wires.

@@ -93,7 +93,16 @@ Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame nu
 
 "sign-off" is `signoff run signoff/aer_top_frame_number.toml` on R10's database (`build/signoff/frame_number`); `make handoff-frame-number` built 1.1's views (LEF and model checks passed, `doc/integration.rst`).
 
-STATUS11
+Status of 1.1 on R10:
+- R10's first full sign-off passed 30 checks and failed two: the six faults, which damaged new files that the clean run of each command could not find, and the record, which had no row of the configuration. The faults now damage in place the files that the clean run reads, and `--only faults` passed 6 of 6; a `--record` run of the checks that give the recorded figures passed 8 of 8 and wrote the row (`runs/frame_number.rst`).
+- `signoff run signoff/aer_top_frame_number.toml --release` on R10's database was started at 08:48 on 2026-12-26; VERDICT11
+- Not run yet: one `make signoff` from a clean checkout that builds 1.0 and then the ECO and signs off both, which the declaration of release 1.1 needs. Release 1.1 is therefore not declared, and 1.0 stays the released database.
+
+Open in 1.1:
+- A repair pass of `flow/eco.tcl` that keeps none of its changes routes nothing, and the changes that `repair_timing` undid can leave nets without wires; F1's second pass left five, which `eco_finish.tcl` does not look for. R10's passes both kept changes and its database has no net without wires (checked, and the routing check passed). A step that routes such nets after each pass is on branch `fn-eco-wires`, with a change to the edit step's choice of buffered nets; it has not run in `make flow-frame-number`.
+- The 22 new flops hang on existing `clk` leaves with room, 28 to 192 um from the leaf buffer, because no nearer leaf had room and a new leaf buffer would change a trunk net; one of them is the latest `clk` sink at the slow corner (1.945 ns, 1.0: 1.944 ns).
+- Mutant survivor 15 (the buffer entries' reset) is argued from the RTL in `tb/README.rst`, not traced; the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
+- The record of 1.1 was written by a run of eight checks (`--only`), not by a full run.
 
 ## Layout of the repository
 
@@ -119,7 +128,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (3 passed, 0 failed in 990 s on commit 077db74, fresh clone, empty HOME, load average 13.6 on the machine): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through global placement, with the four-state check beside floorplan and placement, after which `signoff --early`, the scan flush and the floorplan and scan check read the global placement database side by side |
+| `bash .ci/run` | the test command (3 passed, 0 failed in 14 minutes on commit 0e1418d, fresh clone, empty HOME, beside a sign-off run): lock, design, bench, mutants and coverage through `signoff`, beside release 1.1's lock, design, bench and wrap simulation (`make ci-frame-number`), and beside the flow through global placement, with the four-state check beside floorplan and placement, after which `signoff --early`, the scan flush and the floorplan and scan check read the global placement database side by side |
 | `make bench` | `signoff run signoff/aer_top.toml --only lock,design,bench` |
 | `make frame-number-sources` | the copy of `rtl/`, `tb/` and `model/` with release 1.1's patches applied, in `build/frame_number/src`, and its design description `build/frame_number/design.json`, redone when a patch or a frozen source changes |
 | `make ci-frame-number` | release 1.1's wrap simulation and `signoff run signoff/aer_top_frame_number.toml --only lock,design,bench` |
