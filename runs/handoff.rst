@@ -431,4 +431,20 @@ Not done or not met
 - The model check's tolerance of 10 ps is the project's own choice.
 - The abstract was checked against its rules but not read by a router in a chip-level trial, and the GDS is the flow's, copied unchanged.
 - The ``scan_enable_cut`` fault still damages the placement database, which CI flushes. The flush of the final database was seen to fail on the same damage by hand (above), not through ``signoff``'s faults check, and ``signoff run --only faults`` was not run with the flush's new stitch record argument.
-- Release 1.1's final database was not built, so its flush and its figures for the integration notes are not run.
+- Release 1.1's views were built later, on R10's database (below).
+- The ``scan_enable_cut`` fault of release 1.1's configuration damages R10's final database in place, and ``signoff run signoff/aer_top_frame_number.toml --only faults`` passed with it, so the flush of a final database is now also shown failing through ``signoff``.
+
+
+Release 1.1 views (R10)
+=======================
+
+``make handoff-views HANDOFF=build/handoff_frame_number HANDOFF_RESULTS=build/flow/results/ihp-sg13g2/aer_top/frame_number``, the recipe of ``make handoff-frame-number`` without its ECO prerequisite, ran on R10's database beside its sign-off::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    fast   reg_rdata[23]      reg_clk  min_output      0.355     0.354   -0.001
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+``scripts/handoff/view_figures.py`` wrote ``doc/handoff_figures_r10.rst`` from these views.
+Outline, pins, pin order and straps equal R9's; the ``clk`` insertion in the models is 0.826 to 1.888 ns at the slow corner (R9: 0.825 to 1.887) and 0.432 to 0.895 ns at the fast corner (R9: 0.432 to 0.859).
+The flush of R10's final database passed with chain 2 at 1,944 flops (``runs/frame_number.rst``).
+
