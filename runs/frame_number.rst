@@ -62,7 +62,7 @@ Every 1.0 stage was kept by its digest; the base's final report was made again b
 .. image:: ../doc/images/routing_r10.png
    :alt: Routed aer_top of release 1.1, run R10
 
-The routed database of R10 (the final report's routing picture, scaled); the new cells lie in the band between the macro stacks at the south edge, beside the formatter.
+The routed database of R10 (the final report's routing picture, scaled); the frame number's new cells lie in the band between the macro stacks at the south edge, beside the formatter, and the two read-hold cones of ``ID`` in the register block.
 
 The edit put the 22 new flops on clock leaves of ``clk`` with room (each leaf at eight loads or fewer after the edit), appended them to scan chain 2, whose last flop lies nearest to them (1,922 to 1,944 flops), and legalized the new cells with every 1.0 cell locked; the new cells moved at most 118 um from the centres of their pins.
 
