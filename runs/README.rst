@@ -453,7 +453,7 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 129,020
    * - R10
      - release 1.1's ECO at c3ab4ad (registered frame number step) on a copy of R9's database; ``make flow-frame-number``
-     - sign-off of ``aer_top_frame_number``: every check but faults and record passed (first run)
+     - sign-off of ``aer_top_frame_number``: SIGNOFF PASS under ``--release``, 32 checks (after the faults were mended and the record written)
      - -0.288 after the edit, +0.019 after pass 1 (own extraction); +0.019 sign-off
      - 0 after pass 1
      - +0.054 (own extraction); +0.105 sign-off (fast)

@@ -152,6 +152,19 @@ The record check needs a row of the configuration in ``runs/signoff.csv``, writt
 After the fix, ``signoff run signoff/aer_top_frame_number.toml --only faults -j 2`` on R10's database passed 6 of 6 in 645 s.
 ``signoff run signoff/aer_top_frame_number.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 8`` passed those eight checks (2,129 s) and wrote 17 figures of the configuration into ``runs/signoff.csv`` (commit 81a0229).
 
+Release bars on R10
+===================
+
+``signoff run signoff/aer_top_frame_number.toml --release -j 8 --out build/signoff/fn_release`` ran on R10's database at commit 81a0229, which holds the mended faults and 1.1's record, from 08:48 to 09:51::
+
+    PASS  frozen       6 of 6 items passed, 387 s
+    PASS  slack        39 of 39 items passed, 1281 s
+    PASS  routing      6 of 6 items passed, 3162 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 469 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top_frame_number: 32 passed; not applicable: rebuilt, levels
+
 Own checks and views of R10
 ===========================
 
@@ -187,6 +200,6 @@ Own checks and views of R10
 Not run or open
 ===============
 
-- ``make signoff`` from a clean checkout, which builds 1.0 and then the ECO and signs off both, has not run; R10 started from a copy of R9's build folder.
+- ``make signoff`` from a clean checkout, which builds 1.0 and then the ECO and signs off both, has not run; R10 started from a copy of R9's build folder, so release 1.1 is not declared, although R10's database passed the release bars.
 - The record of 1.1 comes from a run of the eight checks that give the recorded figures, not from a full run.
 - The fault of the repair pass that F1 showed is mended only on branch ``fn-eco-wires`` (a step that routes nets left without wires), which also changes the edit's choice of buffered nets and has not run in the chain. R10's database has no net without wires.

@@ -13,7 +13,7 @@ The routed design of run R9, `make signoff` from a clean checkout of dcf7157 (`r
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
-**Release 1.1 numbers the frames on the link.** It is a functional ECO on release 1.0's routed database: the frozen RTL, bench and flow scripts are unchanged, so that `make` still rebuilds 1.0 byte for byte, and `eco/frame_number/` holds the RTL, bench and model patches and the ECO script (`runs/frame_number.rst`). Its database is run R10. Its sign-off is not yet complete: see Release 1.1 below.
+**Release 1.1 numbers the frames on the link.** It is a functional ECO on release 1.0's routed database: the frozen RTL, bench and flow scripts are unchanged, so that `make` still rebuilds 1.0 byte for byte, and `eco/frame_number/` holds the RTL, bench and model patches and the ECO script (`runs/frame_number.rst`). Its database is run R10, on which `signoff run signoff/aer_top_frame_number.toml --release` gave SIGNOFF PASS (32 checks). Release 1.1 is not yet declared, because `make signoff` from a clean checkout has not yet built and signed off both releases: see Release 1.1 below.
 
 ## RTL freeze
 
@@ -95,7 +95,7 @@ Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame nu
 
 Status of 1.1 on R10:
 - R10's first full sign-off passed 30 checks and failed two: the six faults, which damaged new files that the clean run of each command could not find, and the record, which had no row of the configuration. The faults now damage in place the files that the clean run reads, and `--only faults` passed 6 of 6; a `--record` run of the checks that give the recorded figures passed 8 of 8 and wrote the row (`runs/frame_number.rst`).
-- `signoff run signoff/aer_top_frame_number.toml --release` on R10's database was started at 08:48 on 2026-12-26; VERDICT11
+- `signoff run signoff/aer_top_frame_number.toml --release -j 8` on R10's database, at commit 81a0229 with 1.1's record, gave SIGNOFF PASS with 32 checks (08:48 to 09:51 on 2026-12-26; faults 6 of 6, record 19 of 19, frozen, equiv and every timing and layout check passed).
 - Not run yet: one `make signoff` from a clean checkout that builds 1.0 and then the ECO and signs off both, which the declaration of release 1.1 needs. Release 1.1 is therefore not declared, and 1.0 stays the released database.
 
 Open in 1.1:
