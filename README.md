@@ -91,7 +91,7 @@ Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame nu
 | kept from 1.0: ports, pins, pin order, outline, placement | unchanged but for the listed cells | pass; 192 removed, 4 moved, 5 resized, 406 added, 1,479 nets re-routed | sign-off `frozen` |
 | ECO run time, 1.0's database to GDS | 2 hours | 87 minutes | R10 |
 
-"sign-off" is `signoff run signoff/aer_top_frame_number.toml` on R10's database (`build/signoff/frame_number`); `make handoff-frame-number` built 1.1's views (LEF and model checks passed, `doc/integration.rst`).
+"sign-off" is `signoff run signoff/aer_top_frame_number.toml` on R10's database (`build/signoff/frame_number`, and the `--release` run in `build/signoff/fn_release`, which gave the same figures); `make handoff-frame-number` built 1.1's views (LEF and model checks passed, `doc/integration.rst`).
 
 Status of 1.1 on R10:
 - R10's first full sign-off passed 30 checks and failed two: the six faults, which damaged new files that the clean run of each command could not find, and the record, which had no row of the configuration. The faults now damage in place the files that the clean run reads, and `--only faults` passed 6 of 6; a `--record` run of the checks that give the recorded figures passed 8 of 8 and wrote the row (`runs/frame_number.rst`).
