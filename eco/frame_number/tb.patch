@@ -45,7 +45,7 @@ index c85a82e..099d82d 100644
     * - ``+test=latency``
       - ten single hits in columns of all four trees, other columns empty, then one single hit on each bank in histogram mode
       - figure ``latency_cycles``; R19
-@@ -220,3 +238,12 @@ We built the bench against the mutants check's own mutant netlist (``mutants/mut
+@@ -220,3 +238,15 @@ We built the bench against the mutants check's own mutant netlist (``mutants/mut
         The tail bursts reach this case
       - Traces are identical except in ``+test=ordering``, where ``col_ready`` rises one cycle early after two tail bursts.
         The four figures do not move (2.0000, 2.0000, 1,024 and 11)
@@ -57,7 +57,10 @@ index c85a82e..099d82d 100644
 +No mutant of that draw lies in the new logic. On the first form of the patch, the bench caught 12 mutants of the new logic built by hand (counter bits, index clear and gate, marker mask, reset, step conditions) but one, bit 9 stuck at 0, which the wrap simulation caught.
 +Survivor 15 is new: ``u_formatter.entry_data`` is never reset, a line of release 1.0 that the draw had not reached before.
 +An entry is written before the link register or the frame number can read it, because the link register loads an entry only while the buffer holds a beat, and the number and the record index step only on a pop.
-+We have not traced its outputs against the unmutated design as for the survivors above, so it rests on that reading of the RTL.
++We traced it as the survivors above, with the bench built against the check's mutant netlist of R10's release run, once with ``+signoff_mutant=15`` and once with no mutant selected.
++Each of the twelve runs ran from zeroed flops and again with ``+verilator+rand+reset+1``, and all 24 pairs gave identical traces of every output at every ``clk`` edge, from 6,328 to 72,298 cycles long.
++The unreset entry holds ones from power-on until its first write in every run started with flops at one, and keeps a stale beat across ``rst_n`` in ``+test=resets``, ``+test=ordering`` and ``+test=mixed +seed=1``, yet it is written again before the link register reads it in every run.
++Flops started at random values were not run.
 diff --git a/tb/aer_tb.sv b/tb/aer_tb.sv
 index 47b4301..b503160 100644
 --- a/tb/aer_tb.sv

@@ -101,7 +101,7 @@ Status of 1.1 on R10:
 Open in 1.1:
 - A repair pass of `flow/eco.tcl` that keeps none of its changes routes nothing, and the changes that `repair_timing` undid can leave nets without wires; F1's second pass left five, which `eco_finish.tcl` does not look for. R10's passes both kept changes and its database has no net without wires (checked, and the routing check passed). A step that routes such nets after each pass is on branch `fn-eco-wires`, with a change to the edit step's choice of buffered nets; it has not run in `make flow-frame-number`.
 - The 22 new flops hang on existing `clk` leaves with room, 28 to 192 um from the leaf buffer, because no nearer leaf had room and a new leaf buffer would change a trunk net; one of them is the latest `clk` sink at the slow corner (1.945 ns, 1.0: 1.944 ns).
-- Mutant survivor 15 (the buffer entries' reset) is argued from the RTL in `tb/README.rst`, not traced; the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
+- Mutant survivor 15 (the buffer entries' reset) gave port traces identical to the unmutated design's in all 24 bench runs of the list, traced against the check's mutant netlist of R10's release run (`tb/README.rst`, from the bench patch); the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
 - The record of 1.1 was written by a run of eight checks (`--only`), not by a full run.
 
 ## Layout of the repository
