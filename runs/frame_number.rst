@@ -197,6 +197,31 @@ Own checks and views of R10
 
 ``make handoff-frame-number`` wrote 1.1's views; its LEF check passed (1,894 signal pins, 150 straps) and its model check found 0.001 ns at most (``doc/handoff_figures_r10.rst``).
 
+Antennas with the stricter deck
+==============================
+
+Sign-off's antenna check passed on R9 and R10.
+We also ran the kit's antenna deck in the stricter form that the flow notes of ``signoff`` give for ihp-sg13g2 (the area of a gate's own diffusion no longer excuses a net that only a higher metal joins), with KLayout on one thread on each final GDS, outside the repository.
+It took 39 minutes on R10's GDS and 40 on R9's (7.3 GB each), and gave the same 16 markers on both, all of rule Ant.b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gate
+     - ratio (limit 200)
+   * - ``col_code[302]``
+     - ``hold21702`` (``sg13g2_dlygate4sd3_1``, pin A)
+     - 203.5
+   * - ``col_code[34]``
+     - ``hold21342`` (``sg13g2_dlygate4sd3_1``, pin A)
+     - 200.8
+
+The 16 markers are the two gate fingers of these two cells, repeated in the cumulative categories of Metal4 to TopMetal2.
+Each net joins an input pin on Metal4 at the north edge to one hold cell about 100 um below it and carries no diffusion, so its antenna depends on the driver that the parent block puts on the port.
+Both ratios lie under the 220 that the same notes allow against the limit of 200, and the ECO added and removed no marker.
+The stock deck was not run beside it for comparison.
+
 Not run or open
 ===============
 
