@@ -195,7 +195,7 @@ Own checks and views of R10
      - pass
      - pass
 
-``make handoff-frame-number`` wrote 1.1's views; its LEF check passed (1,894 signal pins, 150 straps) and its model check found 0.001 ns at most (``doc/handoff_figures_r10.rst``).
+``make handoff-frame-number`` wrote 1.1's views; its LEF check passed (1,894 signal pins, 150 straps) and its model check found 0.001 ns at most (the same figures as R11's views, ``doc/handoff_figures_r11.rst``).
 
 Antennas with the stricter deck
 ==============================

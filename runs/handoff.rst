@@ -444,7 +444,20 @@ Release 1.1 views (R10)
     fast   reg_rdata[23]      reg_clk  min_output      0.355     0.354   -0.001
     compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
 
-``scripts/handoff/view_figures.py`` wrote ``doc/handoff_figures_r10.rst`` from these views.
+``scripts/handoff/view_figures.py`` wrote the notes' figure table from these views, since replaced by that of R11's equal views (below).
 Outline, pins, pin order and straps equal R9's; the ``clk`` insertion in the models is 0.826 to 1.888 ns at the slow corner (R9: 0.825 to 1.887) and 0.432 to 0.895 ns at the fast corner (R9: 0.432 to 0.859).
 The flush of R10's final database passed with chain 2 at 1,944 flops (``runs/frame_number.rst``).
 
+Release 1.1 views (R11)
+=======================
+
+``make handoff-frame-number`` ran in the clone of R11 (``make signoff`` of commit 46f2e27 from a clean checkout, ``runs/frame_number.rst``) from 12:22 to 12:42 on 2026-12-26, beside the sign-off of 1.0.
+Every stage and ECO step was kept by its digest, and the base's final report was made again because ORFS judges it by date (11 minutes).
+The views took 9 minutes at four threads::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.002 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+Every view equals R10's byte for byte (LEF, pin order, netlist, the four timing models, both SDC files, the set-up script and the model check) except the GDS and the SPEF, which differ only in their dates.
+``python3 scripts/handoff/view_figures.py build/handoff_frame_number --run "R11, release 1.1"`` wrote ``doc/handoff_figures_r11.rst``, whose figures equal R10's.
