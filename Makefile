@@ -100,24 +100,35 @@ FRAME_NUMBER_CHECK_FILES = CHECK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CHECK_SD
 	TRUNK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb TRUNK_DEF=$(FRAME_NUMBER_RESULTS)/6_final.def \
 	TRUNK_SPACING_REPORT=build/checks/trunk_spacing_frame_number.txt
 
-# Both halves run side by side and to the end, and the target fails if either did. The checks' make is
-# named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
-# command runs without this make's flags, so that its faults' make commands get none of them.
-# The sign-off runs of 1.0 and 1.1 go one after the other, because each peaks near 13 GB, and so do the
-# two sets of checks, because they share the checks' scratch files.
+# Release 1.0's sign-off and own checks start once its database is built, and run beside release 1.1's ECO,
+# which takes about 90 minutes; release 1.1's sign-off and checks follow its ECO. Every part runs to the
+# end, and the target fails if any did. Release 1.1's checks start only after release 1.0's have ended,
+# because the two sets share the checks' scratch files. The two sign-off runs overlap only while the ECO
+# runs, since each peaks near 13 GB. The checks' make is named through a variable, so that make -n prints
+# the recipe instead of running it, and the sign-off command runs without this make's flags, so that its
+# faults' make commands get none of them. SIGNOFF_FLAGS passes flags to both sign-off runs, such as
+# --release --record for a release.
+SIGNOFF_FLAGS ?=
 CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) $(SIGNOFF_SCAN_DATABASES)
 FRAME_NUMBER_CHECKS_MAKE = $(MAKE) -k checks $(FRAME_NUMBER_CHECK_FILES)
+FRAME_NUMBER_BUILD_MAKE = $(MAKE) flow-frame-number
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
-signoff: flow-eco flow-frame-number
+signoff: flow-eco
 	mkdir -p build/checks
 	status=0; \
-	( checks=0; \
-	  $(CHECKS_MAKE) > build/checks/checks.log 2>&1 || checks=1; \
-	  $(FRAME_NUMBER_CHECKS_MAKE) > build/checks/checks_frame_number.log 2>&1 || checks=1; \
-	  exit $$checks ) & checks=$$!; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FRAME_NUMBER_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/frame_number || status=1; \
+	$(CHECKS_MAKE) > build/checks/checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full & full=$$!; \
+	if $(FRAME_NUMBER_BUILD_MAKE); then \
+		wait $$checks || status=1; \
+		$(FRAME_NUMBER_CHECKS_MAKE) > build/checks/checks_frame_number.log 2>&1 & checks=$$!; \
+		$(SIGNOFF_RUN) $(SIGNOFF_FRAME_NUMBER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+			--out build/signoff/frame_number || status=1; \
+	else \
+		status=1; \
+		echo "release 1.1's ECO failed: its sign-off and checks were not run" > build/checks/checks_frame_number.log; \
+	fi; \
 	wait $$checks || status=1; \
+	wait $$full || status=1; \
 	cat build/checks/checks.log build/checks/checks_frame_number.log; \
 	exit $$status
 
