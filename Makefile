@@ -103,8 +103,8 @@ FRAME_NUMBER_CHECK_FILES = CHECK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CHECK_SD
 # Release 1.0's sign-off and own checks start once its database is built, and run beside release 1.1's ECO,
 # which takes about 90 minutes; release 1.1's sign-off and checks follow its ECO. Every part runs to the
 # end, and the target fails if any did. Release 1.1's checks start only after release 1.0's have ended,
-# because the two sets share the checks' scratch files. The two sign-off runs overlap only while the ECO
-# runs, since each peaks near 13 GB. The checks' make is named through a variable, so that make -n prints
+# because the two sets share the checks' scratch files. The 1.0 sign-off (about 70 minutes) usually ends
+# before the ECO; if it does not, the two sign-off runs overlap, each peaking near 13 GB. The checks' make is named through a variable, so that make -n prints
 # the recipe instead of running it, and the sign-off command runs without this make's flags, so that its
 # faults' make commands get none of them. SIGNOFF_FLAGS passes flags to both sign-off runs, such as
 # --release --record for a release.

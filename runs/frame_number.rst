@@ -222,6 +222,22 @@ Each net joins an input pin on Metal4 at the north edge to one hold cell about 1
 Both ratios lie under the 220 that the same notes allow against the limit of 200, and the ECO added and removed no marker.
 The stock deck was not run beside it for comparison.
 
+R11: make signoff, with 1.0's stages kept
+==========================================
+
+R11 ran ``make signoff`` at commit 46f2e27 in a new clone from 10:09 on 2026-12-26, with a new build folder into which R9's flow folder had been copied.
+Every 1.0 stage was kept by its digest, and the base's final report was made again by date (about 10 minutes).
+The machine was replaced while R11's second sign-off ran, and its build folder and logs were lost with it; the figures below were read from its logs while it ran.
+
+- Release 1.1's steps took about 90 minutes: synthesis of the patched copy about 3, the edit 35, pass 1 22, pass 2 22, final report and GDS 11 (GDS at 11:52).
+  The edit's, each pass's and the final database (``6_0_edit.odb``, ``eco_pass1.odb``, ``6_1_fill.odb``, ``6_final.odb``) and the final netlist had the same MD5 sums as R10's; the GDS differed from R10's only in the dates of its 211 structures (1,266 bytes), and the synthesized netlist only in its source path attributes.
+- The own checks passed on both final databases, with R10's figures for 1.1: clock insertion 1.945 / 0.37 ns (latest ``u_formatter.frame_number[12]``), macros 0.675 to 0.779 ns ahead, 905 trunk nets (143,998 um on Metal4/Metal5, 5 um elsewhere), 0 places under the trunk rule's spacing, 72 of 72 bits through every chain (chain 2: 1,944 flops, 22 added), four-state reset passed, floorplan and scan targets passed.
+- ``signoff run signoff/aer_top.toml -j 8 --out build/signoff/full`` (1.0) ran from 11:53 to 13:02 and gave ``SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels``, with faults 5 of 5, record 19 of 19, and R9's figures (setup +0.018451 ns, hold +0.104632 ns, 190.288 mW, mutants 27 of 30 and 18 of 20).
+- ``signoff run signoff/aer_top_frame_number.toml -j 8 --out build/signoff/frame_number`` (1.1) started at 13:03 and had not ended when the machine was replaced, so R11 gave no verdict for 1.1 and the recipe no exit status.
+- ``make handoff-frame-number`` ran in the same checkout from 12:22 to 12:42: the LEF check passed (1,894 signal pins, 150 straps) and the model check found 0.002 ns (slow) and 0.001 ns (fast) at most. The views equalled R10's but for the dates in the GDS and SPEF; ``doc/handoff_figures_r11.rst`` was generated from them.
+
+R11 is not a build from an empty folder, and it left no verdict for 1.1, so it does not declare release 1.1.
+
 Not run or open
 ===============
 
