@@ -104,10 +104,12 @@ FRAME_NUMBER_CHECK_FILES = CHECK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CHECK_SD
 # which takes about 90 minutes; release 1.1's sign-off and checks follow its ECO. Every part runs to the
 # end, and the target fails if any did. Release 1.1's checks start only after release 1.0's have ended,
 # because the two sets share the checks' scratch files. The 1.0 sign-off (about 70 minutes) usually ends
-# before the ECO; if it does not, the two sign-off runs overlap, each peaking near 13 GB. The checks' make is named through a variable, so that make -n prints
-# the recipe instead of running it, and the sign-off command runs without this make's flags, so that its
-# faults' make commands get none of them. SIGNOFF_FLAGS passes flags to both sign-off runs, such as
-# --release --record for a release.
+# before the ECO; if it does not, the two sign-off runs overlap, each peaking near 13 GB. The checks' make
+# is named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
+# command runs without this make's flags, so that its faults' make commands get none of them. SIGNOFF_FLAGS
+# passes flags to both sign-off runs, such as --release for a release. The command refuses --record beside
+# --release, since a release compares its figures with the record: the record is written in a run of its
+# own.
 SIGNOFF_FLAGS ?=
 CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) $(SIGNOFF_SCAN_DATABASES)
 FRAME_NUMBER_CHECKS_MAKE = $(MAKE) -k checks $(FRAME_NUMBER_CHECK_FILES)
