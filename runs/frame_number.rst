@@ -238,9 +238,117 @@ The machine was replaced while R11's second sign-off ran, and its build folder a
 
 R11 is not a build from an empty folder, and it left no verdict for 1.1, so it does not declare release 1.1.
 
+R12: make signoff from an empty build folder
+=============================================
+
+R12 ran ``make signoff SIGNOFF_FLAGS="--release --record"`` at commit f994d61 in a new clone with an empty build folder, from 13:20 on 2026-12-26.
+Commit f994d61 starts release 1.0's sign-off and own checks as soon as 1.0's database is built, beside release 1.1's ECO, and passes ``SIGNOFF_FLAGS`` to both sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - 1.0: synthesis to global route
+     - 14:16 (56 min)
+     - every stage from its inputs; R9 took 52 min
+   * - 1.0: trunk and detailed route, eight threads
+     - 15:24 (68 min)
+     - antenna check 0 nets; R9 took 61 min
+   * - 1.0: fill and final report
+     - 15:37
+     - -
+   * - 1.0: ECO pass 1 / pass 2 (own extraction)
+     - 16:13 / 16:35
+     - setup -0.100 / +0.018 ns, hold +0.054 / +0.054 ns, as R9
+   * - 1.0: ECO final report and GDS
+     - 16:46
+     - 1.0's own checks and its sign-off start
+   * - 1.0's base final report, made again by date in the 1.1 chain
+     - 16:58 (11 min)
+     - no digest changes, nothing rebuilt after it
+   * - 1.1: synthesis and functional edit
+     - 17:39
+     - 22 registers and 366 gates added, 29 register pins changed, none removed; 0 nets with a path of one point
+   * - 1.1: pass 1 / pass 2 (own extraction)
+     - 18:01 / 18:23
+     - setup +0.019 / +0.019 ns, hold +0.054 / +0.054 ns, as R10
+   * - 1.1: final report and GDS
+     - 18:35
+     - netlist against the new synthesis: 0 differences in 48,999 pins and outputs
+
+From 1.0's database to 1.1's GDS the chain took 109 minutes, the base's final report included, while 1.0's sign-off and own checks ran beside it at low priority.
+From an empty folder to 1.1's GDS the recipe took 5 hours 15 minutes.
+
+Both sign-off runs of the recipe were refused at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+since ``--record`` and ``--release`` cannot stand in one run: a release compares its figures with the record.
+The recipe therefore gave no verdict and exits 1; its own checks ran as planned.
+
+Release 1.0's release run on R12
+--------------------------------
+
+``nice -n 10 signoff run signoff/aer_top.toml --release -j 8 --out build/signoff/release_10`` then ran in the same checkout on R12's 1.0 database, from 16:51 to 18:04, beside 1.1's ECO::
+
+    PASS  bench        16 of 16 items passed, 433 s
+    PASS  slack        39 of 39 items passed, 2067 s
+    PASS  routing      6 of 6 items passed, 3977 s
+    PASS  faults       5 of 5 items passed, 388 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures are R9's: setup 0.018451 ns, hold 0.10463 ns, 190.29 mW, wire length 7.5913e6 um, mutants 27 of 30 and 18 of 20, coverage 99.738% / 99.135%, clock slew 114.67 ps, static drop 0.109% (VSS) and 0.088% (VDD).
+So release 1.0, rebuilt by ``make`` from an empty folder, passes the release bars with the recorded figures.
+
+Release 1.1's checks on R12
+---------------------------
+
+A full release run of 1.1's configuration takes about 65 minutes and would not have ended inside this session's landing window, so only its three quickest checks ran: ``signoff run signoff/aer_top_frame_number.toml --only frozen,slack,equiv -j 8 --out build/signoff/fn_partial``, 18:36 to 18:44::
+
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  frozen       6 of 6 items passed, 204 s
+    PASS  slack        39 of 39 items passed, 501 s
+    figures: period_ns=8.695 setup_slack_ns=0.018841 hold_slack_ns=0.10461
+    SIGNOFF PARTIAL aer_top_frame_number (not signed off): 3 passed; not run: lock, design, bench, ...
+
+The setup and hold slack equal the figures of 1.1 in ``runs/signoff.csv`` (R10) to the last digit, the frozen check found 0 changes outside the 196 listed names and no listed name without a change, and the ECO netlist is equivalent to the patched synthesis.
+
+The recipe's own checks passed on both final databases (``build/checks/checks.log`` and ``checks_frame_number.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 (R12)
+     - 1.1 (R12)
+   * - floorplan and scan targets
+     - pass
+     - pass
+   * - four-state reset
+     - pass (15,446 flops)
+     - pass (patched netlist, 15,468 flops)
+   * - scan flush
+     - 9 chains, 72 of 72 bits each
+     - 9 chains, 72 of 72 bits each; chain 2 1,944 flops (1,922 stitched, 22 added)
+   * - clock insertion, latest register / skew (slow, ns)
+     - 1.944 / 0.369
+     - 1.945 / 0.37, latest ``u_formatter.frame_number[12]``
+   * - trunk layers and width
+     - 905 nets, 143,998 um on Metal4/Metal5, 5 um elsewhere
+     - the same
+   * - trunk spacing
+     - 0 places under the rule (9,588 trunk segments, 160,587 signal nets)
+     - 0 places (9,588 segments, 160,801 signal nets)
+
+``make handoff-frame-number`` started in the same checkout at 18:37, after the ECO, at low priority.
+
 Not run or open
 ===============
 
-- ``make signoff`` from a clean checkout, which builds 1.0 and then the ECO and signs off both, has not run; R10 started from a copy of R9's build folder, so release 1.1 is not declared, although R10's database passed the release bars.
-- The record of 1.1 comes from a run of the eight checks that give the recorded figures, not from a full run.
+- ``make signoff`` from a clean checkout has built both releases from an empty folder (R12) and its own checks passed on both, but it has not yet given its own verdicts: R12's sign-off runs were refused for their flags, and R11's second one was lost with the machine. The full release run of 1.1's configuration on a database that ``make signoff`` built has not run (R12 ran three of its checks). Release 1.1 is not declared, although R10's database passed the release bars.
+- The record of 1.1 comes from a run of the eight checks that give the recorded figures, not from a full run: ``signoff`` refuses ``--record`` beside ``--release``, so the record of a release is a run of its own.
+- Every make call that passes through ``flow-eco`` after the ECO stage has run makes the base's final report again, because ORFS judges that stage by date (11 minutes each in R12's 1.1 chain and in its ``make handoff-frame-number``).
 - The fault of the repair pass that F1 showed is mended only on branch ``fn-eco-wires`` (a step that routes nets left without wires), which also changes the edit's choice of buffered nets and has not run in the chain. R10's database has no net without wires.

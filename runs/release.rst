@@ -59,6 +59,18 @@ Not run or not met
 - ``runs/signoff.csv`` held R7C's figures when the release run compared with it. R9's own figures were recorded afterwards (below).
 - ``flow/trunk_spacing.py`` reads wire segments and patches, not the via pads of signal nets, and does not count ``reg_clk``'s own 5 um off the trunk layers as trunk.
 
+Release 1.0 rebuilt from an empty folder (R12)
+----------------------------------------------
+
+Run R12, ``make signoff`` at commit f994d61 in a new clone with an empty build folder, rebuilt release 1.0 from synthesis to its ECO stage's GDS (13:20 to 16:46 on 2026-12-26), with R9's slack after each ECO pass (``frame_number.rst``, R12).
+The recipe's own sign-off run was refused for its flags (``--record`` beside ``--release``), and ``signoff run signoff/aer_top.toml --release -j 8 --out build/signoff/release_10`` then ran on that database in the same checkout, from 16:51 to 18:04, beside release 1.1's ECO::
+
+    PASS  faults       5 of 5 items passed, 388 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal R9's in ``runs/signoff.csv`` (setup 0.018451 ns, hold 0.10463 ns, 190.29 mW, wire length 7.5913e6 um), and the own checks of the recipe passed on the same database.
+
 Release bars on R7C's database
 ==============================
 
