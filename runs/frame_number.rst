@@ -343,7 +343,7 @@ The recipe's own checks passed on both final databases (``build/checks/checks.lo
      - 0 places under the rule (9,588 trunk segments, 160,587 signal nets)
      - 0 places (9,588 segments, 160,801 signal nets)
 
-``make handoff-frame-number`` started in the same checkout at 18:37, after the ECO, at low priority.
+``make handoff-frame-number`` ran in the same checkout after the ECO, at low priority, from 18:37 to 18:57 (11 minutes of it the base's final report, made again by date): the LEF check passed (1,894 signal pins, 150 straps) and the model check found 0.002 ns (slow) and 0.001 ns (fast) at most. ``scripts/handoff/view_figures.py`` on R12's views wrote a file equal to ``doc/handoff_figures_r11.rst`` when given the same run label, so the integration notes' figures hold for R12's views.
 
 Not run or open
 ===============

@@ -461,3 +461,14 @@ The views took 9 minutes at four threads::
 
 Every view equals R10's byte for byte (LEF, pin order, netlist, the four timing models, both SDC files, the set-up script and the model check) except the GDS and the SPEF, which differ only in their dates.
 ``python3 scripts/handoff/view_figures.py build/handoff_frame_number --run "R11, release 1.1"`` wrote ``doc/handoff_figures_r11.rst``, whose figures equal R10's.
+
+Release 1.1 views (R12)
+=======================
+
+``make handoff-frame-number`` ran on R12's 1.1 database, which ``make signoff`` built from an empty build folder, from 18:37 to 18:57 on 2026-12-26, at low priority beside 1.1's own checks; 11 minutes of it were the base's final report, which ORFS made again by date::
+
+    check_lef: passed, 1894 signal pins, 150 supply straps on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    compare_arcs: passed, largest difference 0.002 ns at slow (tolerance 0.01 ns)
+    compare_arcs: passed, largest difference 0.001 ns at fast (tolerance 0.01 ns)
+
+``python3 scripts/handoff/view_figures.py build/handoff_frame_number --run "R11, release 1.1"`` on R12's views wrote a file equal to ``doc/handoff_figures_r11.rst``, so the integration notes' figures hold for R12's views. The views' files were not compared byte for byte with R11's, which were lost with the machine.
