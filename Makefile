@@ -101,15 +101,15 @@ FRAME_NUMBER_CHECK_FILES = CHECK_DB=$(FRAME_NUMBER_RESULTS)/6_final.odb CHECK_SD
 	TRUNK_SPACING_REPORT=build/checks/trunk_spacing_frame_number.txt
 
 # Release 1.0's sign-off and own checks start once its database is built, and run beside release 1.1's ECO,
-# which takes about 90 minutes; release 1.1's sign-off and checks follow its ECO. Every part runs to the
-# end, and the target fails if any did. Release 1.1's checks start only after release 1.0's have ended,
-# because the two sets share the checks' scratch files. The 1.0 sign-off (about 70 minutes) usually ends
-# before the ECO; if it does not, the two sign-off runs overlap, each peaking near 13 GB. The checks' make
-# is named through a variable, so that make -n prints the recipe instead of running it, and the sign-off
-# command runs without this make's flags, so that its faults' make commands get none of them. SIGNOFF_FLAGS
-# passes flags to both sign-off runs, such as --release for a release. The command refuses --record beside
-# --release, since a release compares its figures with the record: the record is written in a run of its
-# own.
+# which takes about 90 minutes from an empty folder. Release 1.1's checks start when both its ECO and 1.0's
+# checks have ended, because the two sets share the checks' scratch files; release 1.1's sign-off starts
+# when 1.0's has ended, because two sign-off runs side by side, with the checks and the base's final report,
+# ran out of memory in R13 (the kernel stopped 1.0's). Every part runs to the end, and the target fails if
+# any did. The checks' make is named through a variable, so that make -n prints the recipe instead of
+# running it, and the sign-off command runs without this make's flags, so that its faults' make commands get
+# none of them. SIGNOFF_FLAGS passes flags to both sign-off runs, such as --release for a release. The
+# command refuses --record beside --release, since a release compares its figures with the record: the
+# record is written in a run of its own.
 SIGNOFF_FLAGS ?=
 CHECKS_MAKE = $(MAKE) -k checks $(SIGNOFF_CLOCK_DATABASES) $(SIGNOFF_SCAN_DATABASES)
 FRAME_NUMBER_CHECKS_MAKE = $(MAKE) -k checks $(FRAME_NUMBER_CHECK_FILES)
@@ -123,14 +123,15 @@ signoff: flow-eco
 	if $(FRAME_NUMBER_BUILD_MAKE); then \
 		wait $$checks || status=1; \
 		$(FRAME_NUMBER_CHECKS_MAKE) > build/checks/checks_frame_number.log 2>&1 & checks=$$!; \
+		wait $$full || status=1; \
 		$(SIGNOFF_RUN) $(SIGNOFF_FRAME_NUMBER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 			--out build/signoff/frame_number || status=1; \
 	else \
 		status=1; \
 		echo "release 1.1's ECO failed: its sign-off and checks were not run" > build/checks/checks_frame_number.log; \
+		wait $$full || status=1; \
 	fi; \
 	wait $$checks || status=1; \
-	wait $$full || status=1; \
 	cat build/checks/checks.log build/checks/checks_frame_number.log; \
 	exit $$status
 
