@@ -345,6 +345,37 @@ The recipe's own checks passed on both final databases (``build/checks/checks.lo
 
 ``make handoff-frame-number`` ran in the same checkout after the ECO, at low priority, from 18:37 to 18:57 (11 minutes of it the base's final report, made again by date): the LEF check passed (1,894 signal pins, 150 straps) and the model check found 0.002 ns (slow) and 0.001 ns (fast) at most. ``scripts/handoff/view_figures.py`` on R12's views wrote a file equal to ``doc/handoff_figures_r11.rst`` when given the same run label, so the integration notes' figures hold for R12's views.
 
+R13: make signoff with R12's stages kept
+========================================
+
+R13 ran ``make signoff SIGNOFF_FLAGS=--release`` at commit 7fd4e7c in a new clone from 19:22 on 2026-12-26, with its build folder linked to R12's.
+Every stage of both releases was kept by its digest (1.0's six flow stages and its ECO; 1.1's sources, synthesis, edit, both passes and final step).
+The base's final report was made again by date twice, 11 minutes each: in ``flow-eco`` before 1.0's sign-off started (19:34), and in the 1.1 chain beside it (to 19:47).
+
+- ``signoff run signoff/aer_top.toml -j 8 --release --out build/signoff/full`` (1.0) started at 19:34 and passed lock, design, size, structure, equiv, antenna and bench.
+  At 19:53 the kernel ran out of memory and stopped its ``python3`` process (11 GB resident), while 1.1's sign-off, both sets of own checks, a Verilator build and the base's final report ran beside it::
+
+      Out of memory: Killed process 1310 (python3) total-vm:17063076kB, anon-rss:11084060kB ...
+
+  The run ended there without a verdict.
+- ``signoff run signoff/aer_top_frame_number.toml -j 8 --release --out build/signoff/frame_number`` (1.1) ran from 19:47 to 21:02::
+
+      PASS  frozen       6 of 6 items passed, 596 s
+      PASS  slack        39 of 39 items passed, 2132 s
+      PASS  routing      6 of 6 items passed, 3950 s
+      PASS  goals        10 of 10 items passed, 0 s
+      PASS  faults       6 of 6 items passed, 567 s
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS aer_top_frame_number: 32 passed; not applicable: rebuilt, levels
+
+  Its figures equal 1.1's record: setup 0.018841 ns, hold 0.10461 ns, 190.48 mW, wire length 7.6314e6 um, 261,940 synthesized cells.
+  It read the databases that R12's ``make signoff`` built from an empty folder (1.1's ``6_final.odb`` SHA-256 2696ca2f...).
+- The own checks passed on both final databases with R12's figures: clock insertion 1.944 / 0.369 ns (1.0) and 1.945 / 0.37 ns (1.1, latest ``u_formatter.frame_number[12]``), macros 0.675 to 0.779 ns ahead, 905 trunk nets, 0 places under the trunk spacing, 72 of 72 bits through every chain (1.1's chain 2: 1,944 flops, 22 added), four-state reset, floorplan and scan targets.
+- ``make`` exited with 2: the recipe failed for 1.0's stopped sign-off.
+
+The recipe started 1.1's sign-off when 1.1's ECO had been kept, 13 minutes after 1.0's, so the two full sign-off runs overlapped from the start; in R12 1.0's ran beside the ECO instead, and in R9 the kernel had stopped a sign-off run in the same way.
+Commit 2ff0435 makes the recipe wait for 1.0's sign-off to end before it starts 1.1's, so that only one sign-off run is on the machine at a time; from an empty folder 1.0's run (about 70 minutes) still ends inside 1.1's ECO (about 90 minutes), and with kept stages the recipe takes about 2 hours 30 minutes instead of about 1 hour 40 minutes.
+
 Not run or open
 ===============
 
