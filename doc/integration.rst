@@ -302,6 +302,7 @@ The interface note gives the full description.
 The hand-off views of 1.1 were built by ``make handoff-frame-number`` from the ECO's database of run R11, the ``make signoff`` of release 1.1 from a clean checkout (``runs/frame_number.rst``), and ``make handoff`` still writes those of 1.0.
 They equal the views of run R10 but for the dates in the GDS and the SPEF.
 The LEF check passed and the model check found a largest difference of 0.001 ns.
+The same target built them again from the database of run R12, on which release 1.1 is declared; the LEF check passed, the model check found 0.002 ns (slow) and 0.001 ns (fast) at most, and the figures below are unchanged.
 The outline, pins, pin order and supply straps are those of 1.0.
 The latest ``clk`` sink in the timing model is 1 ps later than in 1.0 at the slow corner and 36 ps later at the fast corner. The project's clock check names a new flop of the frame number as the latest sink at the slow corner (``u_formatter.frame_number[12]``, 1.945 ns against 1.944 ns in 1.0).
 Scan chain 2 holds the 22 new flops at its end, 1,944 flops in all, and the other chains are those of 1.0.

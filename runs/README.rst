@@ -487,5 +487,14 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - own checks passed on both databases
      - 128,846 (1.0), 128,883 (1.1)
+   * - R14
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 2ff0435 in a new clone on R12's build folder, the two sign-off runs in sequence
+     - SIGNOFF PASS for 1.0 (31 checks) and 1.1 (32 checks) under ``--release``; own checks passed on both; exit 0; release 1.1 declared
+     - +0.018 (1.0), +0.019 (1.1) sign-off
+     - 0
+     - +0.105 sign-off (both, fast)
+     - -
+     - 0 DRC markers, routing and LVS clean on both
+     - 128,846 (1.0), 128,883 (1.1)
 
 Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14).

@@ -198,7 +198,7 @@ Own checks and views of R10
 ``make handoff-frame-number`` wrote 1.1's views; its LEF check passed (1,894 signal pins, 150 straps) and its model check found 0.001 ns at most (the same figures as R11's views, ``doc/handoff_figures_r11.rst``).
 
 Antennas with the stricter deck
-==============================
+===============================
 
 Sign-off's antenna check passed on R9 and R10.
 We also ran the kit's antenna deck in the stricter form that the flow notes of ``signoff`` give for ihp-sg13g2 (the area of a gate's own diffusion no longer excuses a net that only a higher metal joins), with KLayout on one thread on each final GDS, outside the repository.
@@ -376,10 +376,49 @@ The base's final report was made again by date twice, 11 minutes each: in ``flow
 The recipe started 1.1's sign-off when 1.1's ECO had been kept, 13 minutes after 1.0's, so the two full sign-off runs overlapped from the start; in R12 1.0's ran beside the ECO instead, and in R9 the kernel had stopped a sign-off run in the same way.
 Commit 2ff0435 makes the recipe wait for 1.0's sign-off to end before it starts 1.1's, so that only one sign-off run is on the machine at a time; from an empty folder 1.0's run (about 70 minutes) still ends inside 1.1's ECO (about 90 minutes), and with kept stages the recipe takes about 2 hours 30 minutes instead of about 1 hour 40 minutes.
 
+R14: make signoff with the sign-off runs in sequence
+===================================================
+
+R14 ran ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ff0435 in a new clone from 21:03 on 2026-12-26, with its build folder linked to R12's.
+Every stage was kept by its digest, and the base's final report was made again by date twice as in R13 (to 21:17, and in the 1.1 chain beside 1.0's sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - 1.0's own checks
+     - ended at 21:26
+     - passed, R12's figures
+   * - 1.0's sign-off, ``--release``
+     - 21:17 to 22:27
+     - SIGNOFF PASS, 31 checks; setup 0.018451 ns, hold 0.104632 ns, 190.29 mW
+   * - 1.1's own checks
+     - ended at 21:41
+     - passed, R12's figures
+   * - 1.1's sign-off, ``--release``
+     - 22:27 to 23:35
+     - SIGNOFF PASS, 32 checks; setup 0.018841 ns, hold 0.10461 ns, 190.48 mW
+   * - ``make``
+     - 23:35
+     - exit 0
+
+The 1.1 run read the same input files as R13's (equal SHA-256 sums in both reports) and gave the same figures but the bench's simulation time.
+1.1's figures against its targets are in the README and in ``release.rst`` (Release 1.1).
+
+Memory
+------
+
+A ``--record`` run of 1.1 was started beside R14 twice, in R13's clone and with the highest OOM score, so that the kernel would stop it rather than the recipe's runs.
+The kernel stopped it both times (21:23, 15 GB resident, while 1.0's sign-off, both sets of own checks and the base's final report ran; 22:08, 16 GB, beside 1.0's sign-off in its DRC and LVS), and the recipe's runs went on.
+The machine's used memory reached 46.9 of 47 GB at 21:22 (sampled every 30 seconds).
+A full sign-off run of this design therefore needs the machine to itself but for light work, and two cannot run side by side.
+
 Not run or open
 ===============
 
-- ``make signoff`` from a clean checkout has built both releases from an empty folder (R12) and its own checks passed on both, but it has not yet given its own verdicts: R12's sign-off runs were refused for their flags, and R11's second one was lost with the machine. The full release run of 1.1's configuration on a database that ``make signoff`` built has not run (R12 ran three of its checks). Release 1.1 is not declared, although R10's database passed the release bars.
-- The record of 1.1 comes from a run of the eight checks that give the recorded figures, not from a full run: ``signoff`` refuses ``--record`` beside ``--release``, so the record of a release is a run of its own.
-- Every make call that passes through ``flow-eco`` after the ECO stage has run makes the base's final report again, because ORFS judges that stage by date (11 minutes each in R12's 1.1 chain and in its ``make handoff-frame-number``).
+- No single ``make signoff`` ran from an empty folder to both verdicts: R12 built both databases from an empty folder and its sign-off runs were refused for their flags, and R14 signed the same databases off with every stage kept by its digest. From an empty folder the recipe's critical path is about 6.5 hours (1.0 to GDS 3.4 hours, the base's final report 11 minutes, 1.1's ECO 97 minutes, 1.1's sign-off about 75 minutes).
+- The record of 1.1 comes from a run of the eight checks that give the recorded figures, on R10's database; R13's and R14's full runs repeat every one of them. ``signoff`` refuses ``--record`` beside ``--release``, so the record of a release is a run of its own, and two full runs do not fit in memory side by side.
+- Every make call that passes through ``flow-eco`` after the ECO stage has run makes the base's final report again, because ORFS judges that stage by date (11 minutes each, twice in R13 and in R14).
 - The fault of the repair pass that F1 showed is mended only on branch ``fn-eco-wires`` (a step that routes nets left without wires), which also changes the edit's choice of buffered nets and has not run in the chain. R10's database has no net without wires.

@@ -1,4 +1,107 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of ``aer_top`` numbers the frames on the link (the interface note, Frame numbers).
+Its database is the ``frame_number`` database that run R12 built: ``make signoff`` at commit f994d61 in a new clone with an empty build folder, which built release 1.0 from synthesis to GDS and then release 1.1's ECO on 1.0's final database, 13:20 to 1.1's GDS at 18:35 on 2026-12-26 (``frame_number.rst``, R12).
+
+It is declared on run R14: ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ff0435 in a new clone whose build folder is R12's, from 21:03 on 2026-12-26 (``frame_number.rst``, R14).
+Every stage of both releases was kept by its digest, so R14 signed off R12's databases, and the recipe ran the sign-off of each configuration under the release bars, one after the other, with the own checks on both final databases beside them:
+
+- ``signoff run signoff/aer_top.toml -j 8 --release --out build/signoff/full``, 21:17 to 22:27::
+
+      PASS  routing      6 of 6 items passed, 3763 s
+      PASS  faults       5 of 5 items passed, 432 s
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS aer_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+- ``signoff run signoff/aer_top_frame_number.toml -j 8 --release --out build/signoff/frame_number``, 22:27 to 23:35::
+
+      PASS  frozen       6 of 6 items passed, 441 s
+      PASS  slack        39 of 39 items passed, 2128 s
+      PASS  routing      6 of 6 items passed, 3546 s
+      PASS  goals        10 of 10 items passed, 0 s
+      PASS  faults       6 of 6 items passed, 553 s
+      PASS  record       19 of 19 items passed, 0 s
+      SIGNOFF PASS aer_top_frame_number: 32 passed; not applicable: rebuilt, levels
+
+- The own checks passed on both final databases (floorplan and scan targets, four-state reset, scan flush, clock insertion and skew, trunk layers and width, trunk spacing), and ``make`` exited with 0 at 23:35.
+
+The 1.1 run is release 1.1's release run: ``signoff run signoff/aer_top_frame_number.toml --release`` on the ECO configuration, comparing its figures with ``runs/signoff.csv``, whose 1.1 row was written on R10's database (equal to R12's to the last digit).
+Run R13 (the same recipe at commit 7fd4e7c on the same databases) had given the same 1.1 verdict and figures, while its 1.0 sign-off was stopped by the kernel for lack of memory.
+
+.. list-table:: Release 1.1 against the targets (R14, 1.1's sign-off unless named)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - sustained events, link events, readout, latency
+     - 2.0, 2.0 per cycle, 1,024 cycles, 12 cycles
+     - 2.0, 2.0, 1,024, 11
+   * - frame number on the link, wrap (``make frame-number-wrap``)
+     - every frame, 65,535 to 0
+     - bench checks pass; 65,537 frames in each mode
+   * - mutants, all modules / control logic
+     - 26 of 30 / 14 of 20
+     - 26 of 30 / 18 of 20
+   * - line / branch coverage
+     - 90%
+     - 99.74% / 99.15%
+   * - setup, slow corner, aged derates, func / shift
+     - 0 ns
+     - +0.019 / +17.103 ns
+   * - hold, fast / slow (aged)
+     - 0 ns
+     - +0.105 / +0.236 ns
+   * - transition, fanout, capacitance
+     - 0.8 ns, 8, Liberty
+     - 0 pins over
+   * - clock slew, typical corner
+     - 150 ps
+     - 114.7 ps (latency 1.699 ns, skew 0.352 ns, port skew 0.128 ns)
+   * - clock insertion / skew (own check)
+     - 2.7 / 0.6 ns
+     - 1.945 / 0.37 ns (latest sink ``u_formatter.frame_number[12]``)
+   * - trunk layers, width and spacing (own checks)
+     - Metal4/Metal5, twice minimum
+     - 905 nets, 5 um off (``reg_clk``); 0 places under 0.42 um
+   * - scan flush, four-state reset, floorplan and scan targets (own checks)
+     - pass
+     - pass (chain 2 1,944 flops, 72 of 72 bits on every chain)
+   * - DRC (main rules), routing, LVS, antennas
+     - clean
+     - 0 markers; 0 opens, shorts, router violations; LVS clean; antennas clean
+   * - static IR drop, each rail
+     - 3%
+     - 0.109%
+   * - power, sustained workload
+     - -
+     - 190.5 mW (1.0: 190.3 mW)
+   * - ECO kept from 1.0 (``[frozen]``)
+     - ports, pins, pin order, outline, placement but the listed cells
+     - pass; 192 removed, 4 moved, 5 resized, 406 added, 1,479 nets re-routed
+   * - ECO run time, 1.0's database to GDS
+     - 2 hours
+     - 109 minutes in R12, 11 of them the base's final report made again by date
+
+The hand-off views of 1.1 were built by ``make handoff-frame-number`` on R12's 1.1 database, the same file that R14 signed off: the LEF check passed (1,894 signal pins, 150 straps) and the model check found 0.002 ns (slow) and 0.001 ns (fast) at most, and the integration notes' figures (``doc/handoff_figures_r11.rst``) equal those that R12's views give (``handoff.rst``, Release 1.1 views (R12)).
+
+Not run or not met in 1.1
+-------------------------
+
+- No single ``make signoff`` ran from an empty folder to both verdicts. R12 built both databases from an empty folder, and its sign-off runs were refused for their flags; R14 signed off the same databases with every stage kept. From an empty folder the recipe's critical path is now about 6.5 hours (1.0 to GDS 3.4 hours, the base's final report 11 minutes, 1.1's ECO 97 minutes, then 1.1's sign-off, about 75 minutes), longer than a session's landing window.
+- The kit's extra DRC rules are not run (``[decks] extra_rules = false``), as ``--release`` leaves them out for a design over 10,000 cells.
+- The kit's antenna deck in the stricter form of the flow notes was run on R9's and R10's GDS, not on R12's, whose databases equal R10's (``frame_number.rst``, Antennas with the stricter deck). It gives 16 Ant.b markers on the input nets ``col_code[302]`` and ``col_code[34]`` (ratios 203.5 and 200.8 against 200, under the 220 that the notes allow).
+- The repair pass's fault that F1 showed (a pass that keeps none of its changes can leave nets without wires) is mended only on branch ``fn-eco-wires``, which has not run in the chain. R12's database has no net without wires.
+- The 22 new flops hang on existing ``clk`` leaves 28 to 192 um from the leaf buffer, and one of them is the latest ``clk`` sink (1.945 ns, 1.0: 1.944 ns).
+- Counter bits 9 to 15 of the frame number rise only in the wrap simulation of the formatter alone, not in the top bench. Mutant survivor 15 (the buffer entries' reset) is argued in ``tb/README.rst``, not killed.
+- ``eco/frame_number/eco_edit.tcl`` repeats runs of lines of ``flow/eco.tcl`` and ``flow/eco_finish.tcl`` (the ``duplicates`` tool), because those scripts build 1.0's database and stay frozen.
+- Each make call through ``flow-eco`` after the ECO stage makes the base's final report again by date (11 minutes, twice in each of R13 and R14); nothing after it is rebuilt.
+
 Release 1.0
 ===========
 

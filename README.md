@@ -13,7 +13,7 @@ The routed design of run R9, `make signoff` from a clean checkout of dcf7157 (`r
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), as `signoff --release` leaves them out for a design over 10,000 cells; on this die two of their parts ran more than 3.5 hours without a verdict in runs R1 and R3.
 
-**Release 1.1 numbers the frames on the link.** It is a functional ECO on release 1.0's routed database: the frozen RTL, bench and flow scripts are unchanged, so that `make` still rebuilds 1.0 byte for byte, and `eco/frame_number/` holds the RTL, bench and model patches and the ECO script (`runs/frame_number.rst`). Its database is run R10, on which `signoff run signoff/aer_top_frame_number.toml --release` gave SIGNOFF PASS (32 checks). Run R12, `make signoff` from a clean checkout in an empty build folder, built both releases, and the own checks passed on both (see Release 1.1 below); its two sign-off runs were refused by the command for the flags they were given (`--record` beside `--release`), so the recipe has given no verdict yet, and release 1.1 is not yet declared.
+**Release 1.1 numbers the frames on the link.** It is a functional ECO on release 1.0's routed database: the frozen RTL, bench and flow scripts are unchanged, so that `make` still rebuilds 1.0 byte for byte, and `eco/frame_number/` holds the RTL, bench and model patches and the ECO script (`runs/frame_number.rst`). Release 1.1 is declared on run R14: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 2ff0435, on the databases that run R12's `make signoff` built from an empty build folder, gave SIGNOFF PASS for 1.0 (31 checks) and for 1.1 (32 checks) with every own check passing on both (see Release 1.1 below and `runs/release.rst`).
 
 ## RTL freeze
 
@@ -71,7 +71,7 @@ Release 1.0 is declared on run R9: commit dcf7157, `make signoff` from a clean c
 
 Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame numbers and Changes from release 1.0). `make flow-frame-number` synthesizes the patched copy with 1.0's settings, copies the 29 changed registers' cones and 22 new flops into 1.0's final database, removes the dead gates, joins the new flops to `clk` leaves and to scan chain 2, and runs 1.0's two repair passes and the final report (`runs/frame_number.rst`). Run R10 took 87 minutes from 1.0's database to GDS at commit c3ab4ad.
 
-| target | limit | measured (R10) | source |
+| target | limit | measured (R14) | source |
 |---|---|---|---|
 | sustained events, link events, readout, latency | 2.0, 2.0, 1,024 cycles, 12 cycles | 2.0, 2.0, 1,024, 11 | sign-off bench |
 | frame number on the link, wrap | every frame; 65,535 to 0 | bench checks pass; 65,537 frames each mode | sign-off bench; `make frame-number-wrap` |
@@ -89,22 +89,24 @@ Release 1.1 adds a 16-bit frame number to the link (the interface note, Frame nu
 | static IR drop, each rail | 3% | 0.109% | sign-off |
 | power, sustained workload | - | 190.5 mW (1.0: 190.3 mW) | sign-off |
 | kept from 1.0: ports, pins, pin order, outline, placement | unchanged but for the listed cells | pass; 192 removed, 4 moved, 5 resized, 406 added, 1,479 nets re-routed | sign-off `frozen` |
-| ECO run time, 1.0's database to GDS | 2 hours | 87 minutes | R10 |
+| ECO run time, 1.0's database to GDS | 2 hours | 109 minutes | R12 |
 
-"sign-off" is `signoff run signoff/aer_top_frame_number.toml` on R10's database (`build/signoff/frame_number`, and the `--release` run in `build/signoff/fn_release`, which gave the same figures); `make handoff-frame-number` built 1.1's views (LEF and model checks passed, `doc/integration.rst`).
+"sign-off" is the recipe's `signoff run signoff/aer_top_frame_number.toml --release` in R14, on R12's database (`build/signoff/frame_number`); R10's and R13's runs gave the same figures. The ECO run time is R12's, 1.0's GDS to 1.1's, the base's final report made again by date (11 minutes) included. `make handoff-frame-number` built 1.1's views on R12's database (LEF and model checks passed, `doc/integration.rst`).
 
-Status of 1.1 on R10:
+Status of 1.1:
 - R10's first full sign-off passed 30 checks and failed two: the six faults, which damaged new files that the clean run of each command could not find, and the record, which had no row of the configuration. The faults now damage in place the files that the clean run reads, and `--only faults` passed 6 of 6; a `--record` run of the checks that give the recorded figures passed 8 of 8 and wrote the row (`runs/frame_number.rst`).
 - `signoff run signoff/aer_top_frame_number.toml --release -j 8` on R10's database, at commit 81a0229 with 1.1's record, gave SIGNOFF PASS with 32 checks (08:48 to 09:51 on 2026-12-26; faults 6 of 6, record 19 of 19, frozen, equiv and every timing and layout check passed).
 - Run R12 (`runs/frame_number.rst`): `make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout of f994d61 in an empty build folder built 1.0 (GDS at 16:46 on 2026-12-26, R9's slack after each ECO pass) and then 1.1 (GDS at 18:35, R10's slack after each pass), 5 hours 15 minutes from the empty folder, and ran the own checks on both databases: every one passed (clock insertion 1.944 / 0.369 ns on 1.0 and 1.945 / 0.37 ns on 1.1, 905 trunk nets, 0 places under the trunk spacing, 72 of 72 bits through every chain, four-state reset, floorplan and scan targets). The command refused both sign-off runs at once (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`), so the recipe gave no verdict and exits 1. The Makefile now says that `SIGNOFF_FLAGS` serves `--release` only.
 - On R12's 1.0 database, `signoff run signoff/aer_top.toml --release -j 8` in the same checkout gave SIGNOFF PASS with 31 checks and R9's figures (16:51 to 18:04). On R12's 1.1 database, `signoff run signoff/aer_top_frame_number.toml --only frozen,slack,equiv` passed its three checks with setup +0.018841 ns and hold +0.10461 ns, 1.1's recorded figures; the full release run of 1.1 (about 65 minutes) was not run, because it would not have ended inside the session's landing window.
-- Not run yet: the recipe's own verdicts for both configurations, `--release` on 1.1's configuration on a database that `make signoff` built, and 1.1's record from a full `--record` run. Release 1.1 is therefore not declared, and 1.0 stays the released database. With R12's build folder kept, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout keeps every stage by its digest and gives both verdicts in about 90 minutes; from an empty folder its critical path is about 6.3 hours (1.0 3.4 hours, the base's final report made again by date 11 minutes, 1.1's ECO 1.6 hours, 1.1's sign-off about 1.1 hours).
+- Run R13 (`make signoff SIGNOFF_FLAGS=--release` at 7fd4e7c on R12's build folder, every stage kept): 1.1's sign-off gave SIGNOFF PASS with 32 checks and the recorded figures, and the own checks passed on both databases, but the kernel stopped 1.0's sign-off for lack of memory 19 minutes in, while both sign-off runs, the checks and the base's final report ran side by side. The recipe now starts 1.1's sign-off after 1.0's has ended (2ff0435).
+- Run R14 (the same at 2ff0435, in a new clone on R12's build folder): 1.0's sign-off (21:17 to 22:27) gave SIGNOFF PASS with 31 checks and R9's figures, 1.1's (22:27 to 23:35) SIGNOFF PASS with 32 checks and the recorded figures (setup +0.018841 ns, hold +0.10461 ns, 190.48 mW), the own checks passed on both databases, and `make` exited with 0. Release 1.1 is declared on this run (`runs/release.rst`).
 
 Open in 1.1:
+- No single `make signoff` ran from an empty folder to both verdicts: R12 built both databases from an empty folder, and R14 signed them off with every stage kept by its digest. From an empty folder the recipe's critical path, about 6.5 hours, is longer than a session's landing window.
 - A repair pass of `flow/eco.tcl` that keeps none of its changes routes nothing, and the changes that `repair_timing` undid can leave nets without wires; F1's second pass left five, which `eco_finish.tcl` does not look for. R10's passes both kept changes and its database has no net without wires (checked, and the routing check passed). A step that routes such nets after each pass is on branch `fn-eco-wires`, with a change to the edit step's choice of buffered nets; it has not run in `make flow-frame-number`.
 - The 22 new flops hang on existing `clk` leaves with room, 28 to 192 um from the leaf buffer, because no nearer leaf had room and a new leaf buffer would change a trunk net; one of them is the latest `clk` sink at the slow corner (1.945 ns, 1.0: 1.944 ns).
 - Mutant survivor 15 (the buffer entries' reset) gave port traces identical to the unmutated design's in all 24 bench runs of the list, traced against the check's mutant netlist of R10's release run (`tb/README.rst`, from the bench patch); the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
-- The record of 1.1 was written by a run of eight checks (`--only`), not by a full run.
+- The record of 1.1 was written by a run of eight checks (`--only`) on R10's database, whose figures R13's and R14's full runs repeat to the last digit; a full `--record` run of 1.1 was stopped twice by the kernel for lack of memory beside R14's sign-off runs, and a third, alone, was started after R14.
 - Every make call that passes through `flow-eco` after the ECO stage has run makes the base's final report again, because ORFS judges that stage by date (11 minutes; R12's 1.1 chain and `make handoff-frame-number` both did). Its outputs are no input of any digest, so nothing after it is rebuilt.
 - `eco/frame_number/eco_edit.tcl` repeats runs of lines of `flow/eco.tcl` (eight runs) and `flow/eco_finish.tcl` (25 lines), by the `duplicates` tool; those scripts build 1.0's database and stay frozen.
 
@@ -148,7 +150,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make checks-frame-number` | the project's own checks on release 1.1's final database and patched netlist |
 | `make frame-number-except` | the 1.0 cells that the ECO removed, resized or moved (`build/flow/reports/.../frame_number/changes.txt`), and the generated except list `signoff/aer_top_frame_number_except.toml` written from them |
 | `make handoff-frame-number` | the hand-off views of release 1.1 in `build/handoff_frame_number` from the `frame_number` variant, with the same LEF and model checks |
-| `make signoff` | the flow from a clean checkout through the ECO stage to GDS; then 1.0's full `signoff` run and own checks beside release 1.1's ECO, and 1.1's full `signoff` run and own checks after it (hours); `SIGNOFF_FLAGS=--release` applies the release bars to both sign-off runs |
+| `make signoff` | the flow from a clean checkout through the ECO stage to GDS; then 1.0's full `signoff` run and own checks beside release 1.1's ECO, 1.1's own checks after its ECO, and 1.1's full `signoff` run after 1.0's (hours; about 2 hours 30 minutes with every stage kept, about 6.5 hours from an empty folder); `SIGNOFF_FLAGS=--release` applies the release bars to both sign-off runs |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
