@@ -377,7 +377,7 @@ The recipe started 1.1's sign-off when 1.1's ECO had been kept, 13 minutes after
 Commit 2ff0435 makes the recipe wait for 1.0's sign-off to end before it starts 1.1's, so that only one sign-off run is on the machine at a time; from an empty folder 1.0's run (about 70 minutes) still ends inside 1.1's ECO (about 90 minutes), and with kept stages the recipe takes about 2 hours 30 minutes instead of about 1 hour 40 minutes.
 
 R14: make signoff with the sign-off runs in sequence
-===================================================
+====================================================
 
 R14 ran ``make signoff SIGNOFF_FLAGS=--release`` at commit 2ff0435 in a new clone from 21:03 on 2026-12-26, with its build folder linked to R12's.
 Every stage was kept by its digest, and the base's final report was made again by date twice as in R13 (to 21:17, and in the 1.1 chain beside 1.0's sign-off).
