@@ -19,8 +19,9 @@ STAGES = [
     ("cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("route", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb",
                "5_route.sdc"]),
-    ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "6_1_merged.gds", "6_final.odb", "6_final.sdc", "6_final.gds",
-                "6_final.v", "6_final.spef"]),
+    # ORFS's final report is judged by its log, and the DEF and merged GDS follow that log
+    ("finish", ["6_1_fill.odb", "6_1_fill.sdc", "log:6_report.log", "6_final.odb", "6_final.sdc", "6_final.def",
+                "6_final.v", "6_final.spef", "6_1_merged.gds", "6_final.gds"]),
 ]
 
 
@@ -47,6 +48,7 @@ def main():
             if not pathlib.Path(path).is_file():
                 sys.exit(f"stage_stamps: input {path} of stage {stage} is missing")
     results.mkdir(parents=True, exist_ok=True)
+    logs = results.parents[3] / "logs" / results.parents[1].name / results.parents[0].name / results.name
     changed = False
     # Kept results get increasing dates in stage order, so each stage stays newer than the one before
     stamp_time = time.time()
@@ -57,7 +59,7 @@ def main():
         kept = not changed and stamp.is_file() and stamp.read_text().strip() == current
         if kept:
             for name in outputs:
-                target = results / name
+                target = logs / name[4:] if name.startswith("log:") else results / name
                 if target.exists():
                     stamp_time += 1
                     os.utime(target, (stamp_time, stamp_time))
@@ -65,7 +67,8 @@ def main():
         else:
             changed = True
             for name in outputs:
-                (results / name).unlink(missing_ok=True)
+                target = logs / name[4:] if name.startswith("log:") else results / name
+                target.unlink(missing_ok=True)
             stamp.write_text(current + "\n")
             print(f"flow: {stage} inputs changed, stage removed")
 

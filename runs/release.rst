@@ -100,7 +100,7 @@ Not run or not met in 1.1
 - The 22 new flops hang on existing ``clk`` leaves 28 to 192 um from the leaf buffer, and one of them is the latest ``clk`` sink (1.945 ns, 1.0: 1.944 ns).
 - Counter bits 9 to 15 of the frame number rise only in the wrap simulation of the formatter alone, not in the top bench. Mutant survivor 15 (the buffer entries' reset) is argued in ``tb/README.rst``, not killed.
 - ``eco/frame_number/eco_edit.tcl`` repeats runs of lines of ``flow/eco.tcl`` and ``flow/eco_finish.tcl`` (the ``duplicates`` tool), because those scripts build 1.0's database and stay frozen.
-- Each make call through ``flow-eco`` after the ECO stage makes the base's final report again by date (11 minutes, twice in each of R13 and R14); nothing after it is rebuilt.
+- Each make call through ``flow-eco`` after the ECO stage made the base's final report again (11 minutes, twice in each of R13 and R14), because ORFS judges it by its log, which the stage stamps did not touch; nothing after it was rebuilt. The stamps now touch the log too (after R14, not yet run in ``make signoff``).
 
 Release 1.0
 ===========

@@ -107,7 +107,7 @@ Open in 1.1:
 - The 22 new flops hang on existing `clk` leaves with room, 28 to 192 um from the leaf buffer, because no nearer leaf had room and a new leaf buffer would change a trunk net; one of them is the latest `clk` sink at the slow corner (1.945 ns, 1.0: 1.944 ns).
 - Mutant survivor 15 (the buffer entries' reset) gave port traces identical to the unmutated design's in all 24 bench runs of the list, traced against the check's mutant netlist of R10's release run (`tb/README.rst`, from the bench patch); the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
 - The record of 1.1 was written by a run of eight checks (`--only`) on R10's database, whose figures R13's and R14's full runs repeat to the last digit; a full `--record` run of 1.1 was stopped twice by the kernel for lack of memory beside R14's sign-off runs, and a third, alone, was started after R14.
-- Every make call that passes through `flow-eco` after the ECO stage has run makes the base's final report again, because ORFS judges that stage by date (11 minutes; R12's 1.1 chain and `make handoff-frame-number` both did). Its outputs are no input of any digest, so nothing after it is rebuilt.
+- Up to R14, every make call that passed through `flow-eco` after the ECO stage made the base's final report again (11 minutes, twice in each `make signoff`), because ORFS judges that step by its log (`6_report.log`), which the stage stamps did not touch. `flow/stage_stamps.py` now touches the log after the fill database and the DEF after the log; `make flow-finish` on R12's build folder with the change kept the report and took 1 minute, of which 20 seconds were the merged GDS, which ORFS writes again on every call (its rule has a phony prerequisite). It has not yet run in `make signoff`.
 - `eco/frame_number/eco_edit.tcl` repeats runs of lines of `flow/eco.tcl` (eight runs) and `flow/eco_finish.tcl` (25 lines), by the `duplicates` tool; those scripts build 1.0's database and stay frozen.
 
 ## Layout of the repository
