@@ -32,6 +32,7 @@ Every stage of both releases was kept by its digest, so R14 signed off R12's dat
 
 The 1.1 run is release 1.1's release run: ``signoff run signoff/aer_top_frame_number.toml --release`` on the ECO configuration, comparing its figures with ``runs/signoff.csv``, whose 1.1 row was written on R10's database (equal to R12's to the last digit).
 Run R13 (the same recipe at commit 7fd4e7c on the same databases) had given the same 1.1 verdict and figures, while its 1.0 sign-off was stopped by the kernel for lack of memory.
+Commits after 2ff0435 change records, documents and ``flow/stage_stamps.py``, which is no stage input, so ``make signoff`` at a later commit keeps or rebuilds the same databases.
 
 .. list-table:: Release 1.1 against the targets (R14, 1.1's sign-off unless named)
    :header-rows: 1
