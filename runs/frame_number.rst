@@ -414,11 +414,12 @@ A ``--record`` run of 1.1 was started beside R14 twice, in R13's clone and with 
 The kernel stopped it both times (21:23, 15 GB resident, while 1.0's sign-off, both sets of own checks and the base's final report ran; 22:08, 16 GB, beside 1.0's sign-off in its DRC and LVS), and the recipe's runs went on.
 The machine's used memory reached 46.9 of 47 GB at 21:22 (sampled every 30 seconds).
 A full sign-off run of this design therefore needs the machine to itself but for light work, and two cannot run side by side.
+A third start, alone after R14 (23:36 to 00:44), gave ``SIGNOFF PASS aer_top_frame_number: 31 passed; not applicable: rebuilt, levels, record`` and wrote 17 figures to ``runs/signoff.csv``, which did not change: R10's row held the same values.
 
 Not run or open
 ===============
 
 - No single ``make signoff`` ran from an empty folder to both verdicts: R12 built both databases from an empty folder and its sign-off runs were refused for their flags, and R14 signed the same databases off with every stage kept by its digest. From an empty folder the recipe's critical path is about 6.5 hours (1.0 to GDS 3.4 hours, the base's final report 11 minutes, 1.1's ECO 97 minutes, 1.1's sign-off about 75 minutes).
-- The record of 1.1 comes from a run of the eight checks that give the recorded figures, on R10's database; R13's and R14's full runs repeat every one of them. ``signoff`` refuses ``--record`` beside ``--release``, so the record of a release is a run of its own, and two full runs do not fit in memory side by side.
+- ``signoff`` refuses ``--record`` beside ``--release``, so the record of a release is a run of its own, and two full runs do not fit in memory side by side; 1.1's full record run ran alone after R14.
 - Every make call that passed through ``flow-eco`` after the ECO stage had run made the base's final report again (11 minutes each, twice in R13 and in R14). ORFS judges that step by ``logs/.../6_report.log``, which ``flow/stage_stamps.py`` did not touch, so the touched fill database was newer than it. The script now touches the log after the fill database, and the DEF after the log. ``make flow-finish`` with the change on R12's build folder kept the report (1 minute, 20 seconds of it the merged GDS, which ORFS writes on every call because its rule has a phony prerequisite); the change has not yet run in ``make signoff``.
 - The fault of the repair pass that F1 showed is mended only on branch ``fn-eco-wires`` (a step that routes nets left without wires), which also changes the edit's choice of buffered nets and has not run in the chain. R10's database has no net without wires.

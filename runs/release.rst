@@ -89,6 +89,15 @@ Commits after 2ff0435 change records, documents and ``flow/stage_stamps.py``, wh
      - 2 hours
      - 109 minutes in R12, 11 of them the base's final report made again by date
 
+1.1's record was written by a full run of its own, since ``signoff`` refuses ``--record`` beside ``--release``: ``signoff run signoff/aer_top_frame_number.toml --record -j 8 --out build/signoff/fn_record`` on the same database, alone after R14, in R13's clone (commit 7fd4e7c), from 23:36 on 2026-12-26 to 00:44 on 2026-12-27::
+
+    PASS  faults       6 of 6 items passed, 499 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS aer_top_frame_number: 31 passed; not applicable: rebuilt, levels, record
+
+The 17 figures equal those that R10's run of eight checks had written, so ``runs/signoff.csv`` did not change.
+Release 1.0's row is R9's own record (below), which R14's 1.0 run repeats to the last digit.
+
 The hand-off views of 1.1 were built by ``make handoff-frame-number`` on R12's 1.1 database, the same file that R14 signed off: the LEF check passed (1,894 signal pins, 150 straps) and the model check found 0.002 ns (slow) and 0.001 ns (fast) at most, and the integration notes' figures (``doc/handoff_figures_r11.rst``) equal those that R12's views give (``handoff.rst``, Release 1.1 views (R12)).
 
 Not run or not met in 1.1

@@ -100,13 +100,13 @@ Status of 1.1:
 - On R12's 1.0 database, `signoff run signoff/aer_top.toml --release -j 8` in the same checkout gave SIGNOFF PASS with 31 checks and R9's figures (16:51 to 18:04). On R12's 1.1 database, `signoff run signoff/aer_top_frame_number.toml --only frozen,slack,equiv` passed its three checks with setup +0.018841 ns and hold +0.10461 ns, 1.1's recorded figures; the full release run of 1.1 (about 65 minutes) was not run, because it would not have ended inside the session's landing window.
 - Run R13 (`make signoff SIGNOFF_FLAGS=--release` at 7fd4e7c on R12's build folder, every stage kept): 1.1's sign-off gave SIGNOFF PASS with 32 checks and the recorded figures, and the own checks passed on both databases, but the kernel stopped 1.0's sign-off for lack of memory 19 minutes in, while both sign-off runs, the checks and the base's final report ran side by side. The recipe now starts 1.1's sign-off after 1.0's has ended (2ff0435).
 - Run R14 (the same at 2ff0435, in a new clone on R12's build folder): 1.0's sign-off (21:17 to 22:27) gave SIGNOFF PASS with 31 checks and R9's figures, 1.1's (22:27 to 23:35) SIGNOFF PASS with 32 checks and the recorded figures (setup +0.018841 ns, hold +0.10461 ns, 190.48 mW), the own checks passed on both databases, and `make` exited with 0. Release 1.1 is declared on this run (`runs/release.rst`).
+- 1.1's record: `signoff run signoff/aer_top_frame_number.toml --record -j 8` on the same database, alone after R14 in R13's clone (7fd4e7c), 23:36 to 00:44: SIGNOFF PASS with 31 checks (record not compared in a recording run). It wrote its 17 figures to `runs/signoff.csv`, and the file did not change, since R10's row held the same values. Two earlier starts beside R14's sign-off runs were stopped by the kernel for lack of memory (`runs/frame_number.rst`, R14).
 
 Open in 1.1:
 - No single `make signoff` ran from an empty folder to both verdicts: R12 built both databases from an empty folder, and R14 signed them off with every stage kept by its digest. From an empty folder the recipe's critical path, about 6.5 hours, is longer than a session's landing window.
 - A repair pass of `flow/eco.tcl` that keeps none of its changes routes nothing, and the changes that `repair_timing` undid can leave nets without wires; F1's second pass left five, which `eco_finish.tcl` does not look for. R10's passes both kept changes and its database has no net without wires (checked, and the routing check passed). A step that routes such nets after each pass is on branch `fn-eco-wires`, with a change to the edit step's choice of buffered nets; it has not run in `make flow-frame-number`.
 - The 22 new flops hang on existing `clk` leaves with room, 28 to 192 um from the leaf buffer, because no nearer leaf had room and a new leaf buffer would change a trunk net; one of them is the latest `clk` sink at the slow corner (1.945 ns, 1.0: 1.944 ns).
 - Mutant survivor 15 (the buffer entries' reset) gave port traces identical to the unmutated design's in all 24 bench runs of the list, traced against the check's mutant netlist of R10's release run (`tb/README.rst`, from the bench patch); the draw caught 26 of 30, the bar. Counter bits 9 to 15 rise only in the wrap simulation, not in the top bench.
-- The record of 1.1 was written by a run of eight checks (`--only`) on R10's database, whose figures R13's and R14's full runs repeat to the last digit; a full `--record` run of 1.1 was stopped twice by the kernel for lack of memory beside R14's sign-off runs, and a third, alone, was started after R14.
 - Up to R14, every make call that passed through `flow-eco` after the ECO stage made the base's final report again (11 minutes, twice in each `make signoff`), because ORFS judges that step by its log (`6_report.log`), which the stage stamps did not touch. `flow/stage_stamps.py` now touches the log after the fill database and the DEF after the log; `make flow-finish` on R12's build folder with the change kept the report and took 1 minute, of which 20 seconds were the merged GDS, which ORFS writes again on every call (its rule has a phony prerequisite). It has not yet run in `make signoff`.
 - `eco/frame_number/eco_edit.tcl` repeats runs of lines of `flow/eco.tcl` (eight runs) and `flow/eco_finish.tcl` (25 lines), by the `duplicates` tool; those scripts build 1.0's database and stay frozen.
 
