@@ -299,7 +299,7 @@ The frame number counts the frames that end, in either mode, from 0 after ``rst_
 Records 16 to 1023 and every event beat are as in 1.0.
 The interface note gives the full description.
 
-The hand-off views of 1.1 were built by ``make handoff-frame-number`` from the ECO's database of run R11, the ``make signoff`` of release 1.1 from a clean checkout (``runs/frame_number.rst``), and ``make handoff`` still writes those of 1.0.
+The hand-off views of 1.1 were built at commit 77b876d by ``make handoff-frame-number`` from the ECO's database of run R11, the ``make signoff`` of release 1.1 from a clean checkout (``runs/frame_number.rst``), and ``make handoff`` at that commit writes those of 1.0.
 They equal the views of run R10 but for the dates in the GDS and the SPEF.
 The LEF check passed and the model check found a largest difference of 0.001 ns.
 The same target built them again from the database of run R12, on which release 1.1 is declared; the LEF check passed, the model check found 0.002 ns (slow) and 0.001 ns (fast) at most, and the figures below are unchanged.

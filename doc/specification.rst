@@ -515,7 +515,7 @@ Registers
 ---------
 
 The patch changes the next-state function of 29 registers of 1.0 and adds 22.
-The ECO's netlist comparison (``eco/frame_number/netlist_diff.py``) finds this set in every run: it matches the registers of the two synthesized netlists by name and compares their next-state functions by random-pattern signatures.
+The ECO's netlist comparison (``eco/frame_number/netlist_diff.py`` at commit 77b876d) found this set in every run: it matches the registers of the two synthesized netlists by name and compares their next-state functions by random-pattern signatures.
 A register-matched equivalence of the two RTL versions with Yosys, run outside the repository on the first form of the patch, gave the same 29 registers.
 
 .. list-table::

@@ -46,7 +46,7 @@ module aer_registers
   localparam logic [7:0] ADDR_FRAME_MOMENT_LOW = 8'h11;
   localparam logic [7:0] ADDR_FRAME_MOMENT_HIGH = 8'h12;
 
-  localparam logic [31:0] ID_VALUE = 32'h41455201;
+  localparam logic [31:0] ID_VALUE = 32'h41455202;
   localparam int COUNTERS = 6;
 
   // WRITE DECODE

@@ -2,6 +2,9 @@
 Releases
 ========
 
+Releases 1.0 and 1.1 are rebuilt by ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 77b876d, the last commit with release 1.1's ECO on main.
+Later commits build release 2.0, which folds 1.1's patches into the RTL.
+
 Release 1.1
 ===========
 

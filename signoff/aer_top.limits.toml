@@ -81,3 +81,11 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 5772700
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
+[[goal]]
+figure = "power_mw"
+max = 170.0

@@ -55,6 +55,12 @@ reason = "write flag, address, write data and read data are held by the handshak
 # Each of the project's own checks fails once on a damaged copy of this block's own build. The checks read
 # the database named on make's command line as it is, so no stage is rebuilt in the copy.
 [[fault]]
+name = "frame_number_bit_stuck"
+build = "patch -p1 --batch --fuzz=0 -i tests/formatter_wrap/damage_counter.patch"
+command = "make formatter-wrap"
+says = "frame number mismatch"
+
+[[fault]]
 name = "clock_sink_cut"
 build = "env BREAK=sink BREAK_DB=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb BREAK_OUT=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb openroad -no_init -no_splash -exit scripts/clock/break_db.tcl"
 command = "make clock-check CLOCK_DB=build/flow/results/ihp-sg13g2/aer_top/base/4_cts.odb"

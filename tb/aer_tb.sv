@@ -8,6 +8,8 @@ module aer_tb;
   localparam int PIXELS = 1024;
   localparam int BINS = 16;
   localparam int COUNT_MAX = 65535;
+  localparam int NUMBER_W = 16;
+  localparam int MOMENT_W = 23;
   localparam int CLEAR_PASS_CYCLES = 512;
   localparam int SPAN = 20;  // admission span of the specification
   localparam real RESET_NS = 120.0;       // minimum length of either reset
@@ -29,7 +31,7 @@ module aer_tb;
   localparam logic [7:0] ADDR_FRAME_PHOTONS = 8'h10;
   localparam logic [7:0] ADDR_MOMENT_LOW = 8'h11;
   localparam logic [7:0] ADDR_MOMENT_HIGH = 8'h12;
-  localparam logic [31:0] ID_VALUE = 32'h41455201;
+  localparam logic [31:0] ID_VALUE = 32'h41455202;
 
   localparam int COUNT_EVENTS = 0;
   localparam int COUNT_FRAMES = 1;
@@ -243,6 +245,8 @@ module aer_tb;
   frame_record frames [$];
   int acq_frame = -1;
   int link_frame = 0;
+  int first_numbered_frame = 0;           // first frame after the last rst_n, numbered 0
+  logic [NUMBER_W-1:0] record_number;     // bits of the number from records 0 to 15
   int plan_periods = 0;
   int last_link_period = -1;
   bit histogram_busy = 1'b0;
@@ -318,6 +322,11 @@ module aer_tb;
     for (int column = 0; column < COLUMNS; column++)
       if (pending[column].size() != 0) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Frames are numbered in the order they close on the link, from 0 after each rst_n
+  function automatic logic [NUMBER_W-1:0] frame_number(int frame);
+    return NUMBER_W'(frame - first_numbered_frame);
   endfunction
 
   // HELPERS
@@ -612,7 +621,8 @@ module aer_tb;
         pixel_moment += bin * int'(count);
         histogram[pixel*BINS + bin] = 0;
       end
-      record_expect[pixel] = {pixel_moment[23:0], late[19:0], early[19:0]};
+      if (pixel_moment >= (1 << MOMENT_W)) fail($sformatf("bench: the moment %0d of pixel %0d needs more than 23 bits", pixel_moment, pixel));
+      record_expect[pixel] = {1'b0, pixel_moment[MOMENT_W-1:0], late[19:0], early[19:0]};
       photons += early + late;
       moment += pixel_moment;
     end
@@ -646,10 +656,17 @@ module aer_tb;
       first_record_cycle = cycle;
     end
     expected = record_expect[pixel];
-    if (data != expected)
+    if (data[62:0] != expected[62:0])
       fail($sformatf("record of pixel %0d: moment %0d late %0d early %0d, expected moment %0d late %0d early %0d (boundary %0d)",
-                     pixel, data[63:40], data[39:20], data[19:0], expected[63:40], expected[39:20], expected[19:0], record.boundary));
+                     pixel, data[62:40], data[39:20], data[19:0], expected[62:40], expected[39:20], expected[19:0], record.boundary));
     if (last != (pixel == PIXELS - 1)) fail($sformatf("link_last is %0b on the record of pixel %0d", last, pixel));
+
+    // Frame number, bit k in record k
+    if (pixel < NUMBER_W) record_number[pixel] = data[63];
+    else if (data[63]) fail($sformatf("the record of pixel %0d has link_data[63] set (0x%016h)", pixel, data));
+    if (pixel == NUMBER_W - 1 && record_number != frame_number(link_frame))
+      fail($sformatf("frame number mismatch: records 0 to 15 of histogram frame %0d carry %0d (0x%04h), expected %0d (0x%04h)",
+                     link_frame, record_number, record_number, frame_number(link_frame), frame_number(link_frame)));
     record.records++;
     if (pixel == PIXELS - 1) begin
       last_record_cycle = cycle;
@@ -734,6 +751,9 @@ module aer_tb;
     if (data[49] && !data[24]) fail($sformatf("event beat 0x%016h has event 1 without event 0", data));
     if (last) begin
       if (data[24]) fail($sformatf("the link_last beat 0x%016h carries an event", data));
+      if (data != 64'(frame_number(link_frame)))
+        fail($sformatf("frame number mismatch: end-of-frame beat 0x%016h of frame %0d, expected 0x%016h (number %0d)",
+                       data, link_frame, 64'(frame_number(link_frame)), frame_number(link_frame)));
       close_event_frame();
     end else begin
       if (!data[24]) fail($sformatf("beat 0x%016h holds no event and is not link_last", data));
@@ -909,6 +929,7 @@ module aer_tb;
       if (!frames[index].closed) frames[index].aborted = 1'b1;
     acq_frame = -1;
     link_frame = frames.size();
+    first_numbered_frame = frames.size();
     plan_periods = 0;
     gate_period = -1;
     last_link_period = -1;
@@ -1499,6 +1520,28 @@ module aer_tb;
     check_counters_exact();
     case_pass("R20");
     case_pass("S4");
+
+    // E1: numbers past 256 from one-period frames, then histogram frames back to back between event
+    // frames, with a counter clear and reg_rst_n alone before the last ones
+    traffic(1.0 / 1024.0, CODE_UNIFORM);
+    configure(MODE_EVENT, 1, 8);
+    enable_for(300);
+    stop_frames();
+    traffic(4.0 / 1024.0, CODE_DECAY);
+    configure(MODE_HISTOGRAM, 20, 8);
+    first_frame = frames.size();
+    enable_for(3 * 20);
+    stop_frames();
+    if (frames.size() - first_frame != 3) fail($sformatf("%0d histogram frames instead of 3", frames.size() - first_frame));
+    register_write(ADDR_COUNTER_CLEAR, 1);
+    pulse_reset(1'b0, 1'b1);
+    configure(MODE_EVENT, 10, 8);
+    enable_for(3 * 10);
+    stop_frames();
+    check_counters_exact();
+    $display("frame numbers: %0d frames since rst_n, histogram frames %0d to %0d",
+             frames.size() - first_numbered_frame, frame_number(first_frame), frame_number(first_frame + 2));
+    case_pass("E1");
   endtask
 
   task automatic test_latency();
