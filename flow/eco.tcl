@@ -206,6 +206,18 @@ while {[gets $blocks line] >= 0} {
 close $blocks
 puts "eco: [dict size $near_trunk] nets by trunk wires routed again, [llength $blockages] trunk wires blocked"
 
+# A change that the repair undid can leave a net with its old pins but without its wire (five nets after
+# the second pass of 1.1's run F1), so every connected signal net without a wire is routed as well
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+        incr unwired
+    }
+}
+puts "eco: $unwired nets without wires added to the route"
+
 # A repair that changed nothing leaves the routed wires as they are
 if {[dict size $touched] == 0} {
     puts "eco: the repair changed no net, so the routed wires are kept"
