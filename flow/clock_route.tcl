@@ -139,3 +139,4 @@ puts "clock: $copied trunk nets routed on Metal4/Metal5 and fixed, $diodes diode
 if {[llength $left] > 1} {
     utl::error FLW 34 "[llength $left] trunk nets have no wire from the trunk route"
 }
+source $::env(FLOW_DIR)/route_trunk_block.tcl

@@ -16,6 +16,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trunk_unblock.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FILL
