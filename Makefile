@@ -123,4 +123,5 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/handoff.mk
 -include scripts/clock/clock.mk
+include scripts/power/power.mk
 -include model/murphi/murphi.mk

@@ -463,6 +463,84 @@ Leaf nets are free.
 The budget at the slow corner with aging is 2.7 ns of insertion and 0.6 ns of skew.
 After the first tree (run R1, placement parasitics, slow corner, aged derates) the registers' arrivals ran from 2.23 to 2.65 ns, a skew of 0.42 ns, and the macros led their channel flops by 0.94 to 1.08 ns.
 
+Power
+=====
+
+The limit is 170 mW on the sustained workload of the top bench (the ``workload`` run, whole), in the ``func`` mode at the typical corner.
+Release 1.1 drew 190.48 mW there (run R14), so release 2.0 must recover at least 20.5 mW (10.8%) with the same function, outline and pins.
+
+The figure follows from the registers that load rarely.
+About 8,400 of the 15,468 flops load in well under a quarter of the cycles but are clocked in every one.
+A gated ``sg13g2_sdfrbpq_1`` saves its clock pin's internal energy (about 21 fJ a cycle in the plan, 36 fJ measured as 4.17 uW at 115 MHz on R14) and about 4.3 fF of pin and wire, and each ``sg13g2_slgcp_1`` costs about 2.5 uW for its own clock pin and latch.
+With four to six flops per gate and enables high in the cycles given below, gating those groups saves about 19 to 25 mW net.
+
+.. list-table:: Power of release 1.1 by unit (R14, typical corner, mW; ``runs/power.rst``)
+   :header-rows: 1
+
+   * - unit
+     - clock network
+     - sequential
+     - combinational
+     - macros
+     - total
+   * - column arbiters (32)
+     - 25.80
+     - 24.50
+     - 4.39
+     - 0
+     - 54.69
+   * - merge tree, level 1 (16 nodes)
+     - 9.96
+     - 9.60
+     - 1.92
+     - 0
+     - 21.47
+   * - merge tree, level 2 (8 nodes)
+     - 6.29
+     - 5.23
+     - 2.20
+     - 0
+     - 13.73
+   * - merge tree, top nodes, stages and root
+     - 13.55
+     - 10.84
+     - 6.69
+     - 0
+     - 31.08
+   * - bank router and queues
+     - 7.29
+     - 6.84
+     - 2.65
+     - 0
+     - 16.78
+   * - histogram channels
+     - 9.85
+     - 7.19
+     - 1.83
+     - 17.04
+     - 35.91
+   * - readout
+     - 3.15
+     - 1.03
+     - 0.04
+     - 0
+     - 4.23
+   * - formatter, registers, frame control, resets
+     - 6.30
+     - 6.06
+     - 0.24
+     - 0
+     - 12.60
+   * - total
+     - 82.19
+     - 71.29
+     - 19.97
+     - 17.04
+     - 190.48
+
+The clock network column is the tree's power shared among the flops that each buffer serves.
+The flops' clock pins take 64.45 mW of the sequential column.
+
 Timing
 ======
 

@@ -55,14 +55,15 @@ Coverage runs in CI throughout.
 
 Release 2.0 follows the power plan's steps. Done:
 - Fold: 1.1's RTL, bench and model patches are applied to `rtl/`, `tb/` and `model/`, and `tb/aer_tb.sv` is the locked bench. The formatter's wrap simulation moved to `tests/formatter_wrap/` (`make formatter-wrap`), with its damaged copy as a sign-off fault.
+- Attribution (`runs/power.rst`): R14's 190.48 mW by group and unit, with the clock tree shared by the flops it serves. The flops' clock pins take 64.45 mW of the 71.29 mW sequential group, and the tree's 3,144 `sg13g2_buf_16` 76.9 mW of the 82.19 mW clock group. Gating the register groups that load rarely is estimated at 19 to 21 mW net with the plan's per-flop figure.
 
-Not done yet: the attribution of power by group and unit, the clock gates in the RTL, the clock structure and flow fixes, the trial at the tree stage, closure and the release runs. The pending list is `signoff/pending`.
+Not done yet: the clock gates in the RTL, the clock structure and flow fixes, the trial at the tree stage, closure and the release runs. The pending list is `signoff/pending`.
 
 Open from releases 1.0 and 1.1, to be mended in 2.0's flow:
-- The route stage reads the FIXED trunk wires at the layer's default width and leaves about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum); the ECO finds them and routes them again with the trunk wires blocked. Blocking the trunk wires in the route stage itself gave 0 places in a trial of the detailed route (RT9, branch `route-trunk-block`), which has not been through the ECO and the sign-off.
+- The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route (as trial RT9 of 1.x did, with 0 places); it has not yet run in a full flow.
 - 33 nets of the placement stage's fanout trees reach 9 to 14 loads after the clock tree stage, from the clock gate copies; the ECO buffers them and the sign-off fanout check passes, but the fix in the tree stage is not applied (`runs/closure.rst`, Fanout of the tree leaves).
 - The worst setup paths run through chains of `sg13g2_buf_2` fanout buffers from placement (4.2 ns of the 7.9 ns data path on the worst one); the margin is +0.018 ns.
-- A repair pass of the ECO that keeps none of its changes can leave nets without wires (seen in 1.1's run F1); the step that routes such nets is on branch `fn-eco-wires` only.
+- A repair pass of the ECO that undid its changes could leave nets without wires (seen in 1.1's run F1). The ECO now routes every connected signal net without a wire; it has not yet run in a full flow.
 - The kit's antenna deck in a stricter form gave 16 Ant.b markers on R9's and R10's GDS, on `col_code[302]` and `col_code[34]` (ratios 203.5 and 200.8 against 200): an input pin on Metal4 joined to a hold cell about 100 um below it.
 - No single `make signoff` ran from an empty folder to a verdict for release 1.1 (R12 built, R14 signed off with every stage kept), and `flow/stage_stamps.py`'s keeping of the base's final report has not run in a `make signoff`.
 - The mutant draw leaves survivors that change nothing at the ports in any bench run; `tb/README.rst` gives each one's change and the figure it moves.
@@ -113,6 +114,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make handoff` | the hand-off views in `build/handoff` from the `eco` variant: GDS, netlist, SPEF, abstract LEF, the SDC of each mode, graded timing models at the slow and fast corners, pin order and technology set-up script, with the LEF and model checks (`doc/integration.rst`) |
 | `make clock-check`, `make trunk-check`, `make trunk-spacing` | insertion, skew and macro lead after the tree; trunk layers and width after routing; the drawn spacing of other wires to the trunk wires against the rule's 0.42 um |
 | `make signoff` | the flow from a clean checkout through the ECO stage to GDS, then the full `signoff` run beside the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make power-attribute`, `make power-activity` | power of a sign-off run (`POWER_RUN`) by group and unit, and the register groups' loads and candidate enables on the locked bench's workload (`runs/power.rst`) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
