@@ -3,12 +3,16 @@ module aer_merge_fifo
   import aer_pkg::*;
 #(
   parameter int DEPTH = 2,
-  parameter bit LAGGING = 1'b0             // watermark taken before the pops and pushes
+  parameter bit LAGGING = 1'b0,            // watermark taken before the pops and pushes
+  parameter bit GATE_HEADS = 1'b0,         // row, column and code of the heads on gated clocks
+  parameter bit GATE_STORE = 1'b0          // store slots on gated clocks
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // WRITE SIDE
+  input  logic offered,                    // a source head is valid, from registers
   input  logic [1:0] push,                 // thermometer
   input  event_t push_event [2],
   input  logic [PERIOD_W-1:0] bound [3],   // oldest period to come from the first, second and third push on
@@ -24,6 +28,11 @@ module aer_merge_fifo
   // Entries behind the two heads sit in a circular store. Every candidate for the next heads and the
   // next watermark is read from flops or through muxes on registered pointers, so the late pop and push
   // counts only select among them.
+
+  // Gated groups are cut into slices of at most six flops, the load of one clock gate
+  localparam int BODY_W = EVENT_W - PERIOD_W;
+  localparam int BODY_SLICES = (BODY_W + 5) / 6;
+  localparam int EVENT_SLICES = (EVENT_W + 5) / 6;
 
   // OCCUPANCY
   logic [DEPTH-1:0] filled;                // thermometer
@@ -69,22 +78,64 @@ module aer_merge_fifo
     // Both pushed events are written behind the stored ones, whether they end up in the store or in a
     // head, so the slot writes never wait for the pop. The two slots behind the store are loaded whenever
     // the registered room says they are free, pushed or not, so the late push count only reaches the
-    // pointers. Nothing reads a slot until the occupancy covers it. With a single slot only the second
+    // pointers. A gated slot also waits for a valid source head, because a free slot loads in almost
+    // every cycle. Nothing reads a slot until the occupancy covers it. With a single slot only the second
     // event can belong in the store, so it wins.
     logic [SLOTS-1:0] slot_free;
+    event_t slot_write [SLOTS];
 
     assign second_write = rotate(write_pointer, 1);
     assign slot_free = ({SLOTS{room[0]}} & write_pointer) | ({SLOTS{room[1]}} & second_write);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int i = 0; i < SLOTS; i++) begin
-          slot[i] <= '0;
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign slot_write[i] = (second_write[i] && (push[1] || !write_pointer[i])) ? push_event[1] : push_event[0];
+
+      if (GATE_STORE) begin : g_gated
+        logic slot_enable;
+
+        assign slot_enable = slot_free[i] & offered;
+
+        for (genvar s = 0; s < EVENT_SLICES; s++) begin : g_slice
+          localparam int LOW = s * EVENT_W / EVENT_SLICES;
+          localparam int HIGH = (s + 1) * EVENT_W / EVENT_SLICES;
+
+          logic gated_clk;
+          logic [HIGH-LOW-1:0] bits;
+
+          aer_clock_gate u_gate (
+            .clk(clk),
+            .enable(slot_enable),
+            .test_enable(test_enable),
+            .gated_clk(gated_clk)
+          );
+
+          always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              bits <= '0;
+            end else begin
+              bits <= slot_write[i][HIGH-1:LOW];
+            end
+          end
+
+          assign slot[i][HIGH-1:LOW] = bits;
         end
-      end else begin
-        for (int i = 0; i < SLOTS; i++) begin
-          if (slot_free[i]) begin
-            slot[i] <= (second_write[i] && (push[1] || !write_pointer[i])) ? push_event[1] : push_event[0];
+
+        // A free slot that nothing is pushed into holds no entry, so only cycles with a push are checked
+        event_t slot_next;
+
+        assign slot_next = slot_free[i] ? slot_write[i] : slot[i];
+
+        always_ff @(posedge clk) begin
+          if (rst_n && push[0] && !slot_enable) begin
+            assert (slot_next == slot[i]) else $error("store slot %0d loads while its clock is gated", i);
+          end
+        end
+      end else begin : g_free_running
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            slot[i] <= '0;
+          end else if (slot_free[i]) begin
+            slot[i] <= slot_write[i];
           end
         end
       end
@@ -221,11 +272,9 @@ module aer_merge_fifo
     if (!rst_n) begin
       filled <= '0;
       watermark <= '0;
-      head_event[0] <= '0;
     end else begin
       filled <= filled_next;
       watermark <= watermark_next;
-      head_event[0] <= head_next[0];
     end
   end
 
@@ -233,20 +282,79 @@ module aer_merge_fifo
   assign head_valid[0] = filled[0];
 
   if (DEPTH >= 2) begin : g_second
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head_event[1] <= '0;
-      end else begin
-        head_event[1] <= head_next[1];
-      end
-    end
-
     assign room[1] = ~filled[DEPTH-2];
     assign head_valid[1] = filled[1];
   end else begin : g_no_second
     assign head_event[1] = '0;
     assign room[1] = 1'b0;
     assign head_valid[1] = 1'b0;
+  end
+
+  // HEADS
+  // The period bits start the parent's merge choice, so they stay on the free-running clock (a gate
+  // would clock them 0.4 ns late). Only row, column and code can be gated.
+  localparam int HEADS = (DEPTH >= 2) ? 2 : 1;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head
+    logic [PERIOD_W-1:0] period;
+    logic [BODY_W-1:0] body;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        period <= '0;
+      end else begin
+        period <= head_next[h].period;
+      end
+    end
+
+    if (GATE_HEADS) begin : g_gated
+      // An empty head with no source head valid stays empty, and its stale body is never used
+      logic head_enable;
+
+      assign head_enable = filled[h] | offered;
+
+      for (genvar s = 0; s < BODY_SLICES; s++) begin : g_slice
+        localparam int LOW = s * BODY_W / BODY_SLICES;
+        localparam int HIGH = (s + 1) * BODY_W / BODY_SLICES;
+
+        logic gated_clk;
+        logic [HIGH-LOW-1:0] bits;
+
+        aer_clock_gate u_gate (
+          .clk(clk),
+          .enable(head_enable),
+          .test_enable(test_enable),
+          .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            bits <= '0;
+          end else begin
+            bits <= head_next[h][HIGH-1:LOW];
+          end
+        end
+
+        assign body[HIGH-1:LOW] = bits;
+      end
+
+      // body held wherever the head stays valid
+      always_ff @(posedge clk) begin
+        if (rst_n && filled_next[h] && !head_enable) begin
+          assert (head_next[h][BODY_W-1:0] == body) else $error("head %0d changes while its clock is gated", h);
+        end
+      end
+    end else begin : g_free_running
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          body <= '0;
+        end else begin
+          body <= head_next[h][BODY_W-1:0];
+        end
+      end
+    end
+
+    assign head_event[h] = {period, body};
   end
 
 endmodule

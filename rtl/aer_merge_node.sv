@@ -4,10 +4,13 @@ module aer_merge_node
 #(
   parameter int DEPTH = 2,
   parameter bit LAGGING = 1'b0,            // output watermark taken before the pops and pushes
-  parameter bit SECOND_HEADS = 1'b1        // the children can show a second head
+  parameter bit SECOND_HEADS = 1'b1,       // the children can show a second head
+  parameter bit GATE_HEADS = 1'b0,         // row, column and code of the heads on gated clocks
+  parameter bit GATE_STORE = 1'b0          // store slots on gated clocks
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // CHILD A
   input  logic [1:0] a_valid,
@@ -122,10 +125,14 @@ module aer_merge_node
   // OUTPUT BUFFER
   aer_merge_fifo #(
     .DEPTH(DEPTH),
-    .LAGGING(LAGGING)
+    .LAGGING(LAGGING),
+    .GATE_HEADS(GATE_HEADS),
+    .GATE_STORE(GATE_STORE)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
+    .offered(a_valid[0] | b_valid[0]),
     .push(take),
     .push_event(take_event),
     .bound(bound),

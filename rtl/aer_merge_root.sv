@@ -4,6 +4,7 @@ module aer_merge_root
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // SEEDING
   input  logic seed_valid,
@@ -51,6 +52,7 @@ module aer_merge_root
     ) u_stage (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .in_valid(tree_valid[t]),
       .in_event(tree_event[t]),
       .in_watermark(tree_watermark[t]),
@@ -74,6 +76,7 @@ module aer_merge_root
     ) u_pair (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .a_valid(stage_valid[2*n]),
       .a_event(stage_event[2*n]),
       .a_watermark(stage_watermark[2*n]),

@@ -2,10 +2,13 @@
 module aer_merge_stage
   import aer_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit GATE_HEADS = 1'b0,         // row, column and code of the heads on gated clocks
+  parameter bit GATE_STORE = 1'b0          // store slots on gated clocks
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // INPUT STREAM
   input  logic [1:0] in_valid,             // thermometer
@@ -41,10 +44,14 @@ module aer_merge_stage
 
   // BUFFER
   aer_merge_fifo #(
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .GATE_HEADS(GATE_HEADS),
+    .GATE_STORE(GATE_STORE)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
+    .offered(in_valid[0]),
     .push(take),
     .push_event(in_event),
     .bound(bound),

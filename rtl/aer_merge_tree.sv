@@ -7,6 +7,7 @@ module aer_merge_tree
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // COLUMN LEAVES
   input  logic [7:0] leaf_valid,
@@ -46,10 +47,13 @@ module aer_merge_tree
     aer_merge_node #(
       .DEPTH(NODE_DEPTH),
       .LAGGING(1'b1),
-      .SECOND_HEADS(1'b0)
+      .SECOND_HEADS(1'b0),
+      .GATE_HEADS(1'b1),
+      .GATE_STORE(1'b1)
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .a_valid(leaf_heads[2*n]),
       .a_event(leaf_pair[2*n]),
       .a_watermark(leaf_watermark[2*n]),
@@ -74,10 +78,13 @@ module aer_merge_tree
   for (genvar n = 0; n < 2; n++) begin : g_second
     aer_merge_node #(
       .DEPTH(NODE_DEPTH),
-      .LAGGING(1'b1)
+      .LAGGING(1'b1),
+      .GATE_HEADS(1'b1),
+      .GATE_STORE(1'b1)
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .a_valid(first_valid[2*n]),
       .a_event(first_event[2*n]),
       .a_watermark(first_watermark[2*n]),
@@ -99,6 +106,7 @@ module aer_merge_tree
   ) u_top (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .a_valid(second_valid[0]),
     .a_event(second_event[0]),
     .a_watermark(second_watermark[0]),

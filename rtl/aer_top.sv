@@ -227,6 +227,7 @@ module aer_top
     ) u_tree (
       .clk(clk),
       .rst_n(core_rst_n),
+      .test_enable(scan_en),
       .leaf_valid(leaf_valid[t*TREE_COLUMNS +: TREE_COLUMNS]),
       .leaf_event(leaf_event[t*TREE_COLUMNS +: TREE_COLUMNS]),
       .leaf_watermark(leaf_watermark[t*TREE_COLUMNS +: TREE_COLUMNS]),
@@ -254,6 +255,7 @@ module aer_top
   aer_merge_root u_root (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .seed_valid(seed_valid),
     .seed_period(seed_period),
     .tree_valid(tree_valid),
