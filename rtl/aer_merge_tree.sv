@@ -101,8 +101,11 @@ module aer_merge_tree
   end
 
   // TOP NODE AND TREE OUTPUT BUFFER
+  // The top heads hold an event in most cycles, so a gate would cost more than it saves. Only the
+  // store is gated, where each of the ten slots loads once per pass of the write pointer.
   aer_merge_node #(
-    .DEPTH(OUT_DEPTH)
+    .DEPTH(OUT_DEPTH),
+    .GATE_STORE(1'b1)
   ) u_top (
     .clk(clk),
     .rst_n(rst_n),
