@@ -40,7 +40,8 @@ module aer_merge_root
 
   // TREE STAGES
   // Each tree output is registered once more beside the root, so that no order decision of the
-  // root has to reach the tree within the cycle. This costs one cycle of latency.
+  // root has to reach the tree within the cycle. This costs one cycle of latency. Stage and pair
+  // heads are valid in most cycles, so only their stores are gated.
   logic [1:0] stage_valid [4];
   event_t stage_event [4][2];
   logic [PERIOD_W-1:0] stage_watermark [4];
@@ -48,7 +49,8 @@ module aer_merge_root
 
   for (genvar t = 0; t < 4; t++) begin : g_stage
     aer_merge_stage #(
-      .DEPTH(STAGE_DEPTH)
+      .DEPTH(STAGE_DEPTH),
+      .GATE_STORE(1'b1)
     ) u_stage (
       .clk(clk),
       .rst_n(rst_n),
@@ -72,7 +74,8 @@ module aer_merge_root
 
   for (genvar n = 0; n < 2; n++) begin : g_pair
     aer_merge_node #(
-      .DEPTH(PAIR_DEPTH)
+      .DEPTH(PAIR_DEPTH),
+      .GATE_STORE(1'b1)
     ) u_pair (
       .clk(clk),
       .rst_n(rst_n),
