@@ -6,6 +6,7 @@ module aer_bank_router
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic take,
   input  logic [1:0] spine_valid,
   input  event_t spine_event [2],
@@ -40,6 +41,7 @@ module aer_bank_router
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .write_valid(write_valid[b]),
       .write_update(spine_update),
       .head_valid(update_valid[b]),

@@ -284,6 +284,7 @@ module aer_top
   ) u_router (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .take(~active_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
