@@ -6,6 +6,7 @@ module aer_formatter
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic event_mode,
 
   input  logic [1:0] spine_valid,
@@ -78,15 +79,51 @@ module aer_formatter
   assign load = ~link_valid | link_ready;
   assign pop = buffer_ready & load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_data[i] <= '0;
+  // Each entry is clocked only when it is written, so its flops load the pushed beat without a hold path
+  localparam int ENTRY_W = LINK_W + 1;
+  localparam int ENTRY_SLICES = (ENTRY_W + 5) / 6;
+
+  logic [DEPTH-1:0] entry_write;
+  logic [ENTRY_W-1:0] push_entry;
+
+  assign push_entry = {push_last, push_data};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [ENTRY_W-1:0] stored;
+
+    assign entry_write[i] = push & (write_pointer == POINTER_W'(i));
+
+    for (genvar s = 0; s < ENTRY_SLICES; s++) begin : g_slice
+      localparam int LOW = 6 * s;
+      localparam int WIDTH = (ENTRY_W - LOW < 6) ? ENTRY_W - LOW : 6;
+      logic gated_clk;
+      logic [WIDTH-1:0] slice;
+
+      aer_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_write[i]),
+        .test_enable(test_enable),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slice <= '0;
+        end else begin
+          slice <= push_entry[LOW +: WIDTH];
+        end
       end
-      entry_last <= '0;
-    end else if (push) begin
-      entry_data[write_pointer] <= push_data;
-      entry_last[write_pointer] <= push_last;
+
+      assign stored[LOW +: WIDTH] = slice;
+    end
+
+    assign entry_data[i] = stored[LINK_W-1:0];
+    assign entry_last[i] = stored[LINK_W];
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !entry_write[i]) begin
+        assert (((push && write_pointer == POINTER_W'(i)) ? push_entry : stored) == stored) else $error("beat buffer entry %0d changed with its clock gated", i);
+      end
     end
   end
 

@@ -360,6 +360,7 @@ module aer_top
   aer_formatter u_formatter (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .event_mode(active_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
