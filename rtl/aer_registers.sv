@@ -4,6 +4,7 @@ module aer_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic access_valid,
   input  logic access_write,
@@ -61,27 +62,76 @@ module aer_registers
   assign counter_clear = access_valid & access_write & (access_addr == ADDR_COUNTER_CLEAR) & access_wdata[0];
 
   // SETTINGS
+  // The settings are clocked only on a write strobe of the register port. They are stored relative to
+  // their reset values, so that every gated flop resets to zero: a simulator that applies an
+  // asynchronous reset only at an edge never clocks them during a reset held from time zero.
+  localparam int SETTINGS_W = FRAME_LENGTH_W + 7;
+  localparam int SETTING_SLICES = (SETTINGS_W + 5) / 6;
+  localparam logic [SETTINGS_W-1:0] SETTINGS_RESET = {FRAME_LENGTH_W'(1000), 5'd8, 1'b0, 1'b0};
+
   logic [4:0] bin_boundary_written;
+  logic write_strobe;
+  logic [SETTINGS_W-1:0] settings;
+  logic [SETTINGS_W-1:0] settings_next;
+  logic [SETTINGS_W-1:0] stored;
+  logic [SETTINGS_W-1:0] stored_next;
+
+  assign write_strobe = access_valid & access_write;
+  assign settings = stored ^ SETTINGS_RESET;
+  assign stored_next = settings_next ^ SETTINGS_RESET;
+  assign setting_enable = settings[0];
+  assign setting_mode = settings[1];
+  assign bin_boundary_written = settings[6:2];
+  assign setting_frame_length = settings[SETTINGS_W-1:7];
+
+  always_comb begin
+    settings_next = settings;
+    if (write_control) begin
+      settings_next[1:0] = access_wdata[1:0];
+    end
+    if (write_bin_boundary) begin
+      settings_next[6:2] = access_wdata[4:0];
+    end
+    if (write_frame_length) begin
+      settings_next[SETTINGS_W-1:7] = access_wdata[FRAME_LENGTH_W-1:0];
+    end
+  end
+
+  for (genvar s = 0; s < SETTING_SLICES; s++) begin : g_setting_slice
+    localparam int LOW = s * SETTINGS_W / SETTING_SLICES;
+    localparam int WIDTH = (s + 1) * SETTINGS_W / SETTING_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_strobe),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= stored_next[LOW +: WIDTH];
+      end
+    end
+
+    assign stored[LOW +: WIDTH] = slice;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setting_enable <= 1'b0;
-      setting_mode <= 1'b0;
-      setting_frame_length <= FRAME_LENGTH_W'(1000);
-      bin_boundary_written <= 5'd8;
       enable_cleared <= 1'b0;
     end else begin
       enable_cleared <= write_control & setting_enable & ~access_wdata[0];
-      if (write_control) begin
-        setting_enable <= access_wdata[0];
-        setting_mode <= access_wdata[1];
-      end
-      if (write_frame_length) begin
-        setting_frame_length <= access_wdata[FRAME_LENGTH_W-1:0];
-      end
-      if (write_bin_boundary) begin
-        bin_boundary_written <= access_wdata[4:0];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !write_strobe) begin
+      assert (settings_next == settings) else $error("settings changed with their clock gated");
     end
   end
 
@@ -124,23 +174,90 @@ module aer_registers
     logic carry;
     logic [16:0] sum;
     logic full;
+    logic [15:0] high_next;
+    logic [16:0] low_part;      // carry and low half
+    logic [16:0] low_next;
+    logic high_enable;
+    logic low_enable;
 
     assign sum = {1'b0, low} + 17'(increment[i]);
     assign full = carry ? (high == 16'hFFFE) : (high == 16'hFFFF);
+    assign high_next = counter_clear ? '0 : high + 16'(carry);
+    assign low_next = counter_clear ? '0 : {sum[16] & ~full, (sum[16] & full) ? 16'hFFFF : sum[15:0]};
+    assign high_enable = carry | counter_clear;
+    assign low_enable = (increment[i] != '0) | carry | counter_clear;
+    assign {carry, low} = low_part;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        low <= '0;
-        high <= '0;
-        carry <= 1'b0;
-      end else if (counter_clear) begin
-        low <= '0;
-        high <= '0;
-        carry <= 1'b0;
-      end else begin
-        high <= high + 16'(carry);
-        carry <= sum[16] & ~full;
-        low <= (sum[16] & full) ? 16'hFFFF : sum[15:0];
+    // HIGH HALF
+    for (genvar s = 0; s < 3; s++) begin : g_high_slice
+      localparam int LOW = s * 16 / 3;
+      localparam int WIDTH = (s + 1) * 16 / 3 - LOW;
+      logic gated_clk;
+      logic [WIDTH-1:0] slice;
+
+      aer_clock_gate u_gate (
+        .clk(clk),
+        .enable(high_enable),
+        .test_enable(test_enable),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slice <= '0;
+        end else begin
+          slice <= high_next[LOW +: WIDTH];
+        end
+      end
+
+      assign high[LOW +: WIDTH] = slice;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !high_enable) begin
+        assert (high_next == high) else $error("counter %0d high half changed with its clock gated", i);
+      end
+    end
+
+    // LOW HALF AND CARRY
+    // The event count steps in nearly every cycle of an acquisition, so its low half runs free.
+    if (i == 0) begin : g_low_free
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          low_part <= '0;
+        end else begin
+          low_part <= low_next;
+        end
+      end
+    end else begin : g_low_gated
+      for (genvar s = 0; s < 3; s++) begin : g_low_slice
+        localparam int LOW = s * 17 / 3;
+        localparam int WIDTH = (s + 1) * 17 / 3 - LOW;
+        logic gated_clk;
+        logic [WIDTH-1:0] slice;
+
+        aer_clock_gate u_gate (
+          .clk(clk),
+          .enable(low_enable),
+          .test_enable(test_enable),
+          .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            slice <= '0;
+          end else begin
+            slice <= low_next[LOW +: WIDTH];
+          end
+        end
+
+        assign low_part[LOW +: WIDTH] = slice;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n && !low_enable) begin
+          assert (low_next == low_part) else $error("counter %0d low half changed with its clock gated", i);
+        end
       end
     end
 
@@ -148,16 +265,45 @@ module aer_registers
   end
 
   // FRAME TOTALS
+  // The totals are clocked only when a frame's totals arrive, so their flops need no hold path.
+  localparam int TOTALS_W = TOTAL_MOMENT_W + TOTAL_PHOTONS_W;
+  localparam int TOTAL_SLICES = (TOTALS_W + 5) / 6;
+
   logic [TOTAL_PHOTONS_W-1:0] frame_photons;
   logic [TOTAL_MOMENT_W-1:0] frame_moment;
+  logic [TOTALS_W-1:0] totals;
+  logic [TOTALS_W-1:0] totals_arriving;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_photons <= '0;
-      frame_moment <= '0;
-    end else if (totals_valid) begin
-      frame_photons <= total_photons;
-      frame_moment <= total_moment;
+  assign totals_arriving = {total_moment, total_photons};
+  assign {frame_moment, frame_photons} = totals;
+
+  for (genvar s = 0; s < TOTAL_SLICES; s++) begin : g_total_slice
+    localparam int LOW = s * TOTALS_W / TOTAL_SLICES;
+    localparam int WIDTH = (s + 1) * TOTALS_W / TOTAL_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(totals_valid),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= totals_arriving[LOW +: WIDTH];
+      end
+    end
+
+    assign totals[LOW +: WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !totals_valid) begin
+      assert ((totals_valid ? totals_arriving : totals) == totals) else $error("frame totals changed with their clock gated");
     end
   end
 

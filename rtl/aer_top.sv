@@ -114,6 +114,7 @@ module aer_top
   aer_registers u_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
