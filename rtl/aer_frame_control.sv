@@ -4,6 +4,7 @@ module aer_frame_control
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // SETTINGS
   input  logic setting_enable,
@@ -214,19 +215,16 @@ module aer_frame_control
     if (!rst_n) begin
       state <= IDLE;
       remaining_low <= '0;
-      remaining_high <= '0;
       borrowed <= 1'b0;
       admit_base <= '0;
       admit_span <= '0;
       active_enable <= 1'b0;
       active_mode <= 1'b0;
-      active_bin_boundary <= '0;
       readout_start <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       state <= state_next;
       remaining_low <= step_next[PERIOD_W-1:0];
-      remaining_high <= high_next;
       borrowed <= step_next[PERIOD_W];
       admit_base <= seed_valid ? seed_period : root_watermark;
       admit_span <= (state_next == ACQUIRE) ? span_next : '0;
@@ -237,10 +235,75 @@ module aer_frame_control
       end
       if (copy_settings) begin
         active_mode <= setting_mode;
-        active_bin_boundary <= (setting_bin_boundary > 5'd16) ? 5'd16 : setting_bin_boundary;
       end
       readout_start <= (state == DRAIN) & spine_empty & histogram_idle;
       frame_done <= finish;
+    end
+  end
+
+  // HIGH COUNT
+  // The high bits move only at a frame start, a cut or a borrow, about once in 64 periods.
+  localparam int HIGH_SLICES = (HIGH_W + 5) / 6;
+
+  logic high_enable;
+
+  assign high_enable = start | cut | borrowed;
+
+  for (genvar s = 0; s < HIGH_SLICES; s++) begin : g_high_slice
+    localparam int LOW = s * HIGH_W / HIGH_SLICES;
+    localparam int WIDTH = (s + 1) * HIGH_W / HIGH_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(high_enable),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= high_next[LOW +: WIDTH];
+      end
+    end
+
+    assign remaining_high[LOW +: WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !high_enable) begin
+      assert (high_next == remaining_high) else $error("frame count high bits changed with their clock gated");
+    end
+  end
+
+  // ACTIVE BIN BOUNDARY
+  // The active mode stays on the free clock, because it reaches the root's pair buffers across the die.
+  logic boundary_clk;
+  logic [4:0] bin_boundary_clamped;
+
+  assign bin_boundary_clamped = (setting_bin_boundary > 5'd16) ? 5'd16 : setting_bin_boundary;
+
+  aer_clock_gate u_boundary_gate (
+    .clk(clk),
+    .enable(copy_settings),
+    .test_enable(test_enable),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bin_boundary <= '0;
+    end else begin
+      active_bin_boundary <= bin_boundary_clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !copy_settings) begin
+      assert ((copy_settings ? bin_boundary_clamped : active_bin_boundary) == active_bin_boundary) else $error("active bin boundary changed with its clock gated");
     end
   end
 

@@ -156,6 +156,7 @@ module aer_top
   aer_frame_control u_frame_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .setting_enable(setting_enable),
     .setting_mode(setting_mode),
     .setting_frame_length(setting_frame_length),
