@@ -23,6 +23,9 @@ module aer_hist_bank
   // at most three increments to saturation.
   localparam int MERGE_W = 2;
   localparam int SLICES = RAM_DATA_W / 4;
+  localparam int ACCUMULATE_W = WORD_W + LANES * MERGE_W;
+  localparam int STAGE_SLICES = (ACCUMULATE_W + 5) / 6;
+  localparam int FORWARD_SLICES = (RAM_DATA_W + 5) / 6;
 
   // ACCUMULATE REGISTER
   logic accumulate_valid;
@@ -71,39 +74,90 @@ module aer_hist_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate_valid <= 1'b0;
-      accumulate_word <= '0;
-      accumulate_count <= '0;
     end else if (update_pop) begin
       accumulate_valid <= 1'b1;
-      if (merge) begin
-        accumulate_count[update.lane] <= accumulate_count[update.lane] + 1'b1;
-      end else begin
-        accumulate_word <= update.word;
-        for (int l = 0; l < LANES; l++) begin
-          accumulate_count[l] <= MERGE_W'(update.lane == LANE_W'(l));
-        end
-      end
     end else if (issue) begin
       accumulate_valid <= 1'b0;
     end
   end
 
+  logic [ACCUMULATE_W-1:0] accumulate_next;
+
+  always_comb begin
+    accumulate_next = {accumulate_word, accumulate_count};
+    if (update_pop) begin
+      if (merge) begin
+        accumulate_next[MERGE_W*update.lane +: MERGE_W] = accumulate_count[update.lane] + 1'b1;
+      end else begin
+        accumulate_next[LANES*MERGE_W +: WORD_W] = update.word;
+        for (int l = 0; l < LANES; l++) begin
+          accumulate_next[MERGE_W*l +: MERGE_W] = MERGE_W'(update.lane == LANE_W'(l));
+        end
+      end
+    end
+  end
+
   // UPDATE PIPELINE
+  // Word and counts are clocked only when a stage takes an update, and are read only while its valid bit is set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
-      fetch_word <= '0;
-      fetch_count <= '0;
       add_valid <= 1'b0;
-      add_word <= '0;
-      add_count <= '0;
     end else begin
       fetch_valid <= issue;
-      fetch_word <= accumulate_word;
-      fetch_count <= accumulate_count;
       add_valid <= fetch_valid;
-      add_word <= fetch_word;
-      add_count <= fetch_count;
+    end
+  end
+
+  // STAGE CLOCK GATES
+  // The accumulate register is enabled by the queue's head valid, a register, rather than by the pop.
+  logic [ACCUMULATE_W-1:0] stage_next [3];
+  logic [ACCUMULATE_W-1:0] stage [3];
+  logic [2:0] stage_enable;
+
+  assign stage_next[0] = accumulate_next;
+  assign stage_next[1] = {accumulate_word, accumulate_count};
+  assign stage_next[2] = {fetch_word, fetch_count};
+  assign stage_enable = {fetch_valid, issue, update_valid};
+  assign {accumulate_word, accumulate_count} = stage[0];
+  assign {fetch_word, fetch_count} = stage[1];
+  assign {add_word, add_count} = stage[2];
+
+  for (genvar g = 0; g < 3; g++) begin : g_stage
+    for (genvar s = 0; s < STAGE_SLICES; s++) begin : g_slice
+      localparam int LOW = s * ACCUMULATE_W / STAGE_SLICES;
+      localparam int WIDTH = (s + 1) * ACCUMULATE_W / STAGE_SLICES - LOW;
+      logic gated_clk;
+      logic [WIDTH-1:0] slice;
+
+      aer_clock_gate u_gate (
+        .clk(clk),
+        .enable(stage_enable[g]),
+        .test_enable(test_enable),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slice <= '0;
+        end else begin
+          slice <= stage_next[g][LOW +: WIDTH];
+        end
+      end
+
+      assign stage[g][LOW +: WIDTH] = slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !update_valid) begin
+      assert (accumulate_next == stage[0]) else $error("accumulate register changed with its clock gated");
+    end
+    if (rst_n && !issue) begin
+      assert ((issue ? stage_next[1] : stage[1]) == stage[1]) else $error("fetch stage changed with its clock gated");
+    end
+    if (rst_n && !fetch_valid) begin
+      assert ((fetch_valid ? stage_next[2] : stage[2]) == stage[2]) else $error("add stage changed with its clock gated");
     end
   end
 
@@ -188,12 +242,41 @@ module aer_hist_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_hit <= 1'b0;
-      forward_data <= '0;
       lost_held <= '0;
     end else begin
       forward_hit <= write_sampled & (ram_address == fetch_word);
-      forward_data <= ram_write_data;
       lost_held <= add_valid ? lost : '0;
+    end
+  end
+
+  // The forward data is read only after a write, so it is clocked only by writes
+  for (genvar s = 0; s < FORWARD_SLICES; s++) begin : g_forward_slice
+    localparam int LOW = s * RAM_DATA_W / FORWARD_SLICES;
+    localparam int WIDTH = (s + 1) * RAM_DATA_W / FORWARD_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_sampled),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= ram_write_data[LOW +: WIDTH];
+      end
+    end
+
+    assign forward_data[LOW +: WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !write_sampled) begin
+      assert ((write_sampled ? ram_write_data : forward_data) == forward_data) else $error("forward data changed with its clock gated");
     end
   end
 
