@@ -80,18 +80,40 @@ module aer_bank_channel
   end
 
   // GROUP MULTIPLEXER
-  // Both selects are low outside the readout, so the bus stays quiet during acquisition.
-  logic select_g0;
-  logic select_g1;
+  // The output register is clocked only by returning readout data, so the bus holds still during acquisition.
+  localparam int DATA_SLICES = (RAM_DATA_W + 5) / 6;
 
-  assign select_g0 = returned_valid & ~returned_group;
-  assign select_g1 = returned_valid & returned_group;
+  logic [RAM_DATA_W-1:0] selected_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_data <= '0;
-    end else begin
-      channel_data <= ({RAM_DATA_W{select_g0}} & bank_data[0]) | ({RAM_DATA_W{select_g1}} & bank_data[1]);
+  assign selected_data = returned_group ? bank_data[1] : bank_data[0];
+
+  for (genvar s = 0; s < DATA_SLICES; s++) begin : g_data_slice
+    localparam int LOW = s * RAM_DATA_W / DATA_SLICES;
+    localparam int WIDTH = (s + 1) * RAM_DATA_W / DATA_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(returned_valid),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= selected_data[LOW +: WIDTH];
+      end
+    end
+
+    assign channel_data[LOW +: WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !returned_valid) begin
+      assert ((returned_valid ? selected_data : channel_data) == channel_data) else $error("channel data changed with its clock gated");
     end
   end
 
