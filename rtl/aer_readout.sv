@@ -46,6 +46,8 @@ module aer_readout
   } lane_sum_t;
 
   typedef struct packed {
+    logic [BANK_INDEXES-1:0] rotation;      // one-hot
+    logic [BINS-1:0] early_mask;
     logic [BINS-1:0][COUNT_W-1:0] count;
     lane_sum_t [LANES-1:0] lane;
     logic [EARLY_W-1:0] early;
@@ -69,7 +71,7 @@ module aer_readout
   logic [1:0] issue_rotation;
   logic [1:0] read_rotation [READ_STAGES-1];
   record_tag_t data_tag;
-  logic [BINS*BANK_INDEXES-1:0] data_select;  // one-hot bank of each bin
+  logic [BANK_INDEXES-1:0] data_rotation;
   logic [BINS-1:0] data_early;
   record_tag_t sum_tag [SUM_STAGES];     // through the count and the two sum stages
   record_tag_t output_tag;
@@ -78,16 +80,16 @@ module aer_readout
 
   // ROTATION DECODE
   logic [1:0] select_rotation;
-  logic [BINS*BANK_INDEXES-1:0] select_next;
+  logic [BANK_INDEXES-1:0] rotation_next;
   logic [BINS-1:0] early_next;
 
   assign select_rotation = read_rotation[READ_STAGES-2];
 
   always_comb begin
+    for (int k = 0; k < BANK_INDEXES; k++) begin
+      rotation_next[k] = (select_rotation == 2'(k));
+    end
     for (int b = 0; b < BINS; b++) begin
-      for (int k = 0; k < BANK_INDEXES; k++) begin
-        select_next[BANK_INDEXES*b + k] = (select_rotation == 2'(k - b));
-      end
       early_next[b] = 5'(b) < bin_boundary;
     end
   end
@@ -158,8 +160,6 @@ module aer_readout
       for (int i = 0; i < READ_STAGES - 1; i++) begin
         read_rotation[i] <= '0;
       end
-      data_select <= '0;
-      data_early <= '0;
       for (int i = 0; i < SUM_STAGES; i++) begin
         sum_tag[i] <= '0;
       end
@@ -178,8 +178,6 @@ module aer_readout
       for (int i = 1; i < READ_STAGES; i++) begin
         read_tag[i] <= read_tag[i-1];
       end
-      data_select <= select_next;
-      data_early <= early_next;
       sum_tag[0] <= data_tag;
       for (int i = 1; i < SUM_STAGES; i++) begin
         sum_tag[i] <= sum_tag[i-1];
@@ -199,10 +197,10 @@ module aer_readout
 
   // DE-ROTATION AND LANE SUMS
   // Bin 4l+j of the pixel sits in lane l of bank index (j + rotation) mod 4.
-  // The rotation is decoded one cycle early into one-hot selects, one set per bin, so that
-  // no flop fans out to the whole 256-bit word. The de-rotated counts are registered before
-  // the adders, because the bus comes from the far channels. The early mask is registered
-  // too, which is safe because the bin boundary changes only between frames.
+  // The rotation is decoded one cycle early into one-hot form, so that the bin multiplexers start
+  // from flops. The de-rotated counts are registered before the adders, because the bus comes from
+  // the far channels. The rotation and the early mask are pipeline registers, loaded only during a
+  // readout, which is safe because the bin boundary changes only between frames.
   // Balanced adder trees keep the carry chains short.
   logic [BINS-1:0][COUNT_W-1:0] derotated;
   logic [BINS-1:0][COUNT_W-1:0] count;
@@ -213,12 +211,16 @@ module aer_readout
     for (int b = 0; b < BINS; b++) begin
       derotated[b] = '0;
       for (int k = 0; k < BANK_INDEXES; k++) begin
-        derotated[b] = derotated[b] | ({COUNT_W{data_select[BANK_INDEXES*b + k]}} & channel_data[k][COUNT_W*(b/4) +: COUNT_W]);
+        derotated[b] = derotated[b] | ({COUNT_W{data_rotation[(k - b) & (BANK_INDEXES - 1)]}} & channel_data[k][COUNT_W*(b/4) +: COUNT_W]);
       end
       early_count[b] = {COUNT_W{data_early[b]}} & count[b];
     end
   end
 
+  assign pipeline_next.rotation = rotation_next;
+  assign pipeline_next.early_mask = early_next;
+  assign data_rotation = pipeline_q.rotation;
+  assign data_early = pipeline_q.early_mask;
   assign pipeline_next.count = derotated;
   assign count = pipeline_q.count;
 
@@ -293,38 +295,82 @@ module aer_readout
 
   assign restart = output_tag.valid & output_tag.first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moment_low <= '0;
-      moment_upper <= '0;
-      moment_carry <= 1'b0;
-      photons_low <= '0;
-      photons_upper <= '0;
-      photons_carry <= 1'b0;
-    end else if (output_tag.valid) begin
-      {moment_carry, moment_low} <= (MOMENT_LOW_W + 1)'(output_tag.first ? '0 : moment_low) + (MOMENT_LOW_W + 1)'(pipeline_q.moment[MOMENT_LOW_W-1:0]);
-      moment_upper <= pipeline_q.moment[MOMENT_W-1:MOMENT_LOW_W];
-      {photons_carry, photons_low} <= (PHOTONS_LOW_W + 1)'(output_tag.first ? '0 : photons_low) + (PHOTONS_LOW_W + 1)'(pipeline_q.total[PHOTONS_LOW_W-1:0]);
-      photons_upper <= pipeline_q.total[EARLY_W-1:PHOTONS_LOW_W];
+  localparam int TOTALS_W = (TOTAL_MOMENT_W + MOMENT_W - MOMENT_LOW_W + 1) + (TOTAL_PHOTONS_W + EARLY_W - PHOTONS_LOW_W + 1);
+  localparam int TOTAL_SLICES = (TOTALS_W + 5) / 6;
+
+  logic [TOTALS_W-1:0] totals;
+  logic [TOTALS_W-1:0] totals_next;
+  logic [MOMENT_LOW_W-1:0] moment_low_next;
+  logic [TOTAL_MOMENT_W-MOMENT_LOW_W-1:0] moment_high_next;
+  logic [MOMENT_W-MOMENT_LOW_W-1:0] moment_upper_next;
+  logic moment_carry_next;
+  logic [PHOTONS_LOW_W-1:0] photons_low_next;
+  logic [TOTAL_PHOTONS_W-PHOTONS_LOW_W-1:0] photons_high_next;
+  logic [EARLY_W-PHOTONS_LOW_W-1:0] photons_upper_next;
+  logic photons_carry_next;
+  logic totals_enable;
+
+  always_comb begin
+    moment_low_next = moment_low;
+    photons_low_next = photons_low;
+    if (output_tag.valid) begin
+      {moment_carry_next, moment_low_next} = (MOMENT_LOW_W + 1)'(output_tag.first ? '0 : moment_low) + (MOMENT_LOW_W + 1)'(pipeline_q.moment[MOMENT_LOW_W-1:0]);
+      moment_upper_next = pipeline_q.moment[MOMENT_W-1:MOMENT_LOW_W];
+      {photons_carry_next, photons_low_next} = (PHOTONS_LOW_W + 1)'(output_tag.first ? '0 : photons_low) + (PHOTONS_LOW_W + 1)'(pipeline_q.total[PHOTONS_LOW_W-1:0]);
+      photons_upper_next = pipeline_q.total[EARLY_W-1:PHOTONS_LOW_W];
     end else begin
-      moment_upper <= '0;
-      moment_carry <= 1'b0;
-      photons_upper <= '0;
-      photons_carry <= 1'b0;
+      moment_upper_next = '0;
+      moment_carry_next = 1'b0;
+      photons_upper_next = '0;
+      photons_carry_next = 1'b0;
+    end
+
+    // The first pixel of a frame never follows the last of the one before, so no carry is pending at a restart
+    if (restart) begin
+      moment_high_next = '0;
+      photons_high_next = '0;
+    end else begin
+      moment_high_next = moment_high + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_upper) + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_carry);
+      photons_high_next = photons_high + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_upper) + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_carry);
     end
   end
 
-  // The first pixel of a frame never follows the last of the one before, so no carry is pending at a restart
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moment_high <= '0;
-      photons_high <= '0;
-    end else if (restart) begin
-      moment_high <= '0;
-      photons_high <= '0;
-    end else begin
-      moment_high <= moment_high + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_upper) + (TOTAL_MOMENT_W - MOMENT_LOW_W)'(moment_carry);
-      photons_high <= photons_high + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_upper) + (TOTAL_PHOTONS_W - PHOTONS_LOW_W)'(photons_carry);
+  assign totals_next = {moment_high_next, moment_upper_next, moment_carry_next, moment_low_next,
+                        photons_high_next, photons_upper_next, photons_carry_next, photons_low_next};
+  assign {moment_high, moment_upper, moment_carry, moment_low,
+          photons_high, photons_upper, photons_carry, photons_low} = totals;
+
+  // Records arrive only while the readout is active, and the carries of the last one are added in the
+  // cycle after, which totals_final marks.
+  assign totals_enable = active | totals_final;
+
+  for (genvar s = 0; s < TOTAL_SLICES; s++) begin : g_total_slice
+    localparam int LOW = s * TOTALS_W / TOTAL_SLICES;
+    localparam int WIDTH = (s + 1) * TOTALS_W / TOTAL_SLICES - LOW;
+    logic gated_clk;
+    logic [WIDTH-1:0] slice;
+
+    aer_clock_gate u_gate (
+      .clk(clk),
+      .enable(totals_enable),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice <= '0;
+      end else begin
+        slice <= totals_next[LOW +: WIDTH];
+      end
+    end
+
+    assign totals[LOW +: WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !totals_enable) begin
+      assert (totals_next == totals) else $error("frame totals changed with their clock gated");
     end
   end
 
