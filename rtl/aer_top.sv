@@ -114,6 +114,7 @@ module aer_top
   aer_registers u_registers (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -155,6 +156,7 @@ module aer_top
   aer_frame_control u_frame_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .setting_enable(setting_enable),
     .setting_mode(setting_mode),
     .setting_frame_length(setting_frame_length),
@@ -286,6 +288,7 @@ module aer_top
   ) u_router (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .take(~active_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
@@ -361,6 +364,7 @@ module aer_top
   aer_formatter u_formatter (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .event_mode(active_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
