@@ -25,8 +25,8 @@ formatter-wrap:
 	rm -rf $(FORMATTER_WRAP)
 	mkdir -p $(FORMATTER_WRAP)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module aer_formatter_wrap_tb -Mdir $(FORMATTER_WRAP)/obj \
-		-o wrap $(FORMATTER_WRAP_RTL)/aer_pkg.sv $(FORMATTER_WRAP_RTL)/aer_formatter.sv \
-		tests/formatter_wrap/aer_formatter_wrap_tb.sv > $(FORMATTER_WRAP)/build.log 2>&1 \
+		-o wrap $(FORMATTER_WRAP_RTL)/aer_pkg.sv $(FORMATTER_WRAP_RTL)/aer_clock_gate.sv \
+		$(FORMATTER_WRAP_RTL)/aer_formatter.sv tests/models/sg13g2_slgcp_1.sv tests/formatter_wrap/aer_formatter_wrap_tb.sv > $(FORMATTER_WRAP)/build.log 2>&1 \
 		|| { tail -20 $(FORMATTER_WRAP)/build.log; exit 1; }
 	status=0; timeout 300 $(FORMATTER_WRAP)/obj/wrap > $(FORMATTER_WRAP)/wrap.log 2>&1 || status=$$?; \
 	grep -v '^- ' $(FORMATTER_WRAP)/wrap.log; \

@@ -31,7 +31,7 @@ power-activity:
 		-Mdir $(POWER_BENCH)/obj -o bench \
 		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 		$(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-		scripts/power/sg13g2_slgcp_1.sv tb/aer_tb.sv scripts/power/aer_power_count.sv \
+		tests/models/sg13g2_slgcp_1.sv tb/aer_tb.sv scripts/power/aer_power_count.sv \
 		scripts/power/aer_power_node.sv scripts/power/aer_power_monitor.sv > $(POWER_BENCH)/build.log 2>&1 \
 		|| { tail -20 $(POWER_BENCH)/build.log; exit 1; }
 	$(POWER_BENCH)/obj/bench +test=workload +period_ns=8.695 +verilator+seed+1 > $(POWER_BENCH)/run.log 2>&1 \

@@ -35,6 +35,7 @@ module aer_formatter_wrap_tb;
   aer_formatter dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .event_mode(event_mode),
     .spine_valid(spine_valid),
     .spine_event(spine_event),
