@@ -177,28 +177,90 @@ module aer_column_arbiter
   end
 
   // GRANTS IN FLIGHT
-  logic [PERIOD_W-1:0] grant_period;
+  typedef struct packed {
+    logic [ROW_W-1:0] row;
+    logic [PERIOD_W-1:0] period;
+  } grant_t;
+
+  localparam int GRANT_W = $bits(grant_t);
+  localparam int GRANT_SLICES = GRANT_W / 5;
+
   logic flight_valid;
+  grant_t granted;
+  grant_t granted_next;
+  grant_t flight;
   logic [ROW_W-1:0] flight_row;
   logic [PERIOD_W-1:0] flight_period;
+  logic [PERIOD_W-1:0] grant_period;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       col_grant_valid <= 1'b0;
-      col_grant_row <= '0;
-      grant_period <= '0;
       flight_valid <= 1'b0;
-      flight_row <= '0;
-      flight_period <= '0;
     end else begin
       col_grant_valid <= grant;
-      if (grant) begin
-        col_grant_row <= lowest_row;
-        grant_period <= snapshot_period;
-      end
       flight_valid <= col_grant_valid;
-      flight_row <= col_grant_row;
-      flight_period <= grant_period;
+    end
+  end
+
+  // Row and period of a grant load only at the grant, and their flight copy only in the cycle after it.
+  // The grant registers keep their hold, because scan_en opens every gate and the flight copy must
+  // still match them when the shift stops.
+  assign granted_next = grant ? {lowest_row, snapshot_period} : granted;
+
+  for (genvar s = 0; s < GRANT_SLICES; s++) begin : g_grant
+    localparam int LOW = s * GRANT_W / GRANT_SLICES;
+    localparam int WIDTH = (s + 1) * GRANT_W / GRANT_SLICES - LOW;
+    logic granted_clk;
+    logic flight_clk;
+    logic [WIDTH-1:0] granted_slice;
+    logic [WIDTH-1:0] flight_slice;
+
+    aer_clock_gate u_granted_gate (
+      .clk(clk),
+      .enable(grant),
+      .test_enable(test_enable),
+      .gated_clk(granted_clk)
+    );
+
+    always_ff @(posedge granted_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        granted_slice <= '0;
+      end else begin
+        granted_slice <= granted_next[LOW +: WIDTH];
+      end
+    end
+
+    aer_clock_gate u_flight_gate (
+      .clk(clk),
+      .enable(col_grant_valid),
+      .test_enable(test_enable),
+      .gated_clk(flight_clk)
+    );
+
+    always_ff @(posedge flight_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flight_slice <= '0;
+      end else begin
+        flight_slice <= granted[LOW +: WIDTH];
+      end
+    end
+
+    assign granted[LOW +: WIDTH] = granted_slice;
+    assign flight[LOW +: WIDTH] = flight_slice;
+  end
+
+  assign col_grant_row = granted.row;
+  assign grant_period = granted.period;
+  assign flight_row = flight.row;
+  assign flight_period = flight.period;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !grant) begin
+      assert (granted_next == granted) else $error("column %0d: grant changed with its gate off", COLUMN);
+    end
+    if (rst_n && !col_grant_valid) begin
+      assert (flight == granted) else $error("column %0d: grant in flight changed with its gate off", COLUMN);
     end
   end
 
