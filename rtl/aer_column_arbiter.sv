@@ -309,16 +309,67 @@ module aer_column_arbiter
     entry_valid_next = pop ? valid_option[1] : valid_option[0];
   end
 
+  // Valid bits and the head's period stay on the free-running clock, because they start the parent's pop choice
+  logic [PERIOD_W-1:0] head_period;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= '0;
-      end
+      head_period <= '0;
     end else begin
       entry_valid <= entry_valid_next;
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= entry_next[i];
+      head_period <= entry_next[0].period;
+    end
+  end
+
+  // Gated entry fields
+  // An entry loads on a write, which needs the entry below it valid (any entry for the head), or when it
+  // is valid and the buffer shifts. A shift also moves the free entries, but every free entry holds the
+  // same value as the top one, so the gate may leave them as they are.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    localparam int FIELDS_W = (i == 0) ? ROW_W + CODE_W : $bits(entry_t);
+    localparam int FIELD_SLICES = FIELDS_W / 5;
+    logic enable;
+    logic [FIELDS_W-1:0] fields;
+    logic [FIELDS_W-1:0] fields_next;
+
+    if (i == 0) begin : g_head
+      assign enable = entry_valid[0] | flight_valid;
+      assign fields_next = {entry_next[0].row, entry_next[0].code};
+      assign entry[0] = {head_period, fields};
+    end else begin : g_queued
+      assign enable = entry_valid[i] | (flight_valid & entry_valid[i - 1]);
+      assign fields_next = entry_next[i];
+      assign entry[i] = fields;
+    end
+
+    for (genvar s = 0; s < FIELD_SLICES; s++) begin : g_slice
+      localparam int LOW = s * FIELDS_W / FIELD_SLICES;
+      localparam int WIDTH = (s + 1) * FIELDS_W / FIELD_SLICES - LOW;
+      logic gated_clk;
+      logic [WIDTH-1:0] slice;
+
+      aer_clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(test_enable),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slice <= '0;
+        end else begin
+          slice <= fields_next[LOW +: WIDTH];
+        end
+      end
+
+      assign fields[LOW +: WIDTH] = slice;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !enable) begin
+        assert (fields_next == fields) else $error("column %0d: entry %0d changed with its gate off", COLUMN, i);
       end
     end
   end
