@@ -463,6 +463,107 @@ Leaf nets are free.
 The budget at the slow corner with aging is 2.7 ns of insertion and 0.6 ns of skew.
 After the first tree (run R1, placement parasitics, slow corner, aged derates) the registers' arrivals ran from 2.23 to 2.65 ns, a skew of 0.42 ns, and the macros led their channel flops by 0.94 to 1.08 ns.
 
+Clock gates
+-----------
+
+Release 2.0 gates every register group that loads in a small share of the cycles, through ``aer_clock_gate`` (the kit's ``sg13g2_slgcp_1``).
+Each gate drives four to six flops as the last clock stage, because the kit's only clock gate reaches the 150 ps clock slew at typical at about 35 fF (review P4).
+``test_enable`` is ``scan_en``, so every gate is open in shift.
+An enable is taken from registers only, and is high in every cycle in which the group's next value differs from its value (push, pop and shift, clear).
+Each gated group asserts in the RTL that it holds while its enable is low, qualified where a register holds no data (an empty head or a free slot), so every bench run checks the enables.
+The period and valid bits that start the merge choices stay on the free-running clock (review P1), as do the period counters, watermarks, choice state, reset synchronizers, crossing flops and the register port's handshake.
+
+.. list-table:: Clock gates by group (flops and gates counted in the flow's synthesis)
+   :header-rows: 1
+
+   * - group
+     - flops
+     - gates
+     - enable
+     - enable high (workload)
+   * - column grant row and period (32)
+     - 352
+     - 64
+     - ``grant``
+     - 5.7%
+   * - column flight copy (32)
+     - 352
+     - 64
+     - ``col_grant_valid``
+     - 5.7%
+   * - column head entry, row and code (32)
+     - 480
+     - 96
+     - ``entry_valid[0] | flight_valid``
+     - 10.9%
+   * - column entries 1 to 3 (32)
+     - 2,016
+     - 384
+     - ``entry_valid[i] | flight_valid & entry_valid[i-1]``
+     - 0 to 0.6%
+   * - column pending mask (32, since 1.0)
+     - 1,024
+     - 256
+     - ``take | grant``
+     -
+   * - merge level 1 head bodies (16 nodes)
+     - 640
+     - 128
+     - ``filled[h] | offered``
+     - 15.9%
+   * - merge level 1 store slots
+     - 768
+     - 160
+     - ``slot_free[i] & offered``
+     - 10.9%
+   * - merge level 2 head bodies (8 nodes)
+     - 320
+     - 64
+     - ``filled[h] | offered``
+     - 30.5%
+   * - merge level 2 store slots
+     - 416
+     - 80
+     - ``slot_free[i] & offered``
+     - 19.9%
+   * - top node, tree stage and pair node store slots
+     - 1,352
+     - 260
+     - ``slot_free[i] & offered``
+     - 6.8 to 45.6%
+   * - bank queue entries (8 queues)
+     - 1,232
+     - 224
+     - write to the queue's bank and the entry below filled, or the entry above filled
+     - 3.8%
+   * - bank engines' accumulate, fetch, add and forward registers (4 channels)
+     - 920
+     - 160
+     - ``update_valid``, ``issue``, ``fetch_valid``, ``write_sampled``
+     - 23 to 27%
+   * - channel output registers
+     - 256
+     - 44
+     - ``returned_valid``
+     - 4.2%
+   * - formatter beat buffer
+     - 650
+     - 110
+     - ``push`` to that entry
+     - 0.4%
+   * - settings, counters and frame totals
+     - 308
+     - 56
+     - write strobe, carry or ``COUNTER_CLEAR``, ``totals_valid``, frame start
+     - under 1%
+   * - readout bin selects and frame totals
+     - 102
+     - 19
+     - the readout pipeline's enable, ``totals_final``
+     - 4.2%
+
+The gates of 1.0 in the histogram banks and the readout pipeline stay as they were.
+
 Power
 =====
 
