@@ -1,5 +1,5 @@
 # Writes a damaged copy of a database for the failing runs of the clock checks:
-# openroad -no_init -exit scripts/clock/break_db.tcl with BREAK_DB, BREAK_OUT and BREAK (sink, rule, narrow or wires)
+# openroad -no_init -exit scripts/clock/break_db.tcl with BREAK_DB, BREAK_OUT and BREAK (sink, rule, narrow, wires or subtree)
 read_db $::env(BREAK_DB)
 set block [ord::get_db_block]
 
@@ -56,8 +56,37 @@ switch $::env(BREAK) {
         }
         puts "removed the wires of $count clock nets"
     }
+    subtree {
+        # A buffer under the first clock gate, as under a gate that drives a buffered subtree, so that the
+        # gate's input and output nets become trunk nets without the rule or a trunk wire
+        set gate ""
+        foreach inst [$block getInsts] {
+            if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                set gate $inst
+                break
+            }
+        }
+        if {$gate eq ""} {
+            error "no clock gate with a connected output"
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set net [odb::dbNet_create $block clk_subtree]
+        $net setSigType CLOCK
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_subtree_buffer]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        puts "put clk_subtree_buffer under [$gate getName] between [$gated getName] and its flops"
+    }
     default {
-        error "BREAK must be sink, rule, narrow or wires"
+        error "BREAK must be sink, rule, narrow, wires or subtree"
     }
 }
 write_db $::env(BREAK_OUT)

@@ -87,8 +87,9 @@ foreach name $trunk_layers {
 }
 
 # TRUNK NETS
-# From each port through buffers and inverters. A net that feeds no repeater with a connected output
-# drives only register, gate and macro clock pins and dummy loads, so it is a leaf.
+# From each port through buffers, inverters and clock gates. A net is a trunk net when a repeater with a
+# connected output lies below it, so the net into a gate with a buffered subtree and that gate's output are
+# trunk nets. A net with only register, gate and macro clock pins and dummy loads below it is a leaf.
 set repeater_cache {}
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
@@ -100,6 +101,39 @@ proc is_repeater {inst} {
     return [dict get $::repeater_cache $master]
 }
 
+# A gate takes the clock on a pin that is a clock pin but no register clock
+proc is_gate_clock {iterm} {
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || [$pin liberty_port] eq "NULL"} {
+        return 0
+    }
+    set port [$pin liberty_port]
+    return [expr {[get_property $port is_clock] && ![get_property $port is_register_clock]}]
+}
+
+proc mark_trunk {port net} {
+    set below 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set repeater [is_repeater $inst]
+        if {!$repeater && ![is_gate_clock $iterm]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {$repeater} {
+                set below 1
+            }
+            if {[mark_trunk $port [$output getNet]]} {
+                set below 1
+            }
+        }
+    }
+    if {$below} {
+        lappend ::trunks [list $port $net]
+    }
+    return $below
+}
+
 set trunks {}
 foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -107,27 +141,7 @@ foreach port $ports {
         fail "port $port or its net is missing"
         continue
     }
-    set pending [list [$bterm getNet]]
-    set found 0
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
-                }
-            }
-        }
-        if {[llength $next]} {
-            lappend trunks [list $port $net]
-            incr found
-            lappend pending {*}$next
-        }
-    }
-    if {!$found} {
+    if {![mark_trunk $port [$bterm getNet]]} {
         fail "no trunk net from $port"
     }
 }
