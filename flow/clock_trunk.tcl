@@ -105,6 +105,7 @@ proc rib_of {x y} {
 set gate_reach 30
 set gate_span 60
 set gate_copies 0
+set copy_inputs {}
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -180,6 +181,9 @@ foreach gate [$block getInsts] {
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                if {[[$iterm getNet] getSigType] ne "CLOCK"} {
+                    lappend copy_inputs [[$iterm getNet] getName]
+                }
             }
         }
         set copy_net [odb::dbNet_create $block clk_gate_copy_$gate_copies]
@@ -194,6 +198,62 @@ foreach gate [$block getInsts] {
     }
 }
 puts "clock: $gate_copies clock gate copies for spread flops"
+
+# COPY INPUT FANOUT
+# The copies join their gates' enable and test enable nets, which the placement's fanout trees left with up
+# to eight loads. A net over the limit keeps the loads nearest its driver, and the rest move in groups by
+# position to new buffers on that net, which the placement after the tree legalizes.
+set fanout_limit 8
+set fanout_buffer [$db findMaster sg13g2_buf_4]
+set fanout_splits 0
+foreach input_name [lsort -unique $copy_inputs] {
+    set net [$block findNet $input_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[centre_of [$iterm getInst]]]
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 23 "[$net getName] has [llength $loads] loads and no driver"
+    }
+    lassign [centre_of [$driver getInst]] driver_x driver_y
+    set loads [lsort -real -index 3 [lmap load $loads {
+        lassign $load iterm x y
+        list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    set buffers 1
+    while {$fanout_limit - $buffers + $buffers * $fanout_limit < [llength $loads]} {
+        incr buffers
+    }
+    set moved [lrange $loads [expr {$fanout_limit - $buffers}] end]
+    set xs [lmap load $moved {lindex $load 1}]
+    set ys [lmap load $moved {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set moved [lsort -real -index $axis $moved]
+    set size [expr {([llength $moved] + $buffers - 1) / $buffers}]
+    for {set first 0} {$first < [llength $moved]} {incr first $size} {
+        set group [lrange $moved $first [expr {$first + $size - 1}]]
+        set branch_name gate_copy_fanout_$fanout_splits
+        set buffer [odb::dbInst_create $block $fanout_buffer ${branch_name}_buffer]
+        set branch [odb::dbNet_create $block $branch_name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        move_to $buffer [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
+            [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        incr fanout_splits
+    }
+}
+puts "clock: $fanout_splits buffers on gate input nets over $fanout_limit loads"
 
 # SCAN ORDER
 # Each flop's chain and place in it, followed from scan_in through the SCD pins and any buffers between
@@ -450,6 +510,10 @@ foreach inst [$block getInsts] {
         lappend clock_nets [$gated getName]
     }
 }
+
+# Left to itself the builder takes sg13g2_buf_16 at every level, and in 1.1 those buffers drew 77 mW of the
+# 82 mW clock network. A leaf of at most eight flops needs no more than buf_4, and the levels above it buf_8.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets $clock_nets]
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -clk_nets $clock_nets]
 puts "clock: [llength $clock_nets] nets to the tree builder"

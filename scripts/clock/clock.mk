@@ -4,13 +4,14 @@ CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 TRUNK_DEF ?= $(FLOW_RESULTS)/6_final.def
 TRUNK_SPACING_REPORT ?= build/checks/trunk_spacing.txt
+POWER_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
 # Sign-off runs both checks on the final database of the ECO stage and its SPEF, which the sign-off
 # command reads too
 SIGNOFF_CLOCK_DATABASES = CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	TRUNK_DB=$(ECO_RESULTS)/6_final.odb TRUNK_DEF=$(ECO_RESULTS)/6_final.def
 
-.PHONY: clock-check trunk-check trunk-spacing
+.PHONY: clock-check trunk-check trunk-spacing clock-power
 
 # The stage is built first only when no database is named on the command line
 clock-check: $(if $(filter command line,$(origin CLOCK_DB)),,flow-cts)
@@ -25,3 +26,8 @@ trunk-check: $(if $(filter command line,$(origin TRUNK_DB)),,flow-route)
 trunk-spacing: $(if $(filter command line,$(origin TRUNK_DEF)),,flow-finish)
 	mkdir -p $(dir $(TRUNK_SPACING_REPORT))
 	python3 flow/trunk_spacing.py $(TRUNK_DEF) $(TRUNK_SPACING_REPORT) --fail
+
+# Power of the clock network at the typical corner with only the clocks toggling, on placement parasitics
+clock-power: $(if $(filter command line,$(origin POWER_DB)),,flow-cts)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_power.tcl RUN_LOG_NAME_STEM=clock_power \
+		CORNERS="slow typ" POWER_DB=$(abspath $(POWER_DB))
