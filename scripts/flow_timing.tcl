@@ -10,11 +10,16 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # Functional mode as signoff reads it, with the test inputs held by case analysis
 unset -nocomplain ::env(SCAN_ENABLES_FREE)
+# From the tree stage on, the constraints take the built tree's latencies
+if {[file tail $::env(TIMING_DB)] ni {3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb}} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
 report_check_types -max_slew -max_fanout -max_capacitance -violators

@@ -4,7 +4,7 @@ CLOCK_SPEF ?=
 TRUNK_DB ?= $(FLOW_RESULTS)/5_route.odb
 TRUNK_DEF ?= $(FLOW_RESULTS)/6_final.def
 TRUNK_SPACING_REPORT ?= build/checks/trunk_spacing.txt
-POWER_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_POWER_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
 # Sign-off runs both checks on the final database of the ECO stage and its SPEF, which the sign-off
 # command reads too
@@ -28,6 +28,6 @@ trunk-spacing: $(if $(filter command line,$(origin TRUNK_DEF)),,flow-finish)
 	python3 flow/trunk_spacing.py $(TRUNK_DEF) $(TRUNK_SPACING_REPORT) --fail
 
 # Power of the clock network at the typical corner with only the clocks toggling, on placement parasitics
-clock-power: $(if $(filter command line,$(origin POWER_DB)),,flow-cts)
+clock-power: $(if $(filter command line,$(origin CLOCK_POWER_DB)),,flow-cts)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock/clock_power.tcl RUN_LOG_NAME_STEM=clock_power \
-		CORNERS="slow typ" POWER_DB=$(abspath $(POWER_DB))
+		CORNERS="slow typ" CLOCK_POWER_DB=$(abspath $(CLOCK_POWER_DB))

@@ -1,4 +1,4 @@
-# Run in the flow environment by make clock-power, with POWER_DB naming a database after the tree stage
+# Run in the flow environment by make clock-power, with CLOCK_POWER_DB naming a database after the tree stage
 proc stop {message} {
     puts "FAIL: $message"
     exit 2
@@ -14,7 +14,7 @@ proc setting {name {default ""}} {
 }
 
 # SETTINGS
-set database [setting POWER_DB]
+set database [setting CLOCK_POWER_DB]
 set sdc [setting POWER_SDC [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : ""}]]
 set power_scene_name [setting POWER_CORNER typ]
 set slew_scene_names [setting POWER_SLEW_CORNERS "typ slow"]
