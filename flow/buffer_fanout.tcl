@@ -9,10 +9,13 @@ set ::fanout_group_size 8
 set ::fanout_threshold 1000
 set ::fanout_spread_microns 1000.0
 
-# A net over the SDC's fanout limit of 8 is split by repair_design, which groups the loads without regard to
-# distance. Synthesis merges the 32 columns' window registers into one set, and their inverted copies reach
-# 9 to 16 loads along the whole edge, so every spread net over the limit gets a location tree here.
-set ::fanout_spread_count 8
+# Every other net over the SDC's fanout limit of 8 gets a location tree too. repair_design mends fanout
+# while it walks the net's Steiner tree and adds a buffer wherever eight loads have gathered, so a net of
+# n loads became a chain of about n / 7 buffers in series, nearly all of the smallest size allowed (buf_2).
+# Release 1.0's worst path at sign-off ran through four such chains, 12 buffers and 4.2 ns of its 7.9 ns.
+# A tree has log8 n levels. Its leaves drive at most eight loads close by and stay buf_2, because buf_4
+# leaves on these nets added 4.6% of cell area.
+set ::fanout_leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Leaf groups span at most 500 um of half perimeter and upper groups 1000 um. In run 21 the limit doubled at
 # each level, and one buf_4 then drove 1,856 um to 5 loads at 0.73 ns before routing.
@@ -45,8 +48,11 @@ proc fanout_split {loads span} {
         [fanout_split [lrange $sorted $half end] $span]]
 }
 
-proc fanout_buffer_net {net} {
+proc fanout_buffer_net {net {leaf_master ""}} {
     global fanout_buffer_master fanout_group_size
+    if {$leaf_master eq ""} {
+        set leaf_master $fanout_buffer_master
+    }
     set block [ord::get_db_block]
     set base [string map {/ _ . _ [ _ ] _ \\ _} [$net getName]]
     set loads {}
@@ -83,7 +89,7 @@ proc fanout_buffer_net {net} {
             }
             set name "fanout_${base}_${level}_${index}"
             set group_net [odb::dbNet_create $block "${name}_net"]
-            set buffer [odb::dbInst_create $block $fanout_buffer_master $name]
+            set buffer [odb::dbInst_create $block [expr {$level ? $fanout_buffer_master : $leaf_master}] $name]
             set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
             set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group])}]
             $buffer setLocation $x $y
@@ -141,13 +147,16 @@ proc fanout_wanted {net} {
     if {[$net getName] eq "scan_mode"} {
         return 0
     }
-    if {$count > $::fanout_threshold} {
-        return $count
-    }
-    if {$count > $::fanout_spread_count && [fanout_spread $net] > $::fanout_spread_microns} {
+    if {$count > $::fanout_group_size} {
         return $count
     }
     return 0
+}
+
+# A net with a tree that reaches across much of the die
+proc fanout_broadcast {net} {
+    set count [fanout_wanted $net]
+    return [expr {$count > $::fanout_threshold || ($count && [fanout_spread $net] > $::fanout_spread_microns)}]
 }
 
 # INVERTED BROADCASTS
@@ -165,7 +174,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$source eq "NULL" || $inverted eq "NULL" || [llength [$inverted getBTerms]] > 0} {
         continue
     }
-    if {[fanout_wanted $source] && [fanout_wanted $inverted]} {
+    if {[fanout_broadcast $source] && [fanout_broadcast $inverted]} {
         lappend inverters $inst
     }
 }
@@ -213,10 +222,18 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set fanout_buffers_before [llength [[ord::get_db_block] getInsts]]
+set fanout_levels [dict create]
 foreach entry $fanout_nets {
     lassign $entry net count
-    set levels [fanout_buffer_net $net]
-    puts "buffer_fanout: [$net getName] $count loads, $levels levels"
+    set broadcast [fanout_broadcast $net]
+    set levels [fanout_buffer_net $net [expr {$broadcast ? "" : $::fanout_leaf_master}]]
+    dict incr fanout_levels $levels
+    if {$broadcast} {
+        puts "buffer_fanout: [$net getName] $count loads, $levels levels"
+    }
+}
+dict for {levels nets} $fanout_levels {
+    puts "buffer_fanout: $nets nets with $levels levels"
 }
 puts "buffer_fanout: [llength $fanout_nets] nets, [expr {[llength [[ord::get_db_block] getInsts]] - $fanout_buffers_before}] buffers"
 
