@@ -56,3 +56,53 @@ report_tns -max -digits 3
 repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_iterations 10000 -verbose
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+
+# INPUT PORT DIODES
+# An input pin has no diffusion until the chip joins it from above, and hold repair can put the first
+# gate far from the pin (release 1.0: col_code[302] and col_code[34] ran about 100 um to a hold cell, at
+# antenna ratios of 203.5 and 200.8 in the stricter deck). Every input port net that drives a gate
+# therefore gets a diode beside its pin here, ahead of legalization and global routing. The clock ports
+# are left out, because the tree's own scripts read their port nets.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr gates
+        }
+    }
+    if {!$gates} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - $diode_width) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - $diode_height) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $diode_width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $diode_height)}]
+    set name [string map {[ _ ] _} "diode_[$bterm getName]"]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+global_connect
+puts "place_repair: $diodes input port diodes"
