@@ -101,9 +101,30 @@ proc rib_of {x y} {
 # CLOCK GATES BY LOCATION
 # Data can pull a gate's few flops far apart (a readout slice spans up to 265 um), and the gate's weak
 # output then misses the clock slew limit. Such a gate is copied once for each group of its flops that
-# lie within gate_reach of each other, and every copy is placed among its own flops.
+# lie within gate_reach of each other, and every copy is placed among its own flops. In trial T1, six
+# flops over 55 to 70 um reached 151 to 167 ps at typical against the limit of 150, and none over 50 um
+# passed 137 ps, so a group of six or more that spans more than 45 um is halved along its longer side.
 set gate_reach 30
 set gate_span 60
+set ::wide_gate_loads 6
+set ::wide_gate_span 45
+proc group_span {group} {
+    set xs [lmap member $group {lindex $member 1}]
+    set ys [lmap member $group {lindex $member 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc halve_wide {group} {
+    global wide_gate_loads wide_gate_span
+    if {[llength $group] < $wide_gate_loads || [group_span $group] <= $wide_gate_span} {
+        return [list $group]
+    }
+    set xs [lmap member $group {lindex $member 1}]
+    set ys [lmap member $group {lindex $member 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
 set gate_copies 0
 set copy_inputs {}
 proc centre_of {inst} {
@@ -142,7 +163,7 @@ foreach gate [$block getInsts] {
     lappend xs $gate_x
     lappend ys $gate_y
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $gate_span} {
+    if {$span <= $gate_span && ([llength $loads] < $::wide_gate_loads || $span <= $::wide_gate_span)} {
         continue
     }
 
@@ -168,6 +189,7 @@ foreach gate [$block getInsts] {
         }
         set groups [linsert $rest end $joined]
     }
+    set groups [concat {*}[lmap group $groups {halve_wide $group}]]
 
     for {set index 0} {$index < [llength $groups]} {incr index} {
         set group [lindex $groups $index]
