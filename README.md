@@ -57,7 +57,11 @@ Release 2.0 follows the power plan's steps. Done:
 - Fold: 1.1's RTL, bench and model patches are applied to `rtl/`, `tb/` and `model/`, and `tb/aer_tb.sv` is the locked bench. The formatter's wrap simulation moved to `tests/formatter_wrap/` (`make formatter-wrap`), with its damaged copy as a sign-off fault.
 - Attribution (`runs/power.rst`): R14's 190.48 mW by group and unit, with the clock tree shared by the flops it serves. The flops' clock pins take 64.45 mW of the 71.29 mW sequential group, and the tree's 3,144 `sg13g2_buf_16` 76.9 mW of the 82.19 mW clock group. Gating the register groups that load rarely is estimated at 19 to 21 mW net with the plan's per-flop figure.
 
-Not done yet: the clock gates in the RTL, the clock structure and flow fixes, the trial at the tree stage, closure and the release runs. The pending list is `signoff/pending`.
+- RTL: 1,913 new clock gates on 10,164 flops of the column arbiters, the merge tree's head bodies and store slots, the bank queues and engines, the channel output registers, the formatter's beat buffer, the settings and counters, and the readout (the specification's Clock gates), each group with an assertion that it holds while its enable is low. The locked bench passes on the RTL (12 runs, the figures unchanged), and the runs take 81 s together against 26 s before, because every gate is simulated as a latch.
+- Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
+- Trial T1 at the tree stage (`runs/gating_trial.rst`): the tree's power falls, but every gated flop arrives one gate delay late, so the skew is 0.588 ns, the macros lead by 1.0 ns and the column ports miss by up to 0.64 ns; 222 gated flops were over 150 ps of clock slew.
+
+Not done yet: the tree balanced through the gates, the trial's power with the workload's activity, closure and the release runs. Signoff's mutants check failed before its draw, because three histogram runs of the bench fail on the RTL as Yosys reads it (in work). The pending list is `signoff/pending`.
 
 Open from releases 1.0 and 1.1, to be mended in 2.0's flow:
 - The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route (as trial RT9 of 1.x did, with 0 places); it has not yet run in a full flow.
