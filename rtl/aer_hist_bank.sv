@@ -87,7 +87,14 @@ module aer_hist_bank
     accumulate_next = {accumulate_word, accumulate_count};
     if (update_pop) begin
       if (merge) begin
-        accumulate_next[MERGE_W*update.lane +: MERGE_W] = accumulate_count[update.lane] + 1'b1;
+        // Each lane takes its count through a constant slice. A part-select at MERGE_W*update.lane
+        // comes out of Yosys as a select at a negative base, which Verilator evaluates at base zero,
+        // so the netlist simulation cleared lanes 1 to 3 on a merge.
+        for (int l = 0; l < LANES; l++) begin
+          if (update.lane == LANE_W'(l)) begin
+            accumulate_next[MERGE_W*l +: MERGE_W] = accumulate_count[l] + 1'b1;
+          end
+        end
       end else begin
         accumulate_next[LANES*MERGE_W +: WORD_W] = update.word;
         for (int l = 0; l < LANES; l++) begin
