@@ -121,3 +121,77 @@ for {set round 0} {$round < 8} {incr round} {
 set values [dict values $centres]
 puts [format "clock balance: tap centres %.3f to %.3f ns with %d delay cells" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
+
+# MACRO LEAD
+# Each macro is clocked about macro_lead ahead of the registers in its channel, which covers most of its
+# input hold. A macro that leads by more gets delay cells between its rib and its macro buffer, so that a
+# channel made earlier by the gates' own balance does not leave the macros too far ahead.
+set macro_lead 0.7
+set macro_cells 0
+foreach buffer [$balance_block getInsts] {
+    if {![string match clk_macro_* [$buffer getName]]} {
+        continue
+    }
+    set macro_pins {}
+    set span {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set box [[$iterm getInst] getBBox]
+            lappend span [$box xMin] [$box xMax]
+        }
+    }
+    if {![llength $macro_pins]} {
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$span]
+    set high [tcl::mathfunc::max {*}$span]
+    set channel {}
+    foreach pin [subtree_sinks [[$buffer findITerm A] getNet]] {
+        set inst [$balance_block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= $low && [$box xMax] <= $high} {
+            lappend channel $pin
+        }
+    }
+    if {![llength $channel]} {
+        continue
+    }
+
+    for {set round 0} {$round < 4} {incr round} {
+        set flops [lmap pin $channel {get_property [get_pins $pin] arrival_max_rise}]
+        set clocks [lmap pin $macro_pins {get_property [get_pins $pin] arrival_max_rise}]
+        set lead [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - [tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+        set excess [expr {$lead - $macro_lead}]
+        set cell ""
+        foreach candidate $delay_cells {
+            if {[dict get $cell_delay [$candidate getName]] <= $excess + $balance_step / 2} {
+                set cell $candidate
+                break
+            }
+        }
+        puts [format "clock balance: %s leads %d channel registers by %.3f ns" [$buffer getName] [llength $channel] $lead]
+        if {$cell eq "" || $excess < $balance_step} {
+            break
+        }
+        set input [$buffer findITerm A]
+        set rib_net [$input getNet]
+        set name [$buffer getName]_delay$round
+        set delay [odb::dbInst_create $balance_block $cell $name]
+        set location [$buffer getLocation]
+        $delay setLocation [lindex $location 0] [lindex $location 1]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $balance_block ${name}_net]
+        $net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $rib_net
+        [$delay findITerm X] connect $net
+        $input connect $net
+        incr macro_cells
+        estimate_parasitics -placement
+    }
+}
+puts "clock balance: $macro_cells delay cells ahead of macro buffers"

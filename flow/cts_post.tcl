@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/clock_leaves.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 detailed_placement
 read_sdc $::env(SDC_FUNC)

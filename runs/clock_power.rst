@@ -199,3 +199,94 @@ Not run or left open
 - The dummy loads (831 cells, 1.8 mW in CP2) are kept, because they even out the leaf loads.
 - At the slow corner both databases carry the same data net at 1.34 ns (``channel_data[36]``), which the ECO repairs, and CP2 has four more pins at 0.81 ns on one net. These were not followed up.
 - The runs are not yet in the table of ``runs/README.rst``.
+
+Clock gates balanced at the tree stage
+======================================
+
+Release 2.0 puts 10,000 of its 15,468 flops behind 2,448 ``sg13g2_slgcp_1`` gates, 3,602 with the tree stage's copies, each driving one to six flops.
+The tree builder takes a gate's clock pin for a sink, splits every tap into a subtree of gates and one of registers, and builds both to about the same depth, so a gated flop is clocked one gate delay after the free-running flops of its tap.
+On T1 (main at 77ed092 with the flow timing change, ``4_cts.odb``) that delay was 0.24 ns on average (0.17 to 0.31 ns for nine gates in ten) at the slow aged corner, and a gate's leaf ``buf_4`` stage 0.19 ns.
+The port budgets count from the mean register arrival, so the late gated flops also raised the mean and left the input paths into free-running flops short (``col_hits`` to ``col_ready`` and ``out_watermark``).
+
+Fix
+---
+
+``flow/clock_gates.tcl`` runs after the leaf step and ahead of the tap balance.
+It compares the mean arrival of each tap's gated flops with that of its free-running ones, and where the gated flops are more than 0.1 ns late it takes out the buffer at the top of each gate subtree, so that its loads join the tap net one buffer level earlier.
+A buffer is taken out only where the net above it keeps to eight loads, and the taps are measured again for up to three rounds::
+
+    clock gates: round 0, 38 taps with gated flops late by 0.116 to 0.408 ns
+    clock gates: round 1, 17 taps with gated flops late by 0.103 to 0.253 ns
+    clock gates: round 2, 8 taps with gated flops late by 0.102 to 0.237 ns
+    clock gates: 64 buffers above gate subtrees removed
+
+With the channels earlier the macros led their flops by about 0.9 ns, so ``flow/clock_balance.tcl`` now also puts delay cells between a rib and its macro buffer until the lead is within a step of 0.7 ns (one ``sg13g2_dlygate4sd1_1`` on each of the four)::
+
+    clock balance: clk_macro_channel_north_west_buffer leads 350 channel registers by 0.907 ns
+    clock balance: clk_macro_channel_north_west_buffer leads 350 channel registers by 0.637 ns
+
+Trunk nets are selected as before, and a gate subtree that lost its top buffer hangs from the tap net, which stays a trunk net.
+
+Results
+-------
+
+G1 ran the tree step alone (``do-4_1_cts do-4_cts``, four threads, 14 min) on T1's ``3_place.odb`` and ``3_place.sdc``.
+Both databases were measured with ``make clock-check``, ``make clock-power`` and the loading of ``scripts/flow_timing.tcl`` at the slow corner.
+
+.. list-table:: Tree stage of release 2.0, T1 against G1
+   :header-rows: 1
+
+   * - figure
+     - T1
+     - G1
+   * - latest register, slow aged (ns, limit 2.7)
+     - 2.336
+     - 2.231
+   * - earliest register (ns)
+     - 1.708
+     - 1.552
+   * - mean register arrival (ns)
+     - 2.029
+     - 1.926
+   * - register skew (ns, limit 0.6)
+     - 0.588
+     - 0.565
+   * - macros ahead of their channel flops (ns)
+     - 1.007 to 1.081
+     - 0.630 to 0.641
+   * - hold buffers of the tree stage's repair
+     - 2,543
+     - 2,060
+   * - setup buffers, cells resized by the repair
+     - 213, 281
+     - 138, 162
+   * - setup WNS / TNS after the repair (ns)
+     - -0.636 / -16.574
+     - -0.278 / -1.923
+   * - failing setup endpoints, of them from ``col_hits``
+     - 96, 94
+     - 15, 9
+   * - clock power at typical, macros apart (mW)
+     - 113.263
+     - 112.615
+   * - cells of the tree, delay cells included
+     - 2,403
+     - 2,344
+
+From G1's clock check::
+
+      all       19007  15397    2.231    1.340    1.926    0.565
+      3602 gate pins, 336 dummy loads, 0 antenna diodes, latest sink u_readout.g_total_slice\[2\].slice\[0\]$_DFFE_PN0P_/CLK
+    clock_check: passed
+
+A count of the input pins of every clock net in G1's ``4_cts.odb`` found none over eight loads.
+
+The worst remaining paths are ``col_hits[260]`` into column 8's arbiter (-0.278 ns on ``col_ready``) and ``col_hits[1020]`` into column 31's (-0.071 ns), both through the chain of ``sg13g2_buf_2`` that placement repair builds.
+
+Not run or left open
+--------------------
+
+- Skew fell only from 0.588 to 0.565 ns, and the earliest register moved from 1.708 to 1.552 ns. The eight taps whose tap net had no room for a further level still carry gated flops 0.10 to 0.24 ns late, and a gate's own delay spreads over 0.15 to 0.36 ns with its load, which a level per tap cannot follow. Moving single gates one level up within a tap was not tried.
+- Only this variant ran through the whole tree stage. A first attempt at the macro lead failed on a Tcl error in the new step and was rerun. A scripted session that left out the flow's trunk wire estimate gave arrivals 0.7 ns too late and was discarded.
+- ``flow/flow.mk`` does not yet list ``flow/clock_gates.tcl`` among the tree stage's inputs, so a change to it alone does not restage the tree.
+- Figures are from placement parasitics. The global route with ``TRUNK_FROM_GUIDES=1``, the trunk check and sign-off power were not run on G1.
