@@ -222,11 +222,12 @@ That is 11 cycles against the limit of 12, and the bench measures 11 (``test=lat
 Size
 ====
 
-The frozen RTL synthesizes to 128,846 cells and 15,446 flops with the flow's settings (run 20), counted the way sign-off counts them, without the synthesis buffers and tie cells.
+The RTL of release 2.0 synthesizes to 124,237 cells and 15,468 flops with the flow's settings (trial T3), counted the way sign-off counts them, without the synthesis buffers and tie cells.
+Release 1.0's frozen RTL gave 128,846 cells and 15,446 flops (run 20); the clock gates add 1,913 cells and take away the hold multiplexers of the flops behind them.
 The locked size is 130,000 cells.
 The requirements estimate about 32,000 cells on two-entry merge nodes.
 
-We count the units by synthesizing the frozen RTL again with the flow's own script and settings, with each unit kept as a module of its own.
+We count the units by synthesizing the RTL again with the flow's own script and settings, with each unit kept as a module of its own.
 The flat columns split the flow's netlist, which is the one that sign-off counts.
 A flop keeps its RTL path there, and each gate is counted with the registers, clock gates, macro pins and kept merge choices that it feeds.
 A gate that feeds more than one unit is counted once, as shared.
@@ -246,95 +247,95 @@ Clock gates count as cells, and the eight macros are not in the table.
      - cells, two entries
      - flops, two entries
    * - column arbiters (32)
-     - 41,772
+     - 41,614
      - 5,664
-     - 38,802
+     - 39,671
      - 5,323
-     - 41,772
+     - 41,614
      - 5,664
    * - tree level 1 (16 nodes)
-     - 23,702
+     - 22,336
      - 1,904
-     - 20,239
+     - 19,337
      - 1,806
-     - 14,320
+     - 14,112
      - 976
    * - tree level 2 (8 nodes)
-     - 13,864
+     - 13,184
      - 952
-     - 13,428
+     - 12,763
      - 952
-     - 9,176
+     - 9,072
      - 488
    * - tree top nodes (4)
-     - 16,727
+     - 15,004
      - 1,404
-     - 15,701
+     - 14,034
      - 1,404
-     - 16,618
+     - 15,020
      - 1,404
    * - root tree stages (4)
-     - 4,512
+     - 4,211
      - 472
-     - 4,254
+     - 3,784
      - 472
-     - 4,521
+     - 4,218
      - 472
    * - root pair nodes (2)
-     - 4,480
+     - 4,258
      - 238
-     - 3,980
+     - 3,823
      - 238
-     - 4,434
+     - 4,266
      - 238
    * - root final merge
      - 1,348
      - 67
-     - 1,101
+     - 1,097
      - 63
      - 1,348
      - 67
    * - bank router and queues (8)
-     - 9,962
+     - 9,086
      - 1,345
-     - 9,717
+     - 8,866
      - 1,345
-     - 9,951
+     - 9,086
      - 1,345
    * - histogram bank engines (8)
-     - 7,213
+     - 7,002
      - 1,820
-     - 6,641
+     - 6,760
      - 1,808
-     - 7,213
+     - 7,002
      - 1,820
    * - readout
-     - 7,929
+     - 7,870
      - 779
-     - 7,689
+     - 7,566
      - 779
-     - 7,885
+     - 7,852
      - 779
    * - formatter and link
-     - 3,181
-     - 733
-     - 3,130
-     - 733
-     - 3,181
-     - 733
+     - 2,294
+     - 755
+     - 2,291
+     - 755
+     - 2,294
+     - 755
    * - registers and register port
-     - 2,235
+     - 2,207
      - 474
-     - 2,252
+     - 2,213
      - 457
-     - 2,204
+     - 2,191
      - 474
    * - frame control
-     - 592
+     - 572
      - 62
-     - 537
+     - 526
      - 62
-     - 592
+     - 572
      - 62
    * - reset synchronizers
      - 14
@@ -344,28 +345,28 @@ Clock gates count as cells, and the eight macros are not in the table.
      - 14
      - 4
    * - top level
-     - 269
+     - 264
      - 0
      - 0
      - 0
-     - 269
+     - 264
      - 0
    * - shared by several units
      - 0
      - 0
-     - 1,370
+     - 1,501
      - 0
      - 0
      - 0
    * - total
-     - 137,800
-     - 15,918
-     - 128,846
-     - 15,446
-     - 123,498
-     - 14,526
+     - 131,264
+     - 15,940
+     - 124,237
+     - 15,468
+     - 118,925
+     - 14,548
 
-The kept units add up to 137,800 cells and 15,918 flops, which is 8,954 cells and 472 flops more than the flat netlist.
+The kept units add up to 131,264 cells and 15,940 flops, which is 7,027 cells and 472 flops more than the flat netlist.
 Only the flat synthesis sees across the boundaries between units:
 
 - The 32 arbiters register the same ``window_base`` and ``window_span`` broadcast, and the flat netlist merges them into one set in column 31 (341 flops).
@@ -373,13 +374,13 @@ Only the flat synthesis sees across the boundaries between units:
 - 33 more flops are unread, constant or duplicated in another unit (register-port write data, the channels' return flags, four spine bits).
 - The rest is logic behind these flops and logic that the flat run folds or shares across boundaries, most of it in the arbiters and the first tree level.
 
-ABC's result for a unit that ``MERGE_DEPTH`` does not touch moves by up to 1.4% between the two kept runs (register port, 2,235 and 2,204 cells).
+ABC's result for a unit that ``MERGE_DEPTH`` does not touch moves by up to 0.7% between the two kept runs (register port, 2,207 and 2,191 cells).
 
 Most of the block is in the arbiters and the merge network.
-Each arbiter holds 166 flops and about 1,210 cells in the flat netlist, for its 32-bit pending mask, the grant and the grant in flight, its period numbers, and the four-entry column buffer of code, row and period with its watermark.
-The merge network (three tree levels, the tree stages and the root) holds 4,935 flops and about 58,700 cells, because every node, stage and pair carries two heads, a watermark and a buffer, with the period compares and the pop and push choices for two events per cycle.
+Each arbiter holds 166 flops and about 1,240 cells in the flat netlist, for its 32-bit pending mask, the grant and the grant in flight, its period numbers, and the four-entry column buffer of code, row and period with its watermark.
+The merge network (three tree levels, the tree stages and the root) holds 4,935 flops and about 54,800 cells, because every node, stage and pair carries two heads, a watermark and a buffer, with the period compares and the pop and push choices for two events per cycle.
 
-Two-entry nodes would save 14,070 cells and 1,392 flops in the first two tree levels (the top nodes keep their twelve-entry buffers), but they do not sustain two events per cycle in this design.
+Two-entry nodes would save 12,336 cells and 1,392 flops in the first two tree levels (the top nodes keep their twelve-entry buffers), but they do not sustain two events per cycle in this design.
 A node takes pushes only against the free space registered at the last edge, because counting this cycle's pops as room would chain the choices of every level above it into its push, from the root down to the column buffers, in one 8.695 ns cycle.
 An entry freed by a pop is then refilled one cycle later, so each event holds its entry for two cycles and a node of ``MERGE_DEPTH`` entries passes at most ``MERGE_DEPTH/2`` events per cycle.
 Four entries are the fewest that pass two.
