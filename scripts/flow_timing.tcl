@@ -10,9 +10,12 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # Functional mode as signoff reads it, with the test inputs held by case analysis
 unset -nocomplain ::env(SCAN_ENABLES_FREE)
-# From the tree stage on, the constraints take the built tree's latencies
-if {[file tail $::env(TIMING_DB)] ni {3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb}} {
+# From the tree stage on, the constraints take the built tree's latencies, with clock wire estimated as the
+# trunk, as the flow's own repair estimates it
+set tree_built [expr {[file tail $::env(TIMING_DB)] ni {3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb}}]
+if {$tree_built} {
     set ::clock_tree_built 1
+    source $::env(FLOW_DIR)/clock_wire.tcl
 }
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
