@@ -55,7 +55,50 @@ Changes after T1:
 
 - The gate copy step halves a group of six or more flops that spans more than 45 um (318de0e).
 - Placement builds every fanout tree by location with ``sg13g2_buf_4`` upper levels, which ends ``repair_design``'s chains, and puts an antenna diode beside each input pin (``flow_fixes.rst``).
-- The tree is to be balanced through the gates, so that gated flops arrive with the others (in work).
+- The tree stage takes the top buffer out of each gate subtree of a tap whose gated flops are late, and delays the macro buffers towards a 0.7 ns lead (``clock_power.rst``, G1 on T1's placement: skew 0.565 ns, lead 0.63 to 0.64 ns, 2,060 hold buffers).
 
 The clock power above counts every clock net as toggling in every cycle, gates' outputs included, so it overstates the gated part.
-The power with the workload's activity is estimated in ``power.rst``.
+
+T3
+==
+
+T3 runs all of these changes from synthesis at 3a4c038 (the bank engine's merge rewritten for the Yosys reading, ``tb/README.rst``), in a new clone with T1's build folder, so that every stage from synthesis on was made again.
+Synthesis took 3 minutes, floorplan 2, placement 18 and the tree stage 17.
+Synthesis gave 124,271 cells without buffers and ties and 2,448 gates, and the starting utilization in the fixed outline is 52.05% (1.x: 51.96%, target 52%).
+The tree stage copied 1,481 gates and buffered 393 enable nets, and took 66 buffers out above late gate subtrees in three rounds (41 taps late by 0.10 to 0.39 ns at first, 4 by 0.10 to 0.22 ns at the end).
+
+.. list-table:: T3 after the tree stage against T1
+   :header-rows: 1
+
+   * - figure
+     - T1
+     - T3
+   * - insertion max / min / mean, slow aged
+     - 2.336 / 1.708 / 2.029 ns
+     - 2.241 / 1.595 / 1.942 ns
+   * - skew (limit 0.6 ns)
+     - 0.588 ns
+     - 0.474 ns
+   * - macro lead
+     - 1.007 to 1.081 ns
+     - 0.604 to 0.747 ns
+   * - hold buffers from the tree's repair
+     - 2,543
+     - 351
+   * - setup after the tree's repair, flow log
+     - -0.431 ns, TNS -6.14 ns
+     - -0.105 ns, TNS -0.95 ns
+   * - setup, ``make flow-timing`` with clock wire as the trunk
+     - -
+     - -0.240 ns, TNS -3.75 ns
+   * - gated flops over 150 ps of clock slew at typical
+     - 222 (worst 167 ps)
+     - 0 (5 over 140 ps)
+   * - tree cells, power with the clocks toggling at typical
+     - 2,403, 29.88 mW
+     - 2,418, 30.00 mW
+
+The worst paths are still ``col_hits`` into the ``col_ready`` and watermark registers of columns 5 and 8 (-0.24 and -0.23 ns).
+They launch at the mean register arrival (2.047 ns with the port's driver) and are captured at 1.685 ns, 0.26 ns ahead of the mean, where release 1.x held its port registers within 0.13 ns.
+The worst of them runs through 15 ``sg13g2_buf_1`` repeaters of the tree stage's setup repair along a wire of the north band (1.7 ns), and removing those repeaters and repairing again without buffering gave -0.202 ns, so the repeaters are not the cause.
+The miss is 2.8% of the period, inside the trial's 5%, so T3 goes on to global routing.
