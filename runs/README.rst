@@ -496,5 +496,50 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - 0 DRC markers, routing and LVS clean on both
      - 128,846 (1.0), 128,883 (1.1)
+   * - CP1, CP2
+     - tree stage alone on R12's placement: 1.x scripts, then ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` above them
+     - tree
+     - +0.072, +0.041 after the tree's repair
+     - 0
+     - +0.100
+     - -
+     - -
+     - 128,846 (1.0's RTL)
+   * - FX1, FX2
+     - resize and detailed placement alone on R12's global placement: fanout trees by location (FX1 ``buf_4`` leaves, FX2 ``buf_2``), FX2 with input diodes
+     - placement
+     - +0.115 (FX2) after detailed placement
+     - 0
+     - -
+     - -
+     - -
+     - 128,846 (1.0's RTL)
+   * - T1
+     - release 2.0's gated RTL (174faa8) with the tree scripts of 77ed092
+     - tree
+     - -0.431 after the tree's repair (flow log)
+     - -6.14
+     - +0.100
+     - -
+     - -
+     - 123,910
+   * - G1
+     - tree stage alone on T1's placement, gate subtrees raised where late, macro lead set
+     - tree
+     - -0.305 after the tree's repair (flow log)
+     - -2.28
+     - +0.100
+     - -
+     - -
+     - 123,910
+   * - T3
+     - every change through the tree stage from synthesis at 3a4c038
+     - tree, then global route
+     - -0.105 after the tree's repair (flow log); -0.240 ``make flow-timing``
+     - -0.95; -3.75
+     - +0.100
+     - -
+     - -
+     - 124,271
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14), ``power.rst`` (release 1.1's power by group and unit), ``clock_power.rst`` (runs CP1 to CP3 and G1), ``flow_fixes.rst`` (runs FX1 and FX2), ``gating_trial.rst`` (release 2.0's trials T1 and T3).
