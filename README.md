@@ -56,21 +56,21 @@ Coverage runs in CI throughout.
 Release 2.0 follows the power plan's steps. Done:
 - Fold: 1.1's RTL, bench and model patches are applied to `rtl/`, `tb/` and `model/`, and `tb/aer_tb.sv` is the locked bench. The formatter's wrap simulation moved to `tests/formatter_wrap/` (`make formatter-wrap`), with its damaged copy as a sign-off fault.
 - Attribution (`runs/power.rst`): R14's 190.48 mW by group and unit, with the clock tree shared by the flops it serves. The flops' clock pins take 64.45 mW of the 71.29 mW sequential group, and the tree's 3,144 `sg13g2_buf_16` 76.9 mW of the 82.19 mW clock group. Gating the register groups that load rarely is estimated at 19 to 21 mW net with the plan's per-flop figure.
-
 - RTL: 1,913 new clock gates on 10,164 flops of the column arbiters, the merge tree's head bodies and store slots, the bank queues and engines, the channel output registers, the formatter's beat buffer, the settings and counters, and the readout (the specification's Clock gates), each group with an assertion that it holds while its enable is low. The locked bench passes on the RTL (12 runs, the figures unchanged), and the runs take 81 s together against 26 s before, because every gate is simulated as a latch.
 - Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
-- Trial T1 at the tree stage (`runs/gating_trial.rst`): the tree's power falls, but every gated flop arrives one gate delay late, so the skew is 0.588 ns, the macros lead by 1.0 ns and the column ports miss by up to 0.64 ns; 222 gated flops were over 150 ps of clock slew.
+- Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 351 hold buffers, no gated flop over 150 ps at typical, and -0.24 ns at the column ports (2.8% of the period); its global route has no overflow. The starting utilization in the fixed outline is 52.05%.
+- The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 22 minutes, commit acc1dee).
 
-Not done yet: the tree balanced through the gates, the trial's power with the workload's activity, closure and the release runs. Signoff's mutants check failed before its draw, because three histogram runs of the bench fail on the RTL as Yosys reads it (in work). The pending list is `signoff/pending`.
+Not done yet: the power with the workload's activity before routing, the column port paths, closure through the ECO stage, `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending` (empty; no full sign-off has run on 2.0).
 
-Open from releases 1.0 and 1.1, to be mended in 2.0's flow:
+Open items of releases 1.0 and 1.1, and where 2.0 stands on them:
 - The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route (as trial RT9 of 1.x did, with 0 places); it has not yet run in a full flow.
-- 33 nets of the placement stage's fanout trees reach 9 to 14 loads after the clock tree stage, from the clock gate copies; the ECO buffers them and the sign-off fanout check passes, but the fix in the tree stage is not applied (`runs/closure.rst`, Fanout of the tree leaves).
-- The worst setup paths run through chains of `sg13g2_buf_2` fanout buffers from placement (4.2 ns of the 7.9 ns data path on the worst one); the margin is +0.018 ns.
+- 33 nets of the placement stage's fanout trees reached 9 to 14 loads after the clock tree stage, from the clock gate copies, and the ECO buffered them. The tree stage now splits every enable net over eight loads after the copies (393 buffers in T3, no net over eight).
+- The worst setup paths ran through chains of `sg13g2_buf_2` that `repair_design` built at placement (4.2 ns of the 7.9 ns data path on the worst one). Placement now builds every fanout tree by location, and on R12's input the merge tree's worst paths gained 0.5 to 1.7 ns (`runs/flow_fixes.rst`, FX2).
 - A repair pass of the ECO that undid its changes could leave nets without wires (seen in 1.1's run F1). The ECO now routes every connected signal net without a wire; it has not yet run in a full flow.
-- The kit's antenna deck in a stricter form gave 16 Ant.b markers on R9's and R10's GDS, on `col_code[302]` and `col_code[34]` (ratios 203.5 and 200.8 against 200): an input pin on Metal4 joined to a hold cell about 100 um below it.
+- The kit's antenna deck in a stricter form gave 16 Ant.b markers on R9's and R10's GDS, on `col_code[302]` and `col_code[34]` (ratios 203.5 and 200.8 against 200): an input pin on Metal4 joined to a hold cell about 100 um below it. Placement now puts an antenna diode beside every input pin but the clocks; the deck has not yet run on 2.0's GDS.
 - No single `make signoff` ran from an empty folder to a verdict for release 1.1 (R12 built, R14 signed off with every stage kept), and `flow/stage_stamps.py`'s keeping of the base's final report has not run in a `make signoff`.
-- The mutant draw leaves survivors that change nothing at the ports in any bench run; `tb/README.rst` gives each one's change and the figure it moves.
+- The mutant draw leaves survivors; `tb/README.rst` gives each one's change and the figure it moves, and survivor 6 of 2.0's draw has not yet been traced.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
 ## Releases
