@@ -1,10 +1,11 @@
 # Port budgets count from the built tree, so the constraints are read again once it exists, and once more
-# after the taps are balanced, since that moves the mean arrival
+# after the taps and port registers are balanced, since that moves the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_ports.tcl
 detailed_placement
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/clock_ndr.tcl

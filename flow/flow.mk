@@ -11,7 +11,7 @@ FLOW_FLOORPLAN_INPUTS = flow/physical.mk flow/set_rc.tcl $(wildcard constraints/
 FLOW_MACRO_INPUTS = flow/place_macros.tcl flow/cut_rows.tcl flow/pdn.tcl flow/check_grid.tcl
 FLOW_PLACE_INPUTS = flow/scan_stitch.tcl flow/buffer_fanout.tcl flow/place_repair.tcl
 FLOW_CTS_INPUTS = flow/route.mk flow/clock_wire.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl flow/clock_gates.tcl flow/clock_balance.tcl \
-	flow/clock_ndr.tcl flow/cts_post.tcl
+	flow/clock_ports.tcl flow/clock_ndr.tcl flow/cts_post.tcl
 FLOW_ROUTE_INPUTS = flow/global_route.tcl flow/clock_spef.tcl flow/clock_route.tcl flow/clock_route_trunk.tcl \
 	flow/route_trunk_block.tcl flow/route_trunk_unblock.tcl flow/trunk_spacing.py
 FLOW_FINISH_INPUTS = flow/flow.mk
