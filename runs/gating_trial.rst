@@ -82,9 +82,9 @@ The tree stage copied 1,481 gates and buffered 393 enable nets, and took 66 buff
    * - macro lead
      - 1.007 to 1.081 ns
      - 0.604 to 0.747 ns
-   * - hold buffers from the tree's repair
+   * - hold cells in the database after the tree stage (1.x, R12: 1,465)
      - 2,543
-     - 351
+     - 1,931
    * - setup after the tree's repair, flow log
      - -0.431 ns, TNS -6.14 ns
      - -0.105 ns, TNS -0.95 ns
@@ -99,7 +99,7 @@ The tree stage copied 1,481 gates and buffered 393 enable nets, and took 66 buff
      - 2,418, 30.00 mW
 
 The worst paths are still ``col_hits`` into the ``col_ready`` and watermark registers of columns 5 and 8 (-0.24 and -0.23 ns).
-They launch at the mean register arrival (2.047 ns with the port's driver) and are captured at 1.685 ns, 0.26 ns ahead of the mean, where release 1.x held its port registers within 0.13 ns.
+They launch at the mean register arrival with the late derates (2.047 ns with the port's driver) and are captured at 1.685 ns, which is the same register's arrival of 2.028 ns, 0.036 ns after the mean, with the early clock derates; the port reference gets no reconvergence credit, so the whole 0.36 ns is the derate spread over the clock path (section Port registers).
 The worst of them runs through 15 ``sg13g2_buf_1`` repeaters of the tree stage's setup repair along a wire of the north band (1.7 ns), and removing those repeaters and repairing again without buffering gave -0.202 ns, so the repeaters are not the cause.
 The miss is 2.8% of the period, inside the trial's 5%, so T3 goes on to global routing.
 
@@ -224,8 +224,7 @@ The setup figures of ``make flow-timing`` improve by 0.042 ns on every ``col_hit
 The gain is in the reference of the input delay, which moved from 2.047 to 2.005 ns, so it is not a gain of the port registers.
 The flow's own repair, which times the scan enables free, sees the same -0.105 ns before and after.
 
-The hold repair's log line reads 351 for T3 and 1,113 for PS1, but its buffer count restarts within the pass, so the table counts the cells in the database instead.
-T3's entry of 351 hold buffers above is that log line.
+The hold repair's log line reads 351 for T3 and 1,113 for PS1, but its buffer count restarts within the pass, so the tables count the cells in the database instead (T1 2,543 and G1 2,060 agree with their log lines).
 
 Not run or left open
 --------------------
