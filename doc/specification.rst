@@ -576,7 +576,7 @@ About 8,400 of the 15,468 flops load in well under a quarter of the cycles but a
 A gated ``sg13g2_sdfrbpq_1`` saves its clock pin's internal energy (about 21 fJ a cycle in the plan, 36 fJ measured as 4.17 uW at 115 MHz on R14) and about 4.3 fF of pin and wire, and each ``sg13g2_slgcp_1`` costs about 2.5 uW for its own clock pin and latch.
 With four to six flops per gate and enables high in the cycles given below, gating those groups saves about 19 to 25 mW net.
 
-.. list-table:: Power of release 1.1 by unit (R14, typical corner, mW; ``runs/power.rst``)
+.. list-table:: Power by unit, release 1.1 (R14, sign-off) against release 2.0 (trial T3 at the tree stage, ``make power-trial``), typical corner, mW
    :header-rows: 1
 
    * - unit
@@ -584,64 +584,78 @@ With four to six flops per gate and enables high in the cycles given below, gati
      - sequential
      - combinational
      - macros
-     - total
+     - total, 1.1
+     - total, 2.0
    * - column arbiters (32)
-     - 25.80
-     - 24.50
-     - 4.39
-     - 0
+     - 25.80 / 13.91
+     - 24.50 / 9.97
+     - 4.39 / 4.74
+     - 0 / 0
      - 54.69
+     - 28.61
    * - merge tree, level 1 (16 nodes)
-     - 9.96
-     - 9.60
-     - 1.92
-     - 0
+     - 9.96 / 5.13
+     - 9.60 / 3.74
+     - 1.92 / 1.94
+     - 0 / 0
      - 21.47
+     - 10.81
    * - merge tree, level 2 (8 nodes)
-     - 6.29
-     - 5.23
-     - 2.20
-     - 0
+     - 6.29 / 3.20
+     - 5.23 / 2.57
+     - 2.20 / 2.17
+     - 0 / 0
      - 13.73
+     - 7.93
    * - merge tree, top nodes, stages and root
-     - 13.55
-     - 10.84
-     - 6.69
-     - 0
+     - 13.55 / 8.75
+     - 10.84 / 7.07
+     - 6.69 / 6.51
+     - 0 / 0
      - 31.08
+     - 22.33
    * - bank router and queues
-     - 7.29
-     - 6.84
-     - 2.65
-     - 0
+     - 7.29 / 2.46
+     - 6.84 / 0.88
+     - 2.65 / 1.93
+     - 0 / 0
      - 16.78
+     - 5.27
    * - histogram channels
-     - 9.85
-     - 7.19
-     - 1.83
-     - 17.04
+     - 9.85 / 4.78
+     - 7.19 / 2.87
+     - 1.83 / 2.18
+     - 17.04 / 17.04
      - 35.91
+     - 26.88
    * - readout
-     - 3.15
-     - 1.03
-     - 0.04
-     - 0
+     - 3.15 / 1.52
+     - 1.03 / 0.55
+     - 0.04 / 0.03
+     - 0 / 0
      - 4.23
+     - 2.11
    * - formatter, registers, frame control, resets
-     - 6.30
-     - 6.06
-     - 0.24
-     - 0
+     - 6.30 / 3.02
+     - 6.06 / 1.35
+     - 0.24 / 0.27
+     - 0 / 0
      - 12.60
+     - 4.64
    * - total
-     - 82.19
-     - 71.29
-     - 19.97
-     - 17.04
+     - 82.19 / 42.77
+     - 71.29 / 28.99
+     - 19.97 / 19.77
+     - 17.04 / 17.04
      - 190.48
+     - 108.57
 
-The clock network column is the tree's power shared among the flops that each buffer serves.
-The flops' clock pins take 64.45 mW of the sequential column.
+Each cell of the first four columns gives 1.1 and then 2.0.
+
+The clock network column is the power of the tree and the clock gates, shared among the flops that each cell serves.
+In 1.1 the flops' clock pins take 64.45 mW of the sequential column.
+The 2.0 figures are an estimate before routing, with placement wires, which read 1.5 mW high against the sign-off of 1.0's tree stage (``runs/power.rst``).
+Most of the saving is in the tree, whose ``sg13g2_buf_16`` gave way to ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels and which now reaches about 7,000 sinks instead of 15,500, and in the clock pins of the gated flops.
 
 Timing
 ======

@@ -103,6 +103,10 @@ They launch at the mean register arrival with the late derates (2.047 ns with th
 The worst of them runs through 15 ``sg13g2_buf_1`` repeaters of the tree stage's setup repair along a wire of the north band (1.7 ns), and removing those repeaters and repairing again without buffering gave -0.202 ns, so the repeaters are not the cause.
 The miss is 2.8% of the period, inside the trial's 5%, so T3 goes on to global routing.
 
+``make power-trial POWER_TRIAL_DB=<T3's 4_cts.odb>`` simulated T3's own netlist under the locked bench's workload run (BENCH PASS, 98.94% of pins annotated) and gave 108.57 mW at typical with placement wires: clock network 42.77, sequential 28.99, combinational 19.77 and macros 17.04 mW.
+The same estimate read 191.82 mW on 1.0's tree stage, 1.53 mW above that release's sign-off (``power.rst``), so T3 stands about 80 mW below 1.1's 190.48 mW and about 60 mW under the limit of 170 mW.
+``scripts/power/attribute.py`` on the same instance table and T3's netlist splits it by unit (the specification's Power section).
+
 Port registers
 ==============
 

@@ -119,6 +119,8 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLO
 | `make clock-check`, `make trunk-check`, `make trunk-spacing` | insertion, skew and macro lead after the tree; trunk layers and width after routing; the drawn spacing of other wires to the trunk wires against the rule's 0.42 um |
 | `make signoff` | the flow from a clean checkout through the ECO stage to GDS, then the full `signoff` run beside the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make power-attribute`, `make power-activity` | power of a sign-off run (`POWER_RUN`) by group and unit, and the register groups' loads and candidate enables on the locked bench's workload (`runs/power.rst`) |
+| `make power-trial` | power with the workload's activity on a placed or tree-stage database (`POWER_TRIAL_DB`, default the tree stage's): its own netlist simulated under the locked bench's workload run, the nets' activity read by OpenSTA; on R14's database it gave 190.478 mW against the sign-off's 190.481 mW (`runs/power.rst`) |
+| `make clock-power` | the clock network's power at typical with only the clocks toggling, and the worst clock slew at the sinks by driver, after the tree stage (`CLOCK_POWER_DB`) |
 | `make model` | the Murphi models and their seeded faults (outside CI) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
