@@ -534,7 +534,7 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - 123,910
    * - T3
      - every change through the tree stage from synthesis at 3a4c038
-     - tree, then global route
+     - detailed route (0 violations, 0 places under the trunk spacing, trunk check passed)
      - -0.105 after the tree's repair (flow log); -0.240 ``make flow-timing``
      - -0.95; -3.75
      - +0.100

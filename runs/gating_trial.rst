@@ -107,6 +107,17 @@ The miss is 2.8% of the period, inside the trial's 5%, so T3 goes on to global r
 The same estimate read 191.82 mW on 1.0's tree stage, 1.53 mW above that release's sign-off (``power.rst``), so T3 stands about 80 mW below 1.1's 190.48 mW and about 60 mW under the limit of 170 mW.
 ``scripts/power/attribute.py`` on the same instance table and T3's netlist splits it by unit (the specification's Power section).
 
+T3 global and detailed route
+----------------------------
+
+T3 went on through the route stage with the scripts of 3a4c038, before the port register step, at eight threads for the detailed route.
+The global route took 20 minutes and ended with no overflow on any layer (Metal2 64.4%, Metal3 54.4%, Metal4 26.6% and Metal5 15.8% used, 10.67 m of wire against 10.53 m in R12).
+Its report reads -1.14 ns and a TNS of -88.1 ns before any routed repair, where R12's read -0.99 and -89.1 ns on the way to +0.018 ns after the ECO.
+
+The route stage blocked the 7,614 trunk segments at the rule's spacing, and the detailed route went from 24,170 violations to 0 in eight rounds and through three antenna rounds (43, 10, 11, then 0), in 74 minutes.
+With the blockages removed, ``flow/trunk_spacing.py`` found 0 places where a signal wire is closer than 0.42 um to a trunk wire (R9's route: 30), and ``make trunk-check`` on ``5_route.odb`` passed with 727 trunk nets and 132,635 um on Metal4 and Metal5, none elsewhere.
+T3 was not taken through the final report, the ECO stage or the sign-off.
+
 Port registers
 ==============
 
