@@ -107,6 +107,10 @@ The miss is 2.8% of the period, inside the trial's 5%, so T3 goes on to global r
 The same estimate read 191.82 mW on 1.0's tree stage, 1.53 mW above that release's sign-off (``power.rst``), so T3 stands about 80 mW below 1.1's 190.48 mW and about 60 mW under the limit of 170 mW.
 ``scripts/power/attribute.py`` on the same instance table and T3's netlist splits it by unit (the specification's Power section).
 
+.. figure:: ../doc/images/placement_t3_cts.png
+
+   T3 after the tree stage, written by ``openroad -python -exit scripts/flow_image.py`` from its ``4_cts.odb`` (3 um a pixel): the two SRAM stacks at the west and east edges, the column arbiters along the north edge, and the merge network, router and channels between the stacks.
+
 T3 global and detailed route
 ----------------------------
 
