@@ -58,13 +58,13 @@ Release 2.0 follows the power plan's steps. Done:
 - Attribution (`runs/power.rst`): R14's 190.48 mW by group and unit, with the clock tree shared by the flops it serves. The flops' clock pins take 64.45 mW of the 71.29 mW sequential group, and the tree's 3,144 `sg13g2_buf_16` 76.9 mW of the 82.19 mW clock group. Gating the register groups that load rarely is estimated at 19 to 21 mW net with the plan's per-flop figure.
 - RTL: 1,913 new clock gates on 10,164 flops of the column arbiters, the merge tree's head bodies and store slots, the bank queues and engines, the channel output registers, the formatter's beat buffer, the settings and counters, and the readout (the specification's Clock gates), each group with an assertion that it holds while its enable is low. The locked bench passes on the RTL (12 runs, the figures unchanged), and the runs take 81 s together against 26 s before, because every gate is simulated as a latch.
 - Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
-- Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 1,931 hold cells (1.x: 1,465), no gated flop over 150 ps at typical, and -0.24 ns on `col_hits` paths (2.8% of the period), which fail on the derate spread between the port reference and the capture clock; its global route has no overflow. A step that brings the port registers to within 0.1 ns of the mean arrival followed (PS1 on T3's placement). The starting utilization in the fixed outline is 52.05%.
+- Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 1,931 hold cells (1.x: 1,465), no gated flop over 150 ps at typical, and -0.24 ns on `col_hits` paths (2.8% of the period), which fail on the derate spread between the port reference and the capture clock; its global route has no overflow, and its detailed route ended with 0 violations, 0 places under the trunk spacing and the trunk check passing (727 nets, all on Metal4 and Metal5). `make power-trial` estimates T3 at 108.57 mW at the tree stage (1.1: 190.48 mW signed off; the estimate read 1.5 mW high on 1.0's tree stage). A step that brings the port registers to within 0.1 ns of the mean arrival followed (PS1 on T3's placement). The starting utilization in the fixed outline is 52.05%.
 - The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 22 minutes, commit acc1dee).
 
 Not done yet: the power with the workload's activity before routing, the column port paths, closure through the ECO stage, `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending` (empty; no full sign-off has run on 2.0).
 
 Open items of releases 1.0 and 1.1, and where 2.0 stands on them:
-- The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route (as trial RT9 of 1.x did, with 0 places); it has not yet run in a full flow.
+- The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route, and T3's route had 0 such places.
 - 33 nets of the placement stage's fanout trees reached 9 to 14 loads after the clock tree stage, from the clock gate copies, and the ECO buffered them. The tree stage now splits every enable net over eight loads after the copies (393 buffers in T3, no net over eight).
 - The worst setup paths ran through chains of `sg13g2_buf_2` that `repair_design` built at placement (4.2 ns of the 7.9 ns data path on the worst one). Placement now builds every fanout tree by location, and on R12's input the merge tree's worst paths gained 0.5 to 1.7 ns (`runs/flow_fixes.rst`, FX2).
 - A repair pass of the ECO that undid its changes could leave nets without wires (seen in 1.1's run F1). The ECO now routes every connected signal net without a wire; it has not yet run in a full flow.
