@@ -59,7 +59,7 @@ Release 2.0 follows the power plan's steps. Done:
 - RTL: 1,913 new clock gates on 10,164 flops of the column arbiters, the merge tree's head bodies and store slots, the bank queues and engines, the channel output registers, the formatter's beat buffer, the settings and counters, and the readout (the specification's Clock gates), each group with an assertion that it holds while its enable is low. The locked bench passes on the RTL (12 runs, the figures unchanged), and the runs take 81 s together against 26 s before, because every gate is simulated as a latch.
 - Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
 - Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 1,931 hold cells (1.x: 1,465), no gated flop over 150 ps at typical, and -0.24 ns on `col_hits` paths (2.8% of the period), which fail on the derate spread between the port reference and the capture clock; its global route has no overflow, and its detailed route ended with 0 violations, 0 places under the trunk spacing and the trunk check passing (727 nets, all on Metal4 and Metal5). `make power-trial` estimates T3 at 108.57 mW at the tree stage (1.1: 190.48 mW signed off; the estimate read 1.5 mW high on 1.0's tree stage). A step that brings the port registers to within 0.1 ns of the mean arrival followed (PS1 on T3's placement). The starting utilization in the fixed outline is 52.05%.
-- The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 22 minutes, commit acc1dee).
+- The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 19 minutes, commit a7ff87c).
 
 Not done yet: the power with the workload's activity before routing, the column port paths, closure through the ECO stage, `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending` (empty; no full sign-off has run on 2.0).
 
