@@ -200,7 +200,7 @@ Second review
    * - S5
      - Clearing enable ends the frame at a period that columns have already passed.
      - high
-     - The frame end moves to the first period that no column can have taken, ``min(frame_end, W + 20)``.
+     - The frame end moves to ``min(frame_end, B + 20)``, with B the window base last given to the columns, a period that no column can have taken.
      - bench S5 (``test=registers``); merge model
 
 Release 1.1 review

@@ -239,6 +239,8 @@ The block then grants one pending row a cycle on ``col_grant_valid`` and ``col_g
 For a grant launched at edge N the front-end drives the pixel's code on ``col_code`` after edge N+1, and the block captures it at edge N+2.
 The front-end cannot stall this loop, and the block grants only when it has room for the code.
 The block numbers the laser periods itself and counts tags that differ in ``TAG_ERRORS``.
+A frame ends only when every column has taken every period before its end.
+The front-end must keep presenting a snapshot for each laser period in every column until ``STATUS[2]`` reads 0, which after enable is cleared takes up to 20 periods.
 See the interface note, section "Column port (north edge)", with "Snapshots", "Grants and codes", "Period numbers and tags" and "Admission and ordering".
 
 Output link and frame end

@@ -2,7 +2,8 @@
 Asternal-AER: interface
 =========================
 
-This note specifies everything that is seen at the ports and registers of ``aer_top`` in release 1.1.
+This note specifies everything that is seen at the ports and registers of ``aer_top`` in releases 1.1 and 2.0.
+Release 2.0 has release 1.1's ports, registers and function, and differs only inside the block, in its clock gating.
 It is written to verify from. Where two requests can meet on one address or resource,
 it gives the outcome, or says that the order is free.
 Release 1.1 numbers the frames on the link, and the last section lists what differs from release 1.0.
@@ -35,7 +36,8 @@ The register side of the handshake is cleared by ``rst_n`` as well.
 A request that is held across the reset is served after it, on the reset state.
 
 While ``reg_rst_n`` alone is low, the core keeps running, acquisition and readout go on, and the register port does not acknowledge.
-A transfer cut by ``reg_rst_n`` can be repeated by the SPI slave, because no register has a side effect on read and a repeated write leaves the same state.
+``reg_rst_n`` resets only the register port's handshake and leaves the settings, counters and frame results as they are.
+A transfer cut by ``reg_rst_n`` can be repeated by the SPI slave, because no register has a side effect on read and a repeated write leaves the same state, except that a repeated ``COUNTER_CLEAR`` also clears what was counted since the first.
 A write that is in flight when ``reg_rst_n`` falls is either performed in full or not at all, and never writes another register.
 
 After ``rst_n`` is released, the block writes zero to every histogram word (512 cycles).
@@ -130,7 +132,7 @@ A front-end that does not is seen in ``TAG_ERRORS``.
 Admission and ordering
 ----------------------
 
-Columns may run ahead of each other by at most 19 periods.
+A column can take a period up to 20 after the newest period of the slowest column.
 A column does not take a snapshot of a period that lies 20 or more periods after the oldest period still in the block, or at or after the end of the running frame.
 ``col_ready`` is low while no frame is running and during the drain and readout of a histogram frame.
 
@@ -188,6 +190,7 @@ In event mode, each beat holds up to two events.
      - event 0: tag ``[23:20]``, column ``[19:15]``, row ``[14:10]``, code ``[9:0]``
 
 Event 1 is valid only if event 0 is.
+Event 0 is never newer than event 1.
 The formatter does not wait for a second event, so a beat with one event is normal.
 Events leave in period order.
 The order of events within one period is free.
@@ -236,20 +239,24 @@ Frames
 
 A frame is ``FRAME_LENGTH`` consecutive laser periods.
 The first frame after enable starts at the oldest period that no column has taken yet.
+If enable is set before the seed, the first frame starts at the seed, and ``STATUS[0]`` and ``STATUS[2]`` stay low until then.
 When every event of the frame's periods has been merged, the frame ends.
-In event mode the empty ``link_last`` beat follows at once.
+In event mode the empty ``link_last`` beat follows.
+With ``link_ready`` high it is on the link at most 12 cycles after the last snapshot of the frame's periods is taken, or at most 4 cycles after the frame's last event beat where that is later.
 In histogram mode the block waits until the last increment is written, then sends the 1,024 records, which take 1,024 cycles while ``link_ready`` stays high.
 The next frame starts with the following period, so no period is lost between frames while enable stays set.
 Snapshots are not taken between the end of a histogram frame and the end of its readout.
+In histogram mode the next frame starts when the last record has been formed.
 
 Mode, frame length, bin boundary and enable take effect at the next frame start.
 A write in the same cycle as a frame start takes effect at the start after it.
 The one exception is a write that clears enable during a frame.
-It ends the frame early, at the first period that no column can have taken yet, and that frame is then read out or closed as usual.
+Where the frame's end lies further out, it moves the end to 20 periods after the base of the admission window that the columns were last given, which is the oldest period still in the block one cycle before.
+No column can have taken that period, and the frame is then read out or closed as usual.
 No new frame starts while enable is clear.
 
-A frame cut by ``rst_n`` is lost.
-Its events that are already on the link stay valid, and the clear pass removes its histogram.
+A frame cut by ``rst_n`` is lost, and the clear pass removes its histogram.
+Its beats that already moved get no end-of-frame beat, so the receiver drops the beats after the last ``link_last`` beat when ``rst_n`` is asserted.
 
 Frame numbers
 -------------
@@ -331,7 +338,7 @@ No register has a side effect on read.
      - ``ID``
      - RO
      - 0x41455202
-     - constant: "AER" in [31:8], the block revision in [7:0] (0x02 for release 1.1)
+     - constant: "AER" in [31:8], the block revision in [7:0] (0x02 in releases 1.1 and 2.0)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -366,7 +373,7 @@ No register has a side effect on read.
      - ``FRAMES``
      - RO
      - 0
-     - frames completed
+     - frames completed, each counted when its end-of-frame beat (event mode) or its last record (histogram mode) has been formed, which can be well before that beat moves while ``link_ready`` is low
    * - 0x0A
      - ``BANK_STALLS``
      - RO
@@ -434,7 +441,7 @@ Requests that meet
    * - an unmapped address
      - reads zero, writes are ignored, acknowledged as usual
    * - a request during ``rst_n`` or ``reg_rst_n``
-     - not acknowledged until both are released; then served on the reset state
+     - not acknowledged until both are released; then served, on the reset state after ``rst_n``
    * - ``COUNTER_CLEAR`` or ``reg_rst_n`` while frames end
      - the link's frame numbers run on without a gap
    * - a mode change while beats of the last frame wait for ``link_ready``

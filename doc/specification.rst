@@ -81,7 +81,45 @@ Merge trees and root
 Four trees of seven nodes merge eight columns each.
 Each node has a buffer of ``MERGE_DEPTH`` entries (1 to 4) with two write ports, and passes up to two events per cycle.
 A node counts only its registered free space, so it passes at most ``MERGE_DEPTH/2`` events per cycle in a steady stream.
-``MERGE_DEPTH`` is therefore 4: in the cycle model, 2 entries give 1.3196 events per cycle when each period's hits lie in one tree (48 events per period), and 3 entries give 1.9031.
+``MERGE_DEPTH`` is therefore 4, the fewest entries with which one node passes two events per cycle.
+A node has to pass more than one event per cycle only when a period's hits lie in few columns.
+With 48 hits in one tree, six in each of its columns, each of the tree's two level-2 nodes carries one event per cycle, so two entries keep up.
+With the hits in columns 0 to 3, one level-2 node carries them all, and fewer than four entries limit the rate.
+
+.. list-table:: Events per cycle at the root (top-level simulation of the RTL in histogram mode, every column presenting in every cycle, after 2,000 cycles of settling, over 8,000 to 12,000 cycles)
+   :header-rows: 1
+
+   * - hits of each period
+     - ``MERGE_DEPTH`` 1
+     - 2
+     - 3
+     - 4
+   * - spread over all 32 columns
+     - 2.0
+     - 2.0
+     - 2.0
+     - 2.0
+   * - 48 in one tree, a different tree each period
+     - 1.24
+     - 2.0
+     - 2.0
+     - 2.0
+   * - 48 in one fixed tree (columns 0 to 7)
+     - 1.0
+     - 2.0
+     - 2.0
+     - 2.0
+   * - 48 in columns 0 to 3
+     - 0.5
+     - 1.0
+     - 1.5
+     - 2.0
+   * - 48 in columns 0 and 1
+     - 0.5
+     - 1.0
+     - 1.33
+     - 2.0
+
 Ties between equal periods are broken round-robin, so that columns running in step do not all feed the same banks.
 The first-level node n takes columns 2n and 2n+1 as its first and second inputs, and every tie pointer is reset to the first input.
 The top node of each tree has a deeper buffer (twelve entries) that keeps two events ready for the root across the admission loop.
@@ -172,8 +210,8 @@ Frames and settings
 
 Frame control keeps the number of periods from W to the frame end, and the admission span.
 At each frame start it copies the written settings to the active set, so one frame never mixes two settings.
-A write that clears enable during a frame moves the frame end to ``min(frame_end, W + 20)`` at once.
-No column can have admitted a period at or beyond ``W + 20``, because admission is judged against a broadcast W that is never newer than the root's.
+A write that clears enable during a frame moves the frame end to ``min(frame_end, B + 20)``, where B is the window base that frame control last gave the columns, the root watermark of the cycle before.
+Columns admit a period only if it lies less than 20 periods after B, so no column can have taken ``B + 20``.
 In event mode the root places an end-of-frame marker behind the frame's last events, and the formatter sends it as a beat with ``link_last`` that holds no event and carries the frame number.
 
 Resets and test
@@ -380,12 +418,12 @@ Most of the block is in the arbiters and the merge network.
 Each arbiter holds 166 flops and about 1,240 cells in the flat netlist, for its 32-bit pending mask, the grant and the grant in flight, its period numbers, and the four-entry column buffer of code, row and period with its watermark.
 The merge network (three tree levels, the tree stages and the root) holds 4,935 flops and about 54,800 cells, because every node, stage and pair carries two heads, a watermark and a buffer, with the period compares and the pop and push choices for two events per cycle.
 
-Two-entry nodes would save 12,336 cells and 1,392 flops in the first two tree levels (the top nodes keep their twelve-entry buffers), but they do not sustain two events per cycle in this design.
+Two-entry nodes would save 12,336 cells and 1,392 flops in the first two tree levels (the top nodes keep their twelve-entry buffers), but they do not sustain two events per cycle when a period's hits lie in four columns or fewer.
 A node takes pushes only against the free space registered at the last edge, because counting this cycle's pops as room would chain the choices of every level above it into its push, from the root down to the column buffers, in one 8.695 ns cycle.
 An entry freed by a pop is then refilled one cycle later, so each event holds its entry for two cycles and a node of ``MERGE_DEPTH`` entries passes at most ``MERGE_DEPTH/2`` events per cycle.
 Four entries are the fewest that pass two.
-With events spread over the four trees, two-entry nodes still keep up, because each tree carries about half an event per cycle.
-When the hits of a period lie in one tree, every node on the path must pass two events per cycle, and the cycle model gives 1.3196 events per cycle with two entries (Merge trees and root).
+With a period's hits spread over the eight columns of a tree or more, two-entry nodes keep up, because no node below the top node then carries more than one event per cycle.
+With 48 hits in columns 0 to 3, one level-2 node carries them all, and the RTL gives 1.0 events per cycle with two entries and 2.0 with four (Merge trees and root).
 
 Floorplan
 =========
@@ -454,7 +492,7 @@ The macros block Metal1 to Metal4 over both stacks, so the tree is a spine with 
   No trunk net drives more than eight loads, the kit's fanout limit.
 - The tree builder grows a leaf tree from each tap with clusters of eight.
   Clock gates are sinks of these trees and drive their registers directly, so a gate is the last clock stage.
-- Each macro's clock pin hangs on its channel's half rib, ahead of the tap and leaf levels, so it is clocked about 1 ns before its channel flops (review R24).
+- Each macro's clock pin hangs on its channel's half rib, ahead of the tap and leaf levels, and delay cells between the rib and the macro's buffer set its lead over its channel flops to about 0.7 ns (review R24).
 - After the tree is built, delay cells go in ahead of every tap whose mean sink arrival is more than 0.08 ns before the latest tap's mean.
 
 Every net from the root to the last buffer level (a net that drives a buffer, an inverter or a delay cell) carries a non-default rule of twice the minimum width and spacing and routes on Metal4 and Metal5.
