@@ -100,7 +100,7 @@ With the hits in columns 0 to 3, one level-2 node carries them all, and fewer th
      - 2.0
      - 2.0
    * - 48 in one tree, a different tree each period
-     - 1.24
+     - 1.41
      - 2.0
      - 2.0
      - 2.0
