@@ -2,7 +2,7 @@
 # The ECO reads the routed base variant and writes its own variant, from which the final views and the GDS
 # are made. It is redone when the finished stage's input digest or its own files change.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/aer_top/eco
-ECO_INPUTS = flow/eco.tcl flow/trunk_spacing.py flow/eco_extract.tcl flow/eco_finish.tcl flow/eco_restore.py flow/corner_spef.tcl flow/eco.mk flow/fastroute.tcl flow/global_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/net_names.tcl flow/trunk_wires.tcl flow/trunk_spacing.py flow/eco_extract.tcl flow/eco_finish.tcl flow/eco_restore.py flow/corner_spef.tcl flow/eco.mk flow/fastroute.tcl flow/global_route.tcl
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 
 # The tree's hold repair keeps 0.1 ns for the step from placement estimates to routed parasitics. Here the

@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/corner_spef.tcl
+source $::env(FLOW_DIR)/net_names.tcl
+source $::env(FLOW_DIR)/trunk_wires.tcl
 read_db $::env(ECO_SOURCE_DB)
+puts "eco: [unique_net_names [ord::get_db_block]] nets renamed that bore an instance's name"
 read_sdc $::env(ECO_SOURCE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
@@ -23,14 +26,6 @@ proc has_extension {wire} {
     return 0
 }
 
-# The trunk route of the route stage leaves its nets' paths FIXED, and the ECO keeps them
-proc is_fixed {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    $decoder next
-    expr {[$decoder getWireType] eq "FIXED"}
-}
-
 proc route_nets {route_args} {
     if {[catch {detailed_route {*}$route_args} message]} {
         return "detailed_route stopped: $message"
@@ -38,6 +33,8 @@ proc route_nets {route_args} {
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
+        set restored [restore_fixed_wires [ord::get_db_block] $::fixed_wires]
+        puts "eco: antenna round [expr {$rounds + 1}], [llength $restored] FIXED wires drawn again: $restored"
         if {[catch {detailed_route {*}$route_args} message]} {
             return "detailed_route stopped: $message"
         }
@@ -47,7 +44,7 @@ proc route_nets {route_args} {
     if {$violations > 0} {
         return "$violations violations"
     }
-    if {![design_is_routed]} {
+    if {![design_is_routed -verbose]} {
         return "unrouted nets"
     }
     return ""
@@ -226,6 +223,8 @@ if {[dict size $touched] == 0} {
     if {[env_var_exists_and_non_empty OR_SEED]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
+    # The FIXED wires, which the antenna repair may take off (flow/trunk_wires.tcl)
+    set ::fixed_wires [record_fixed_wires $block]
     set failure "no incremental route"
     if {$::env(ECO_ROUTE) eq "incremental"} {
         # INCREMENTAL ROUTE
@@ -237,18 +236,28 @@ if {[dict size $touched] == 0} {
         set extended 0
         foreach net [$block getNets] {
             if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"
-                && ![is_fixed [$net getWire]] && [has_extension [$net getWire]]} {
+                && ![wire_is_fixed [$net getWire]] && [has_extension [$net getWire]]} {
                 dict set touched [$net getName] $net
                 incr extended
             }
         }
+        set fixed_touched 0
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+            if {[dict exists $::fixed_wires [$net getName]]} {
+                dict unset ::fixed_wires [$net getName]
+                incr fixed_touched
+            }
         }
-        puts "eco: incremental route of [dict size $touched] nets, $extended of them with extended points"
+        puts "eco: incremental route of [dict size $touched] nets, $extended of them with extended points,\
+            $fixed_touched with FIXED wires"
         global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+        # A route trial can start from this database, which holds the guides and the kept wires
+        if {[env_var_exists_and_non_empty ECO_ROUTE_INPUT_DB]} {
+            write_db $::env(ECO_ROUTE_INPUT_DB)
+        }
         set failure [route_nets $route_args]
         if {$failure eq ""} {
             puts "eco: the incremental route is clean"
@@ -262,9 +271,11 @@ if {[dict size $touched] == 0} {
     # redraws every net but the trunk nets, whose paths the route stage left FIXED; it took 47 minutes of
     # detailed route at eight threads on R4 before antenna repair.
     if {$failure ne ""} {
+        set restored [restore_fixed_wires $block $::fixed_wires]
+        puts "eco: [llength $restored] FIXED wires drawn again ahead of the full route"
         set cleared 0
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_fixed [$net getWire]]} continue
+            if {[$net isSpecial] || [$net getWire] eq "NULL" || [wire_is_fixed [$net getWire]]} continue
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
@@ -273,7 +284,7 @@ if {[dict size $touched] == 0} {
             global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
         }
         set failure [route_nets $route_args]
-        if {![design_is_routed]} {
+        if {![design_is_routed -verbose]} {
             utl::error FLW 30 "the ECO left unrouted nets"
         } elseif {$failure ne ""} {
             utl::warn FLW 31 "the full route of the ECO ended with $failure"
