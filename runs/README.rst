@@ -541,5 +541,41 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - -
      - 124,271
+   * - R15
+     - ``make flow-finish`` at cdd81aa from an empty build folder
+     - final report and GDS of the base
+     - -0.204 routed base (ECO's own extraction, corner RC)
+     - -1.68
+     - +0.050 routed base (own extraction, fast)
+     - none
+     - 0 router violations
+     - as T3 (same RTL)
+   * - R15A, R15B
+     - ``make flow-eco`` on R15's base at cdd81aa (R15A, in a new clone with a copy of the base) and with the ECO's net names (R15B), eight threads
+     - ECO pass 1: the incremental route left two trunk nets without wires; stopped in the full-route fallback
+     - -0.204 before the repair (own extraction)
+     - -1.68
+     - +0.050 before the repair
+     - -
+     - 0 router violations; two nets unrouted
+     - as T3
+   * - R15C
+     - trial of R15B's route from its saved route input, six threads
+     - antenna repair of the ECO route
+     - -
+     - -
+     - -
+     - -
+     - 148 nets without wires after the antenna repair, two of them trunk nets
+     - as T3
+   * - R15D
+     - ``make flow-eco`` at 6d608ca (trunk wires drawn again after the antenna repair), eight threads
+     - both ECO passes, routes clean; stopped in the final report
+     - -0.204 before, -0.168 after pass 1, -0.166 after pass 2 (own extraction)
+     - -1.68, -0.85, -0.94
+     - +0.050 before, +0.037 after
+     - -
+     - 0 router violations
+     - as T3
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14), ``power.rst`` (release 1.1's power by group and unit), ``clock_power.rst`` (runs CP1 to CP3 and G1), ``flow_fixes.rst`` (runs FX1 and FX2), ``gating_trial.rst`` (release 2.0's trials T1 and T3).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14), ``power.rst`` (release 1.1's power by group and unit), ``clock_power.rst`` (runs CP1 to CP3 and G1), ``flow_fixes.rst`` (runs FX1 and FX2), ``gating_trial.rst`` (release 2.0's trials T1 and T3), ``eco_antenna.rst`` (runs R15 to R15D and the ECO's trunk wires).
