@@ -4,7 +4,7 @@ Runs
 
 Every run is at four threads with ``OR_SEED = 11``.
 Slack is slow-corner setup in the functional mode with the aged derates and 0.26 ns uncertainty, on placement parasitics unless the stage is named.
-Runs R1 to R9 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database and R5I the incremental ECO route on R5's, both at four threads; R6E, R7B and R7C are ECO passes on copies of R6's and R7's databases, T8 a trial ECO pass on a copy of R7's, and RT9 a trial detailed route on a copy of R9's global route; F1 and R10 are release 1.1's functional ECO on copies of R9's database, R11 a ``make signoff`` run that rebuilt release 1.1 on a copy of R9's flow folder, R12 a ``make signoff`` run from an empty build folder, and R13 and R14 ``make signoff`` runs on R12's build folder. Runs C1 and C2 take run 24's placement through the tree and global route.
+Runs R1 to R9 are routed runs, with eight threads for detailed routing; R1E is the routed ECO stage on R1's database and R5I the incremental ECO route on R5's, both at four threads; R6E, R7B and R7C are ECO passes on copies of R6's and R7's databases, T8 a trial ECO pass on a copy of R7's, and RT9 a trial detailed route on a copy of R9's global route; F1 and R10 are release 1.1's functional ECO on copies of R9's database, R11 a ``make signoff`` run that rebuilt release 1.1 on a copy of R9's flow folder, R12 a ``make signoff`` run from an empty build folder, and R13 and R14 ``make signoff`` runs on R12's build folder; R15 is the base routed from an empty build folder at cdd81aa, R15A to R15D ECO runs and trials on it, and R16 a ``make signoff`` run on R15's build folder. Runs C1 and C2 take run 24's placement through the tree and global route.
 Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions on the run 1 database, runs 5 and 6 are the flow with the restructured RTL, and runs 7 onwards take RTL changes through the same flow to legal placement.
 
 .. list-table::
@@ -577,5 +577,14 @@ Runs 1 and 2 were stopped in the resize step, runs 3 and 4 are scripted sessions
      - -
      - 0 router violations
      - as T3
+   * - R16
+     - ``make signoff`` at 550e590 in a new clone on R15's build folder (base kept by digest, ECO run again), eight threads
+     - both ECO passes, final report, GDS and the full sign-off beside the own checks: SIGNOFF FAIL (slack, electrical, faults, record, each a row of ``signoff/pending``); the floorplan check fails on placed utilization (63.1%, 62% allowed); exit status 2
+     - -0.166 after pass 2 (own extraction); -0.131 sign-off (8 ``col_hits`` endpoints)
+     - -0.94; -0.56 sign-off
+     - +0.037 (own extraction); +0.090 sign-off (fast)
+     - -
+     - 0 DRC markers, routing, LVS and antennas clean, 0 places under the trunk spacing; 2 pins over the slew limit (1.039 ns, one net)
+     - 124,240 (sign-off's count, buffers and ties aside)
 
-Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14), ``power.rst`` (release 1.1's power by group and unit), ``clock_power.rst`` (runs CP1 to CP3 and G1), ``flow_fixes.rst`` (runs FX1 and FX2), ``gating_trial.rst`` (release 2.0's trials T1 and T3), ``eco_antenna.rst`` (runs R15 to R15D and the ECO's trunk wires).
+Records: ``first_placement.rst`` (runs 1 to 6), ``merge_timing.rst`` (runs 7 to 19), ``first_route.rst`` (runs R1, R2, R3 and R1E), ``electrical.rst`` (runs 21 to 23), ``setup.rst`` (runs 24, 25, G24 and G25), ``clocks.rst`` (runs 27 to 29), ``column_paths.rst`` (runs C1 and C2), ``drc.rst`` (R4's DRC markers), ``closure.rst`` (runs R4 to R9 and RT9), ``release.rst`` (release 1.0 on R9, and the release bars on R7C), ``trunk.rst`` (trunk routing trials on R4, run R5T), ``handoff.rst`` (the hand-off views and the own checks' faults), ``eco_incremental.rst`` (run R5I and the ECO's extraction fault), ``frame_number.rst`` (release 1.1's ECO, runs F1 and R10 to R14), ``power.rst`` (release 1.1's power by group and unit), ``clock_power.rst`` (runs CP1 to CP3 and G1), ``flow_fixes.rst`` (runs FX1 and FX2), ``gating_trial.rst`` (release 2.0's trials T1 and T3), ``eco_antenna.rst`` (runs R15 to R16, the ECO's trunk wires and R16's sign-off).

@@ -59,10 +59,10 @@ Release 2.0 follows the power plan's steps. Done:
 - RTL: 1,913 new clock gates on 10,164 flops of the column arbiters, the merge tree's head bodies and store slots, the bank queues and engines, the channel output registers, the formatter's beat buffer, the settings and counters, and the readout (the specification's Clock gates), each group with an assertion that it holds while its enable is low. The locked bench passes on the RTL (12 runs, the figures unchanged), and the runs take 81 s together against 26 s before, because every gate is simulated as a latch.
 - Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
 - Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 1,931 hold cells (1.x: 1,465), no gated flop over 150 ps at typical, and -0.24 ns on `col_hits` paths (2.8% of the period), which fail on the derate spread between the port reference and the capture clock; its global route has no overflow, and its detailed route ended with 0 violations, 0 places under the trunk spacing and the trunk check passing (727 nets, all on Metal4 and Metal5). `make power-trial` estimates T3 at 108.57 mW at the tree stage (1.1: 190.48 mW signed off; the estimate read 1.5 mW high on 1.0's tree stage). A step that brings the port registers to within 0.1 ns of the mean arrival followed (PS1 on T3's placement). The starting utilization in the fixed outline is 52.05%.
-- ECO stage (`runs/eco_antenna.rst`): `make signoff` at cdd81aa stopped in the ECO with FLW-0030. On R15, the base routed from an empty build folder at that commit, the antenna repair of the ECO's first pass took the FIXED wires off two trunk nets, which the router did not draw again under the trunk blockages, and the full-route fallback keeps only FIXED wires. The ECO now records the FIXED wires before it routes and draws a lost one again before the router runs (6d608ca). The tree stage's 49 port delay buffers bear the names of their output nets, which Verilog cannot hold and the SPEF reader misreads; the ECO renames those nets. R15D, the fixed ECO on R15's base, drew the two trunk wires again and finished both passes with clean routes, but setup still misses by 0.166 ns (TNS -0.941 ns, own extraction; hold +0.037 ns). R15D was stopped in the final report, so neither the GDS nor a sign-off has run on the fixed ECO.
+- ECO stage and sign-off (`runs/eco_antenna.rst`): the ECO records the FIXED trunk wires before it routes and draws again, as recorded, any that the antenna repair takes off, and it renames the 49 nets of the tree stage's port delay buffers, which bear their buffers' names. R16, `make signoff` at 550e590 on R15's build folder, ran both ECO passes with clean routes, the GDS, the full sign-off and the own checks, and ended with exit status 2: `SIGNOFF FAIL aer_top (not signed off): 27 passed; failed: slack, electrical, faults, record`. Setup misses by 0.131 ns at the slow corner on 8 `col_hits` endpoints of columns 8 and 9 (TNS -0.563 ns; the ECO's own extraction read -0.166 ns), two pins of one net are at 1.039 ns against the 0.8 ns slew limit, the fault `macro_turned` is not judged because its command fails without the fault, and four figures moved from the record, which holds release 1.0's. Hold passes at +0.090 ns; DRC, LVS, routing, antennas, IR drop, power (107.7 mW), clocks (slew 148.59 ps against 150 ps), crossings, equivalence, the bench, coverage and mutants pass. Of the own checks, the floorplan check fails on placed utilization (63.1% against the 62% it allows); clock, trunk, trunk spacing, scan flush and four-state checks pass. Each miss is a row of `signoff/pending`.
 - The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 19 minutes, commit a7ff87c).
 
-Not done yet: the power with the workload's activity before routing, the column port paths, closure through the ECO stage, `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending` (empty; no full sign-off has run on 2.0).
+Not done yet: the power with the workload's activity before routing, the column port paths (the setup miss above), the slew of one net, placed utilization within the floorplan check's band, the record of 2.0's figures, a single `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending`, with R16's misses.
 
 Open items of releases 1.0 and 1.1, and where 2.0 stands on them:
 - The route stage read the FIXED trunk wires at the layer's default width and left about 30 signal wires closer than the rule's 0.42 um to them (8 under the minimum), which the ECO routed again. The route stage now blocks every trunk wire at the rule's spacing for the detailed route, and T3's route had 0 such places.
@@ -71,7 +71,7 @@ Open items of releases 1.0 and 1.1, and where 2.0 stands on them:
 - A repair pass of the ECO that undid its changes could leave nets without wires (seen in 1.1's run F1). The ECO now routes every connected signal net without a wire; in the first pass of R15B and R15D it found none.
 - The tree stage's port delay buffers and their output nets share names in the tree stage's databases and in the base's netlist and SPEF; only the ECO's databases, and the views written from them, have them apart. The source of the names, `flow/clock_ports.tcl`, is unchanged, because changing it rebuilds the design from the tree stage.
 - The kit's antenna deck in a stricter form gave 16 Ant.b markers on R9's and R10's GDS, on `col_code[302]` and `col_code[34]` (ratios 203.5 and 200.8 against 200): an input pin on Metal4 joined to a hold cell about 100 um below it. Placement now puts an antenna diode beside every input pin but the clocks; the deck has not yet run on 2.0's GDS.
-- No single `make signoff` ran from an empty folder to a verdict for release 1.1 (R12 built, R14 signed off with every stage kept), and `flow/stage_stamps.py`'s keeping of the base's final report has not run in a `make signoff`.
+- No single `make signoff` ran from an empty folder to a verdict for release 1.1 (R12 built, R14 signed off with every stage kept), nor for 2.0 (R15 built the base with `make flow-finish`, R16 ran `make signoff` on it). In R16, `flow/stage_stamps.py` kept the base's stages and its final report by digest.
 - The mutant draw leaves survivors; `tb/README.rst` gives each one's change and the figure it moves, and survivor 6 of 2.0's draw has not yet been traced.
 - The four-state check runs on the synthesized netlist, because Icarus cannot elaborate some unpacked struct arrays of the RTL.
 
