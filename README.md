@@ -60,7 +60,7 @@ Release 2.0 follows the power plan's steps. Done:
 - Flow: the tree builder gets `sg13g2_buf_4` leaves and `sg13g2_buf_8` levels instead of `sg13g2_buf_16` throughout (`runs/clock_power.rst`), trunk nets are selected through the gates, placement builds its fanout trees by location and puts an antenna diode beside each input pin (`runs/flow_fixes.rst`), the route stage blocks the trunk wires at the rule's spacing, and the ECO routes every net left without wires.
 - Trials at the tree stage (`runs/gating_trial.rst`): in T1 every gated flop arrived one gate delay late (skew 0.588 ns, macro lead 1.0 ns, 2,543 hold buffers, -0.64 ns at the column ports, 222 gated flops over 150 ps). The tree stage now raises late gate subtrees by one buffer level, delays the macro buffers towards a 0.7 ns lead, and halves wide six-flop gates. T3, every change from synthesis, reached insertion 2.241 ns, skew 0.474 ns, macro lead 0.60 to 0.75 ns, 1,931 hold cells (1.x: 1,465), no gated flop over 150 ps at typical, and -0.24 ns on `col_hits` paths (2.8% of the period), which fail on the derate spread between the port reference and the capture clock; its global route has no overflow, and its detailed route ended with 0 violations, 0 places under the trunk spacing and the trunk check passing (727 nets, all on Metal4 and Metal5). `make power-trial` estimates T3 at 108.57 mW at the tree stage (1.1: 190.48 mW signed off; the estimate read 1.5 mW high on 1.0's tree stage). A step that brings the port registers to within 0.1 ns of the mean arrival followed (PS1 on T3's placement). The starting utilization in the fixed outline is 52.05%.
 - ECO stage and sign-off (`runs/eco_antenna.rst`): the ECO records the FIXED trunk wires before it routes and draws again, as recorded, any that the antenna repair takes off, and it renames the 49 nets of the tree stage's port delay buffers, which bear their buffers' names. R16, `make signoff` at 550e590 on R15's build folder, ran both ECO passes with clean routes, the GDS, the full sign-off and the own checks, and ended with exit status 2: `SIGNOFF FAIL aer_top (not signed off): 27 passed; failed: slack, electrical, faults, record`. Setup misses by 0.131 ns at the slow corner on 8 `col_hits` endpoints of columns 8 and 9 (TNS -0.563 ns; the ECO's own extraction read -0.166 ns), two pins of one net are at 1.039 ns against the 0.8 ns slew limit, the fault `macro_turned` is not judged because its command fails without the fault, and four figures moved from the record, which holds release 1.0's. Hold passes at +0.090 ns; DRC, LVS, routing, antennas, IR drop, power (107.7 mW), clocks (slew 148.59 ps against 150 ps), crossings, equivalence, the bench, coverage and mutants pass. Of the own checks, the floorplan check fails on placed utilization (63.1% against the 62% it allows); clock, trunk, trunk spacing, scan flush and four-state checks pass. Each miss is a row of `signoff/pending`.
-- The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 19 minutes, commit a7ff87c).
+- The bench, mutants (26 of 30, 18 of 20) and coverage (99.76% of lines, 99.26% of branches) pass on the gated RTL, after the bank engine's merge was rewritten so that the RTL as Yosys reads it simulates as written (`tb/README.rst`). `bash .ci/run` passed in a new clone with an empty HOME (2 passed, 0 failed, 16 minutes, commit 4b95174).
 
 Not done yet: the power with the workload's activity before routing, the column port paths (the setup miss above), the slew of one net, placed utilization within the floorplan check's band, the record of 2.0's figures, a single `make signoff` from an empty build folder, the release runs, the hand-off views with the LEF check against 1.1, the stricter antenna deck on 2.0's GDS, and data-side holds. The pending list is `signoff/pending`, with R16's misses.
 
